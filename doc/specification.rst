@@ -317,3 +317,40 @@ We synchronize the assertion as well as the release because a reset that asserts
      - 3 ``reg_clk`` cycles
 
 The core reset needs two cycles for the synchronizer and must then last for at least one ``reg_clk`` edge, so that ``axi_regs`` sees it and ends a cut-off SRAM-window access with SLVERR. The register reset needs two ``reg_clk`` cycles for its synchronizer and one more to clear the request, which the core follows within a cycle.
+
+Clocks
+======
+
+The two clocks come from one PLL and are phase aligned, so every second ``core_clk`` rising edge coincides with a ``reg_clk`` rising edge. They are timed as synchronous clocks with no groups or exceptions, and a transfer between them has one core period. Configuration registers live in ``axi_regs`` on ``reg_clk``, and the core re-registers each one every cycle next to its user, so the core follows a change or a register reset within a cycle with no handshake. A weight access is a request held in ``axi_regs`` and an acknowledge from ``weight_port``.
+
+Clock gates (``clock_gate``, the kit's ``sdlclkp`` with its scan enable on ``scan_en``) serve only registers that load at most once per crossing: the phase-A hold register, the stretcher banks, the partition input register and the AXI register file.
+
+Clock structure
+---------------
+
+Each clock has a root buffer at the west edge, a trunk along band A and one along the south band, and matched branches to each column. The targets hold at both levels and at every corner: insertion at most 6.0 ns to any flop or SRAM clock pin, and skew at most 0.7 ns over all sinks of both clocks, SRAM pins and the partitions' flops included.
+
+A partition's own tree (about 1.0 to 1.5 ns, measured at the first full pass) is deeper than the path to an SRAM clock pin. The top therefore delivers each partition's clock pin early by that insertion and delays its SRAM pins and its own flops to the partitions' mean arrival. The ``reg_clk`` tree is matched to the same arrival.
+
+The short paths across a boundary are wire only and have about 10 ns of setup slack, so their hold is planned with arrival offsets rather than delay cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - planned arrival
+   * - partition flops
+     - mean arrival (the reference)
+   * - south band flops (``hit_capture``, ``hit_stretcher``)
+     - about 0.1 ns after the partition input registers
+   * - weight SRAM clock pins
+     - about 0.1 ns before the partition output registers
+   * - other top flops, ``reg_clk`` flops, buffer SRAM clock pins
+     - mean arrival
+
+Port budgets count from the mean clock arrival at the registers (sign-off's ``at_mean_arrival``), so the tree's insertion is not part of a port's hold requirement. Only a capture flop's offset from the mean is, which the table above keeps to about 0.1 ns. We expect about one small buffer per ``hits_i`` pin at the fast corner, and the hold-buffer area must stay under 8% of the cell area.
+
+Scan
+====
+
+Full scan at both levels, with chains kept within one clock domain, so no lockup latches are needed. The partition's scan ports (two chains) are declared in its RTL and tied off until the flow stitches them. The top has twelve chains: 0 to 7 pass through the partitions, 8 to 10 hold the top's ``core_clk`` flops and 11 its ``reg_clk`` flops. No chain ends on a synchronizer's first stage. In ``test_mode`` the reset synchronizers are bypassed so that the tester controls the resets.
