@@ -223,7 +223,7 @@ L1 buffer and readout
 
 Buffer SRAM ``i`` holds partition ``i``'s two words of frame ``f`` at address ``{slot, index}`` with ``slot = f mod 256`` and index 0 for the best. Every frame is written, valid or not, so a frame in which ``run_active`` was clear holds zeros.
 
-An L1A sampled in the frame ``f`` of crossing ``c`` is accepted when ``run_active`` is set. It requests frame ``f - L`` and crossing ``(c - L) mod 3564``, where ``L`` is ``LATENCY`` (8 to 212). When ``f < L`` the requested frame was never written since the core reset and its eight words read as zero. The L1A queue holds 8 requests, counting the one being read out; an L1A that finds it full is dropped and counted in ``L1A_DROPPED``. Accepted ones are counted in ``L1A_ACCEPTED``; both counters saturate at 65535.
+An L1A sampled in the frame ``f`` of crossing ``c`` is ignored while ``run_active`` is clear. Otherwise it requests frame ``f - L`` and crossing ``(c - L) mod 3564``, where ``L`` is ``LATENCY`` (8 to 212). When ``f < L`` the requested frame was never written since the core reset and its eight words read as zero. The L1A queue holds 8 requests, counting the one being read out. A request that finds room is accepted: it is counted in ``L1A_ACCEPTED`` and numbered in its header. A request that finds the queue full is dropped: it is counted in ``L1A_DROPPED`` only, and takes no header number. Both counters saturate at 65535.
 
 Each request is read out as nine words on ``ro_data_o`` with ``ro_valid_o`` high: a header and then the words of SRAM 0 index 0, SRAM 0 index 1, SRAM 1 index 0, and so on to SRAM 3 index 1. Requests in the queue follow each other with no idle cycle. The header of a request that finds the queue empty is on the pins at most 6 cycles after its frame. ``ro_data_o`` is zero when ``ro_valid_o`` is low.
 
@@ -291,7 +291,7 @@ Edge 0 is the rising edge at which the input register captures phase B of crossi
    * - 16
      - word 1 into the ``cand_o`` register
 
-Latency is counted from the core cycle in which the crossing's last hit bit is at the pins (the cycle that edge 0 closes) to the cycle in which its last candidate word is at the pins (the cycle that edge 16 opens), both included: 17 cycles, against the 18 that the trigger budget allows. Every stage must close at the slow corner with scan flops, clock gates, 5% OCV and 0.35 ns of uncertainty, which leaves about 10 ns of logic per stage.
+Latency is counted from the core cycle in which the crossing's last hit bit is at the pins (the cycle that edge 0 closes) to the cycle in which its last candidate word is at the pins (the cycle that edge 16 opens), as the difference of the two cycle numbers: 17 cycles, against the 18 that the trigger budget allows. For example, phase B of a crossing at the pins in cycle 100 gives word 0 on ``cand_o`` in cycle 116 and word 1 in cycle 117. Every stage must close at the slow corner with scan flops, clock gates, 5% OCV and 0.35 ns of uncertainty, which leaves about 10 ns of logic per stage.
 
 Resets
 ======
