@@ -1,0 +1,611 @@
+#!/usr/bin/env python3
+"""Writes the testbench's case files into tests/cases from the reference model."""
+
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from lipari import regs
+from lipari.buffer import ACCEPT, UNSURE, ReadoutQueue
+from lipari.case import AXI_CYCLES, Case
+from lipari.fit import decode_word, fit, weight_address
+from lipari.link import layers_from_hits
+from lipari.params import HALF_STRIPS, LAYERS, READOUT_WORDS, n_templates
+from lipari.slice import process_slices, template_window
+
+CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
+RESET_CYCLES = 10
+QUIET_CROSSINGS = 14
+
+
+class Scenario:
+    """One case laid out in crossings after the bc0 that starts the run."""
+
+    def __init__(self, case, bc0):
+        self.case = case
+        self.rng = case.random
+        self.queue = ReadoutQueue()
+        self.rebase(bc0)
+        case.pulse_bc0(bc0)
+
+    def rebase(self, bc0):
+        """Count crossings from a new phase A of crossing 0 on the pins."""
+        self.bc0 = bc0
+
+    def cycle(self, crossing):
+        """Pin cycle of phase A of a crossing counted from the bc0."""
+        return self.bc0 + 2 * crossing
+
+    def crossing_at(self, cycle):
+        return (cycle - self.bc0 + 1) // 2
+
+    def hits(self, crossing, hits):
+        self.case.put_hits(self.cycle(crossing), hits)
+
+    def setting(self, address, value, crossing, quiet=QUIET_CROSSINGS):
+        """A register write after a quiet gap. Returns the first crossing that may carry hits."""
+        transaction = self.case.write(address, value, at=self.cycle(crossing + quiet))
+        return self.crossing_at(transaction.start + transaction.length) + 2
+
+    def read(self, address, crossing=None):
+        at = None if crossing is None else self.cycle(crossing)
+        return self.case.read(address, at=at)
+
+    def l1a(self, crossings, counted=True):
+        """L1As at those crossings whose queue decision is fixed. Returns [(crossing, decision)]."""
+        placed = []
+        for crossing in crossings:
+            frame_cycle = self.cycle(crossing) + 2
+            decision = self.queue.offer(frame_cycle) if counted else None
+            if decision == UNSURE:
+                continue
+            if decision == ACCEPT:
+                self.queue.add(frame_cycle, ())
+            self.case.pulse_l1a(self.cycle(crossing))
+            placed.append((crossing, decision))
+        return placed
+
+    def core_reset(self, cycle, length=4):
+        self.case.reset(cycle, length, core=True, reg=False)
+        self.queue = ReadoutQueue()
+
+    def end(self, crossing):
+        """End the run at a crossing, or later if the bus or the readout is still busy."""
+        last = self.case.bus
+        if self.queue.last is not None:
+            last = max(last, self.queue.last.latest + READOUT_WORDS)
+        self.case.extend(max(self.cycle(crossing), last + 20))
+
+
+def track(key, template, offsets=None, skip=(), rng=None):
+    """Hits of one track at a chamber key. Offsets default to random ones inside the window."""
+    hits = []
+    for layer in range(LAYERS):
+        if layer in skip:
+            continue
+        if offsets is not None:
+            offset = offsets[layer]
+        else:
+            low, high, _ = template_window(template, layer)
+            offset = rng.randint(low, high)
+        strip = key + offset
+        if 0 <= strip < HALF_STRIPS:
+            hits.append((layer, strip))
+    return hits
+
+
+def random_track(s, key=None, template=None, missing=0):
+    rng = s.rng
+    key = rng.randrange(HALF_STRIPS) if key is None else key
+    template = rng.randrange(s.case.n_templates) if template is None else template
+    skip = rng.sample(range(LAYERS), missing)
+    return track(key, template, skip=skip, rng=rng)
+
+
+def noise(s, count):
+    return [(s.rng.randrange(LAYERS), s.rng.randrange(HALF_STRIPS)) for _ in range(count)]
+
+
+STRAIGHT = (0, 0, 0, 0, 0, 0)
+
+
+def build(name, limit, seed, settings, scenario, run=True):
+    """Lay out a case, find the weight words that it looks up, and lay it out again with them."""
+    templates = n_templates()
+    needed = set()
+    for _ in range(4):
+        case = Case(name, 0, templates, seed)
+        case.reset(0, RESET_CYCLES)
+        case.bus = RESET_CYCLES
+        for partition, address in sorted(needed):
+            template, mask = address >> 6, address & 0x3F
+            case.load_weight(partition, address, case.random_weight(template, mask))
+        for address, value in settings:
+            case.write(address, value)
+        if run:
+            case.write(regs.CTRL, 1)
+        bc0 = case.bus + 2 * AXI_CYCLES
+        bc0 += bc0 & 1
+        info = scenario(Scenario(case, bc0)) or {}
+        if case.cycles > limit:
+            raise ValueError(f"{name}: needs {case.cycles} cycles, more than {limit}")
+        results = case.simulate()
+        lookups = set().union(*(result.lookups for result in results))
+        if lookups <= needed:
+            break
+        needed |= lookups
+    else:
+        raise ValueError(f"{name}: weight words do not settle")
+    cand, readout, axi = case.write_files(CASES, info)
+    unknown = sum(1 for value in cand if value is None)
+    valid = sum(1 for value in cand if value and value >> 31)
+    drops = len(case.results[0].drops)
+    print(f"{name}: {case.cycles} cycles, {len(case.transactions)} AXI, {len(needed)} weights, "
+          f"{valid} valid words, {unknown} unchecked cycles, {len(readout) // 9} readouts, "
+          f"{drops} dropped")
+    return case
+
+
+def read_back(s, addresses, crossing=None):
+    for index, address in enumerate(addresses):
+        s.read(address, crossing if index == 0 else None)
+
+
+def counters(s, crossing=None):
+    read_back(s, [regs.STATUS, regs.BC0_ERRORS, regs.L1A_ACCEPTED, regs.L1A_DROPPED], crossing)
+
+
+# Sustained workload
+
+def workload(s):
+    crossings = 2000
+    first = 4
+    for crossing in range(first, first + crossings):
+        hits = []
+        for _ in range(s.rng.choice((1, 1, 2, 2, 3))):
+            hits += random_track(s, missing=s.rng.choice((0, 0, 0, 1)))
+        if s.rng.random() < 0.3:
+            hits += noise(s, s.rng.randint(1, 4))
+        s.hits(crossing, hits)
+
+    candidates = [c for c in range(first + 110, first + crossings) if s.rng.random() < 1 / 16]
+    placed = s.l1a(candidates)
+
+    registers = [regs.ID, regs.CTRL, regs.LATENCY, regs.STRETCH, regs.TRIGGER, regs.GHOST,
+                 regs.STATUS, regs.BC0_ERRORS, regs.CONFIG, regs.CROSSING]
+    loaded = sorted(s.case.weights)
+    crossing = first + 20
+    while crossing < first + crossings - 20:
+        pick = s.case.access_random
+        if pick.random() < 0.5 and loaded:
+            partition, address = pick.choice(loaded)
+            s.read(regs.weight_address(partition, address), crossing)
+        else:
+            s.read(pick.choice(registers), crossing)
+        crossing += pick.randint(8, 40)
+    counters(s, first + crossings + 30)
+    s.end(first + crossings + 60)
+    return {"crossings": crossings,
+            "hits_first_cycle": s.cycle(first) + 1,
+            "hits_last_cycle": s.cycle(first + crossings - 1) + 1,
+            "l1a_count": len(placed)}
+
+
+# Partition boundaries and ghosts
+
+def boundaries(s):
+    rng = s.rng
+    crossing = 2
+    spacing = 5
+
+    for boundary in (40, 80, 120):
+        for key in range(boundary - 2, boundary + 3):
+            s.hits(crossing, track(key, 0, STRAIGHT))
+            crossing += spacing
+            s.hits(crossing, random_track(s, key))
+            crossing += spacing
+
+    for key in (0, 1, 158, 159):
+        for template in range(s.case.n_templates):
+            s.hits(crossing, random_track(s, key, template))
+            crossing += spacing
+
+    s.hits(crossing, track(40, 0, STRAIGHT) + track(60, 0, STRAIGHT, skip=(4,)))
+    crossing += spacing
+    s.hits(crossing, track(45, 0, STRAIGHT) + track(48, 0, STRAIGHT))
+    crossing += spacing
+    s.hits(crossing, track(10, 2, rng=rng) + track(25, 3, rng=rng, skip=(0,)))
+    crossing += spacing
+    s.hits(crossing, track(100, 0, STRAIGHT) + track(102, 0, STRAIGHT) + track(104, 0, STRAIGHT, skip=(1,)))
+    crossing += spacing
+
+    for distance in (0, 8, 16, 255):
+        crossing = s.setting(regs.GHOST, distance, crossing)
+        for boundary in (40, 80, 120):
+            s.hits(crossing, track(boundary - 1, 0, STRAIGHT) + track(boundary + 1, 0, STRAIGHT, skip=(5,)))
+            crossing += spacing
+            s.hits(crossing, track(boundary - 3, 1, rng=rng) + track(boundary + 2, 2, rng=rng))
+            crossing += spacing
+            s.hits(crossing, random_track(s, boundary - 1) + random_track(s, boundary + 1, missing=1))
+            crossing += spacing
+
+    for boundary in (40, 80, 120):
+        pair = random_track(s, boundary - s.rng.randint(6, 9), missing=1) + \
+            random_track(s, boundary + s.rng.randint(5, 9))
+        words = fitted(s, pair)
+        valid = [decode_word(word) for word in words or () if word]
+        distance = abs(valid[0].position - valid[-1].position) if len(valid) == 2 else 100
+        for setting in (distance, distance - 1):
+            crossing = s.setting(regs.GHOST, min(255, setting), crossing)
+            s.hits(crossing, pair)
+            crossing += spacing
+    s.end(crossing + 20)
+
+
+def fitted(s, hits):
+    """The eight fitted words of an isolated crossing, or None while its weights are not known."""
+    full = (1 << s.case.n_templates) - 1
+    pairs = process_slices(layers_from_hits(hits), 4, full, s.case.n_templates)
+    words = []
+    for partition, pair in enumerate(pairs):
+        for candidate in pair:
+            if candidate is None:
+                words.append(0)
+                continue
+            weight = s.case.weights.get((partition, weight_address(candidate.template, candidate.mask)))
+            if weight is None:
+                return None
+            words.append(fit(partition, candidate, weight, True))
+    return words
+
+
+# Consecutive crossings and stretch windows
+
+def back_to_back(s):
+    crossing = 2
+    for _ in range(150):
+        hits = []
+        for partition in range(4):
+            if s.rng.random() < 0.7:
+                base = 40 * partition + s.rng.randrange(40)
+                hits += random_track(s, base)
+                if s.rng.random() < 0.5:
+                    hits += random_track(s, 40 * partition + s.rng.randrange(40), missing=1)
+        s.hits(crossing, hits)
+        crossing += 1
+    s.l1a(range(104, 152, 2))
+
+    for window in range(1, 9):
+        crossing = s.setting(regs.STRETCH, window - 1, crossing + 8)
+        for _ in range(3):
+            key = s.rng.randrange(160)
+            s.hits(crossing, random_track(s, key))
+            s.hits(crossing + 1, random_track(s, s.rng.randrange(160)))
+            s.hits(crossing + window // 2 + 1, random_track(s, key, missing=2))
+            s.hits(crossing + window + 1, noise(s, 6))
+            crossing += 2 * window + 4
+    s.l1a(range(crossing + 2, crossing + 40, 3))
+    s.end(crossing + 100)
+
+
+# Templates, enables and the layer threshold
+
+def distinct_track(s, template, enables, min_layers):
+    """A six-layer track whose best candidate is this template."""
+    full = (1 << s.case.n_templates) - 1
+    for _ in range(500):
+        key = s.rng.randrange(8, 152)
+        hits = track(key, template, rng=s.rng)
+        pairs = process_slices(layers_from_hits(hits), min_layers, enables & full, s.case.n_templates)
+        best = [pair[0] for pair in pairs if pair[0] is not None]
+        if best and min(best, key=lambda c: c.rank()).template == template:
+            return hits
+    raise ValueError(f"no track found for template {template}")
+
+
+def templates(s):
+    full = (1 << s.case.n_templates) - 1
+    crossing = 2
+    spacing = 5
+
+    for template in range(s.case.n_templates):
+        for _ in range(3):
+            s.hits(crossing, distinct_track(s, template, full, 4))
+            crossing += spacing
+
+    for template in range(s.case.n_templates):
+        crossing = s.setting(regs.TRIGGER, 4 | (1 << template) << 8, crossing)
+        for other in range(s.case.n_templates):
+            s.hits(crossing, random_track(s, template=other))
+            crossing += spacing
+
+    for enables in (0, full & ~1, full & ~(1 << (s.case.n_templates - 1)), full):
+        crossing = s.setting(regs.TRIGGER, 4 | enables << 8, crossing)
+        for other in range(s.case.n_templates):
+            s.hits(crossing, random_track(s, template=other) + random_track(s, template=other, missing=2))
+            crossing += spacing
+
+    for min_layers in (0, 1, 6, 7, 5, 4):
+        crossing = s.setting(regs.TRIGGER, min_layers | full << 8, crossing)
+        for missing in range(6):
+            s.hits(crossing, random_track(s, template=0, missing=missing))
+            crossing += spacing
+    s.end(crossing + 20)
+
+
+# L1A queue at both latency limits
+
+def busy_traffic(s, first, last, tracks=(1, 2)):
+    for crossing in range(first, last):
+        hits = []
+        for _ in range(s.rng.choice(tracks)):
+            hits += random_track(s)
+        s.hits(crossing, hits)
+
+
+def l1a_limits(s):
+    busy_traffic(s, 2, 420)
+
+    burst = s.l1a(range(240, 275))
+    if not any(decision != ACCEPT for _, decision in burst):
+        raise ValueError("l1a_limits: the first burst drops nothing")
+    counters(s, 290)
+
+    for value in (7, 213, 0, 255, 0x100 | 212):
+        s.case.write(regs.LATENCY, value)
+    s.read(regs.LATENCY)
+    shorter = s.case.write(regs.LATENCY, 8)
+    s.read(regs.LATENCY)
+
+    first = s.crossing_at(shorter.start + shorter.length) + 2
+    burst = s.l1a(range(first, first + 35))
+    if not any(decision != ACCEPT for _, decision in burst):
+        raise ValueError("l1a_limits: the second burst drops nothing")
+    s.l1a([380, 396])
+    counters(s, 400)
+    s.case.write(regs.LATENCY, 212)
+    s.l1a([410])
+    s.end(440)
+
+
+# Orbit wraps and unwritten frames
+
+def orbit(s):
+    orbit_length = 3564
+    busy_traffic(s, 2, 40, (1,))
+    wraps = (orbit_length, 2 * orbit_length)
+    for wrap in wraps:
+        s.case.pulse_bc0(s.cycle(wrap))
+        busy_traffic(s, wrap - 230, wrap + 130, (1,))
+
+    wanted = set(range(30, 2 * orbit_length + 120, 25))
+    for wrap in wraps:
+        wanted |= {wrap + offset for offset in (-2, -1, 0, 1, 2, 3, 10, 50, 98, 99, 100, 101, 102)}
+    s.l1a(sorted(wanted))
+    for wrap in wraps:
+        counters(s, wrap + 110)
+
+    reset_cycle = s.cycle(2 * orbit_length + 140) + 1
+    s.core_reset(reset_cycle, 5)
+    s.rebase(reset_cycle + 16)
+    s.case.pulse_bc0(s.bc0)
+    counters(s, 1)
+    busy_traffic(s, 1, 12, (1,))
+    s.l1a([1, 2, 5, 50, 98, 99, 100, 101, 102, 105, 110])
+    counters(s, 120)
+    s.end(140)
+
+
+# bc0 checks, realignment and the start after a core reset
+
+def bc0(s):
+    for cycle in range(s.bc0 - 40, s.bc0 - 2, 3):
+        s.case.put_hits(cycle, random_track(s))
+    s.case.pulse_l1a(s.bc0 - 10)
+
+    busy_traffic(s, 2, 20, (1,))
+    s.l1a([10], counted=False)
+    crossing = s.setting(regs.CTRL, 1, 20)
+    busy_traffic(s, crossing, crossing + 15)
+    counters(s, crossing + 25)
+
+    realign = s.cycle(crossing + 40) + 1
+    s.case.pulse_bc0(realign)
+    s.rebase(realign)
+    busy_traffic(s, 3, 20)
+    s.l1a([5, 15])
+    counters(s, 40)
+
+    s.case.pulse_bc0(s.cycle(150))
+    s.rebase(s.cycle(150))
+    busy_traffic(s, 2, 20)
+    s.l1a([4, 12])
+    counters(s, 40)
+
+    busy_traffic(s, 3530, 3590)
+    s.l1a([3540, 3562, 3563, 3565, 3566, 3568])
+    late = s.cycle(3569)
+    s.case.pulse_bc0(late)
+    s.rebase(late)
+    s.l1a([0, 1, 3, 6, 20])
+    counters(s, 40)
+
+    for release_parity in (1, 0):
+        start = s.cycle(60) + 1
+        release = start + 4
+        release += (release & 1) ^ release_parity
+        s.core_reset(start, release - start)
+        for cycle in range(release + 1, release + 30, 2):
+            s.case.put_hits(cycle, random_track(s))
+        s.case.pulse_l1a(release + 20)
+        s.rebase(release + 33 + release_parity)
+        s.case.pulse_bc0(s.bc0)
+        counters(s, 1)
+        busy_traffic(s, 2, 20)
+        s.l1a([8])
+        counters(s, 30)
+    s.end(50)
+
+
+# AXI collisions and refusals
+
+def axi(s):
+    full = (1 << s.case.n_templates) - 1
+    hits = distinct_track(s, 2, full, 4)
+    pairs = process_slices(layers_from_hits(hits), 4, full, s.case.n_templates)
+    partition, best = next((i, pair[0]) for i, pair in enumerate(pairs) if pair[0] is not None)
+    address = weight_address(best.template, best.mask)
+    for crossing in range(2, 120):
+        s.hits(crossing, hits)
+
+    new = s.case.random_weight(best.template, best.mask)
+    s.case.write(regs.weight_address(partition, address), new, at=s.cycle(40))
+    s.case.write(regs.weight_address(partition, address), new ^ 0x3FF, strobe=0x3, at=s.cycle(70))
+    s.case.write(regs.weight_address(partition, address), new ^ 0x7C00, strobe=0xE)
+    s.read(regs.weight_address(partition, address))
+
+    crossing = 130
+    s.case.write_read(regs.GHOST, 0x24, at=s.cycle(crossing))
+    s.read(regs.GHOST)
+    s.case.write_read(regs.LATENCY, 50)
+    s.read(regs.LATENCY)
+    s.case.write_read(regs.weight_address(3, 511), 0x8765_4321)
+    s.read(regs.weight_address(3, 511))
+
+    for strobe in (0x0, 0x1, 0x3, 0x7, 0x8, 0xC):
+        s.case.write(regs.weight_address(1, 7), 0xFFFF_FFFF, strobe=strobe)
+    for target, value in ((0, 0), (0, 511), (1, 7), (2, 300), (3, 0)):
+        s.case.write(regs.weight_address(target, value), 0x1234_5678 ^ (target << 20) ^ value)
+    for target, value in ((0, 0), (0, 511), (1, 7), (2, 300), (3, 0)):
+        s.read(regs.weight_address(target, value) | 0x2)
+
+    for register in (regs.ID, regs.STATUS, regs.BC0_ERRORS, regs.L1A_ACCEPTED, regs.L1A_DROPPED,
+                     regs.CROSSING, regs.CONFIG):
+        s.case.write(register, 0xFFFF_FFFF)
+        s.read(register)
+    for unmapped in (0x0030, 0x003C, 0x1000, 0x1FFC, 0x4000, 0x8000, 0xFFFC):
+        s.case.write(unmapped, 0xA5A5_A5A5)
+        s.read(unmapped)
+
+    s.case.write(regs.GHOST, 0x1234_5620, strobe=0x1)
+    s.case.write(regs.GHOST, 0x0000_FF00, strobe=0x2)
+    s.read(regs.GHOST)
+    s.case.write(regs.LATENCY, 0x0000_0007, strobe=0x2)
+    s.case.write(regs.LATENCY, 0x0000_0050, strobe=0x0)
+    s.case.write(regs.LATENCY, 0x0000_0007, strobe=0x1)
+    s.read(regs.LATENCY)
+    s.case.write(regs.TRIGGER, 0xFFFF_FFFF, strobe=0x2)
+    s.read(regs.TRIGGER)
+    read_back(s, [regs.ID | 0x1, regs.CTRL | 0x3, regs.STRETCH, regs.CONFIG])
+    s.end(s.crossing_at(s.case.bus) + 30)
+
+
+# Resets alone, together and during weight accesses
+
+def resets(s):
+    loaded = sorted(s.case.weights) or [(2, 480)]
+    restore = [(regs.LATENCY, 20), (regs.STRETCH, 1), (regs.GHOST, 12)]
+    busy_traffic(s, 2, 110)
+    s.l1a([40, 60])
+
+    start = s.cycle(100)
+    s.case.reset(start, 6, core=False, reg=True)
+    s.case.bus = start + 6
+    read_back(s, [regs.CTRL, regs.LATENCY, regs.STRETCH, regs.TRIGGER, regs.GHOST])
+    for address, value in restore:
+        s.case.write(address, value)
+    s.case.write(regs.CTRL, 1)
+    crossing = s.crossing_at(s.case.bus)
+    busy_traffic(s, crossing, crossing + 40)
+    crossing += 40
+
+    for core_length, reg_length, stagger in ((4, 0, 0), (20, 0, 0), (0, 6, 0), (4, 6, 0), (4, 6, 3), (9, 10, 5)):
+        start = s.cycle(crossing + 4) + (stagger & 1)
+        if reg_length:
+            s.case.reset(start - stagger, reg_length, core=False, reg=True)
+        if core_length:
+            s.core_reset(start, core_length)
+        end = max(start + core_length, start - stagger + reg_length)
+        end += end & 1
+        if core_length >= 20 and not reg_length:
+            s.case.read(regs.STATUS, at=start + 6)
+            s.read(regs.LATENCY)
+        s.case.bus = max(s.case.bus, end)
+        s.read(regs.STATUS if reg_length else regs.LATENCY)
+        if core_length:
+            partition, address = s.case.access_random.choice(loaded)
+            s.read(regs.weight_address(partition, address))
+        if reg_length:
+            for address, value in restore:
+                s.case.write(address, value)
+            s.case.write(regs.CTRL, 1)
+        if core_length:
+            s.rebase(s.case.bus + 4)
+            s.case.pulse_bc0(s.bc0)
+            crossing = 2
+        else:
+            crossing = s.crossing_at(s.case.bus) + 1
+        busy_traffic(s, crossing, crossing + 30)
+        s.l1a([crossing + 25])
+        crossing += 50
+        busy_traffic(s, crossing - 10, crossing)
+
+    spare = [(1, 500 + k) for k in range(12)]
+    for partition, address in spare:
+        s.case.write(regs.weight_address(partition, address), 0x0101_0101 * (address & 0xF))
+    for kind in ("W", "R"):
+        for k, (partition, address) in enumerate(spare):
+            target = regs.weight_address(partition, address)
+            begin = s.case.bus + 4
+            s.core_reset(begin + k, 4)
+            if kind == "W":
+                s.case.write(target, 0x5A00_0000 | k, at=begin)
+            else:
+                s.case.read(target, at=begin)
+            s.read(target)
+            s.read(regs.weight_address(*spare[(k + 1) % len(spare)]))
+            s.case.write(target, 0x0101_0101 * (address & 0xF))
+            s.read(target)
+
+    s.rebase(s.case.bus + 6)
+    s.case.pulse_bc0(s.bc0)
+    busy_traffic(s, 2, 40)
+    for partition, address in loaded:
+        s.read(regs.weight_address(partition, address))
+    counters(s)
+    s.end(s.crossing_at(s.case.bus) + 20)
+
+
+# Run cleared and set again
+
+def run_toggle(s):
+    busy_traffic(s, 2, 480)
+    s.l1a([40, 120, 200, 260])
+    clear = s.case.write(regs.CTRL, 0, at=s.cycle(300))
+    s.l1a([310, 320, 330], counted=False)
+    s.case.write(regs.CTRL, 1, at=s.cycle(350))
+    counters(s, 360)
+    s.l1a([375, 392, 410, 425, 440, 470, 476])
+    counters(s, 480)
+    s.end(500)
+    return {"run_cleared_cycle": clear.start}
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    stretch_one = [(regs.STRETCH, 0)]
+    build("workload", 9000, 1, [], workload)
+    build("boundaries", 3000, 2, [], boundaries)
+    build("back_to_back", 4500, 3, stretch_one, back_to_back)
+    build("templates", 4000, 4, [], templates)
+    build("l1a_limits", 2500, 5, [(regs.LATENCY, 212)], l1a_limits)
+    build("orbit", 17000, 6, [], orbit)
+    build("bc0", 9500, 7, [], bc0, run=False)
+    build("axi", 2000, 8, stretch_one, axi)
+    build("resets", 6500, 9, [(regs.LATENCY, 20), (regs.STRETCH, 1), (regs.GHOST, 12)], resets)
+    build("run_toggle", 2500, 10, [], run_toggle)
+
+
+if __name__ == "__main__":
+    main()
