@@ -3,8 +3,9 @@
 // A template qualifies when it is enabled and its layer count reaches the
 // threshold, and a count of zero then marks one that does not. Every template
 // is ranked against every other on this count, the lower template winning a
-// tie, so the winner comes out one-hot without a compare tree. The winner's mask is rebuilt from the nearest-hit codes with
-// constant window bounds, off the ranking path.
+// tie, so the winner comes out one-hot without a compare tree. The winner's
+// mask is rebuilt from the nearest-hit codes with constant window bounds, off
+// the ranking path.
 
 module best_template
   import clct_pkg::*;
@@ -29,6 +30,7 @@ module best_template
 
   assign prompt = match_i.prompt;
   assign displaced = match_i.displaced;
+
   // Qualification
   for (genvar tmpl = 0; tmpl < N_TEMPLATES; tmpl++) begin : g_qualify
     assign count[tmpl] = (tmpl_en_i[tmpl] && match_i.count[tmpl] >= min_count_i) ? match_i.count[tmpl] : '0;

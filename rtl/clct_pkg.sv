@@ -2,7 +2,7 @@
 
 package clct_pkg;
 
-  localparam int N_TEMPLATES = 6;
+  localparam int N_TEMPLATES = 4;
 
   // Chamber and partition geometry
   localparam int N_LAYERS = 6;
