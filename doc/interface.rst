@@ -242,9 +242,11 @@ Responses
      - SLVERR, no effect
    * - write of ``LATENCY`` whose new ``L`` lies outside 8 to 212
      - SLVERR, ``L`` unchanged
+   * - write of ``LATENCY`` with ``s_axi_wstrb[0]`` clear
+     - OKAY, ``L`` unchanged
    * - weight write with ``s_axi_wstrb`` other than 4'b1111
      - SLVERR, word unchanged
-   * - weight access cut off by a core reset
+   * - weight access cut off by a core reset, whether or not it had reached the core
      - SLVERR (a write may or may not have reached the word; a read returns 0)
    * - any access to an unmapped address
      - SLVERR, read data 0
@@ -252,7 +254,7 @@ Responses
 Ordering and collisions
 =======================
 
-* The slave takes one write (address and data together) and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` rise together once both valids are high and no write response is waiting. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until taken.
+* The slave takes one write (address and data together) and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` are registered and rise together, one ``reg_clk`` cycle after both valids are high, when no write response is waiting. ``s_axi_arready`` is registered in the same way. A plain register access is answered in the cycle after it is accepted. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until taken.
 * A read and a write of the same plain register accepted in the same cycle: the read returns the value from before the write.
 * Weight accesses go to the core one at a time. A read and a write accepted in the same cycle are served write first, so a read of the same word returns the new value.
 * A weight write and a lookup of the same word in the same core cycle: the lookup returns the new word (bypass).

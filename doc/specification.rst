@@ -67,7 +67,7 @@ For layer ``l`` let ``d = l - 2`` (layer 2 is the key layer). The window's half-
     h = min(5, 1 + ((w + 1) * |d|) / 2)       integer division
     c = 0 for prompt, c = d for displaced
 
-and the window is the offsets ``c - h`` to ``c + h``, cut to -5 to +5. The prompt windows are centred on the key. The displaced windows lean by one half-strip per layer, which suits tracks that do not point back to the interaction region.
+and the window is the offsets ``c - h`` to ``c + h``, cut to -5 to +5. The prompt windows are centred on the key. Note that a straight track at half-strip ``h`` scores six layers with template 0 at keys ``h - 1``, ``h`` and ``h + 1``, so the lower-key rule reports it at key ``h - 1`` with offsets of +1, and the fit restores its position (``8h`` eighths). The displaced windows lean by one half-strip per layer, which suits tracks that do not point back to the interaction region.
 
 .. list-table:: Windows for ``N_TEMPLATES = 8`` (lowest to highest offset, layers 0 to 5)
    :header-rows: 1
@@ -223,7 +223,7 @@ L1 buffer and readout
 
 Buffer SRAM ``i`` holds partition ``i``'s two words of frame ``f`` at address ``{slot, index}`` with ``slot = f mod 256`` and index 0 for the best. Every frame is written, valid or not, so a frame in which ``run_active`` was clear holds zeros.
 
-An L1A sampled in the frame ``f`` of crossing ``c`` is ignored while ``run_active`` is clear. Otherwise it requests frame ``f - L`` and crossing ``(c - L) mod 3564``, where ``L`` is ``LATENCY`` (8 to 212). When ``f < L`` the requested frame was never written since the core reset and its eight words read as zero. The L1A queue holds 8 requests, counting the one being read out. A request that finds room is accepted: it is counted in ``L1A_ACCEPTED`` and numbered in its header. A request that finds the queue full is dropped: it is counted in ``L1A_DROPPED`` only, and takes no header number. Both counters saturate at 65535.
+An L1A sampled in the frame ``f`` of crossing ``c`` is ignored while ``run_active`` is clear. Otherwise it requests frame ``f - L`` and crossing ``(c - L) mod 3564``, where ``L`` is ``LATENCY`` (8 to 212). When ``f < L`` the requested frame was never written since the core reset and its eight words read as zero. The L1A queue holds 8 requests, counting the one being read out until its last word is on the pins. A request that finds room is accepted: it is counted in ``L1A_ACCEPTED`` and numbered in its header. A request that finds the queue full is dropped: it is counted in ``L1A_DROPPED`` only, and takes no header number. Both counters saturate at 65535.
 
 Each request is read out as nine words on ``ro_data_o`` with ``ro_valid_o`` high: a header and then the words of SRAM 0 index 0, SRAM 0 index 1, SRAM 1 index 0, and so on to SRAM 3 index 1. Requests in the queue follow each other with no idle cycle. The header of a request that finds the queue empty is on the pins at most 6 cycles after its frame. ``ro_data_o`` is zero when ``ro_valid_o`` is low.
 

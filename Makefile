@@ -1,0 +1,93 @@
+# Lipari-CLCT build, flow and checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+# Every tool run is pinned to the same thread count, so runs repeat exactly.
+THREADS := 8
+export NUM_CORES := $(THREADS)
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+STAGE := flow/common/stage.sh
+
+# An OpenROAD stage with its log in build/: run_stage SCRIPT LOG
+run_stage = $(OPENROAD) -log $(2) $(1) > /dev/null || { tail -n 40 $(2); exit 1; }
+
+# Sources as a design description lists them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+SLICE := build/clct_slice
+TOP := build/lipari_clct
+
+.PHONY: all cases kit synth-slice synth-top slice-floorplan slice-place slice-abstract
+all: slice-abstract synth-top
+
+# Model test cases
+cases:
+	python3 model/gen_cases.py
+
+# Run-time SRAM views
+kit:
+	$(STAGE) build/kit/kit.hash flow/common/kit_views.sh -- flow/common/kit_views.sh build/kit
+
+# Synthesis
+synth-slice:
+	$(STAGE) $(SLICE)/synth.hash designs/clct_slice.json $(call design_files,clct_slice) \
+	  flow/common/synth.sh flow/common/synth.mk flow/clct_slice/config.mk constraints/clct_slice.sdc -- \
+	  flow/common/synth.sh clct_slice flow/clct_slice/config.mk
+
+synth-top: kit
+	$(STAGE) $(TOP)/synth.hash designs/lipari_clct.json $(call design_files,lipari_clct) build/kit/kit.hash \
+	  flow/common/synth.sh flow/common/synth.mk flow/common/synth_lipari_clct.mk -- \
+	  flow/common/synth.sh lipari_clct flow/common/synth_lipari_clct.mk
+
+# Partition flow
+SLICE_SDC := constraints/clct_slice_func.sdc constraints/clct_slice.sdc
+
+slice-floorplan: synth-slice
+	$(STAGE) $(SLICE)/floorplan.hash $(SLICE)/synth.hash flow/common/kit.tcl flow/common/scan_swap.tcl \
+	  flow/clct_slice/floorplan.tcl -- \
+	  $(call run_stage,flow/clct_slice/floorplan.tcl,$(SLICE)/floorplan.log)
+
+slice-place: slice-floorplan
+	$(STAGE) $(SLICE)/place.hash $(SLICE)/floorplan.hash $(SLICE_SDC) flow/common/kit.tcl \
+	  flow/common/read_constraints.tcl flow/common/check_placed.tcl flow/clct_slice/place.tcl -- \
+	  $(call run_stage,flow/clct_slice/place.tcl,$(SLICE)/place.log)
+
+# Views of the hardened partition, one OpenROAD session per corner
+slice-abstract: slice-place
+	$(STAGE) $(SLICE)/abstract.hash $(SLICE)/place.hash $(SLICE_SDC) flow/common/kit.tcl \
+	  flow/clct_slice/abstract.tcl -- \
+	  bash -c 'for corner in slow typical fast; do \
+	    CORNER=$$corner $(call run_stage,flow/clct_slice/abstract.tcl,$(SLICE)/abstract_$$corner.log); done'
+
+# Top level
+-include flow/lipari_clct/lipari_clct.mk
+
+# Tests
+.PHONY: test test-model test-bench-slice test-bench-top test-slice-flow test-early-slice test-early-top \
+  test-floorplan
+test: test-model test-bench-slice test-bench-top test-slice-flow test-early-slice test-early-top test-floorplan
+
+test-model:
+	python3 -m pytest -q model/tests
+
+test-bench-slice:
+	signoff run signoff/clct_slice.toml -j $(THREADS) --only lock,design,bench --out build/signoff/clct_slice.bench
+
+test-bench-top:
+	signoff run signoff/lipari_clct.toml -j $(THREADS) --only lock,design,bench --out build/signoff/lipari_clct.bench
+
+test-slice-flow: slice-place
+
+test-early-slice: slice-place
+	signoff run signoff/clct_slice.toml -j $(THREADS) --early $(SLICE)/placed.odb
+
+test-early-top: synth-top
+	signoff run signoff/lipari_clct.toml -j $(THREADS) --early $(TOP)/synth.v
+
+test-floorplan: slice-place
+	$(OPENROAD) scripts/check_floorplan.tcl

@@ -1,0 +1,23 @@
+# lipari_clct constraints for placement and repair: functional clocks, test pins free
+
+create_clock -name core_clk -period 12.475 [get_ports core_clk]
+create_clock -name reg_clk -period 24.95 [get_ports reg_clk]
+
+# Test pins
+# Unlike the modes, the flow leaves scan_en and test_mode free, so that the
+# scan enable and the reset bypass get buffer trees and their paths are timed.
+set_input_delay 0.0 -clock core_clk [get_ports {scan_en test_mode}]
+# scan_en and test_mode change only for scan shift, whose period is 50 ns, and
+# the shift mode times them at that period. Here they get half of it, since
+# their trees reach every flop of the die.
+set_max_delay 25.0 -from [get_ports {scan_en test_mode}]
+
+# Resets
+# With test_mode free the reset pins reach every flop of their domain through
+# the reset_sync bypass, so they take the shift mode's bound. The zero input
+# delays only give the timer a start.
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
+set_max_delay 25.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+# Hold is meaningless for an asynchronous pin sampled by a synchronizer.
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]

@@ -1,0 +1,14 @@
+run,date,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cells,notes
+slice-synth-1,2026-12-24,clct_slice,synthesis,,,,,,265080,45857,"first synthesis at N_TEMPLATES = 6 (ABC delay script, no adder map, -noabc)"
+slice-synth-n4,2026-12-24,clct_slice,synthesis,,,,,,239994,40957,"copy of the same RTL with N_TEMPLATES = 4"
+slice-synth-n8,2026-12-24,clct_slice,synthesis,,,,,,299147,53235,"copy of the same RTL with N_TEMPLATES = 8; over the size check's 48,000 cells"
+slice-synth-stock,2026-12-24,clct_slice,synthesis,,,,,,231000,27076,"N_TEMPLATES = 6 with the stock ABC script and adder map"
+slice-place-1,2026-12-24,clct_slice,placement,1.508,0.000,-0.006,1.17,,302818,46479,"ideal clocks, repair_design only; overflow column is the placer's congestion estimate"
+slice-place-stock,2026-12-24,clct_slice,placement,-0.544,-5.657,-0.006,1.22,,281797,,"stock synthesis settings, same flow as slice-place-1"
+slice-place-2,2026-12-24,clct_slice,placement,1.027,0.000,0.097,0,,291198,43385,"newer RTL, port buffers; global route of this database: no overflow; scan enable found unbuffered"
+slice-place-3,2026-12-24,clct_slice,placement,-1.315,-126.515,0.044,,,302670,44808,"newer RTL (42,010 cells at synthesis), scan enable free in the flow; layer threshold now reaches best_template from the port"
+top-synth-1,2026-12-24,lipari_clct,synthesis,,,,,,288828,41643,"own logic only, partitions as black boxes, SRAMs excluded"
+slice-synth-2,2026-12-24,clct_slice,synthesis,,,,,,233000,37141,"N_TEMPLATES = 4 in the RTL"
+slice-place-4,2026-12-24,clct_slice,placement,-0.043,-0.068,0.044,,,268309,38598,"N_TEMPLATES = 4, repair_timing at placement; 209 pins over the slew limit in constant ghost-filter cones"
+slice-synth-3,2026-12-24,clct_slice,synthesis,,,,,,223179,35172,"N_TEMPLATES = 4, constants optimized across the kept boundaries"
+slice-place-5,2026-12-24,clct_slice,placement,0.054,0.000,0.044,1.17,,257419,36580,"N_TEMPLATES = 4; 3,824 scan flops, 1 clock gate, core 811.90 x 609.28 um; no slew, capacitance or fanout violation"

@@ -1,0 +1,62 @@
+# lipari_clct, the top level with four hardened partitions and eight SRAMs
+include = "signoff/lipari_clct.limits.toml"
+design = "designs/lipari_clct.json"
+
+# Both clocks come from one PLL, and every second core_clk edge is a reg_clk edge.
+related_clocks = [["core_clk", "reg_clk"]]
+
+[files]
+synth = "build/lipari_clct/synth.v"
+odb = "build/lipari_clct/placed.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lipari_clct_func.sdc", "constraints/lipari_clct.sdc", "constraints/lipari_clct_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lipari_clct_shift.sdc", "constraints/lipari_clct.sdc", "constraints/lipari_clct_scan.sdc"]
+
+# The flow reads the run-time LEF copy, whose input pins carry antenna gate area.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "clct_slice"
+lef = "build/clct_slice/abstract/clct_slice.lef"
+lib = { slow = "build/clct_slice/abstract/clct_slice_slow.lib", typical = "build/clct_slice/abstract/clct_slice_typical.lib", fast = "build/clct_slice/abstract/clct_slice_fast.lib" }
+
+[[timing.macro_pin]]
+name = ["u_wram*/u_macro/addr0*", "u_wram*/u_macro/addr1*", "u_wram*/u_macro/wmask0*",
+        "u_bram*/u_macro/addr0*", "u_bram*/u_macro/addr1*", "u_bram*/u_macro/wmask0*"]
+reason = "the SRAM's Liberty asks 0.04 ns of slew on its address and mask pins, which no sky130_fd_sc_hd cell meets at any load; the pins are held to the constraints' max transition"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by the two-flop reset_sync of its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses reset_sync, so the tester drives every flop's reset from the pin and holds it steady while shifting"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after synthesis and stitches the chains later"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]"]
+reason = "the top's own chains are read once the flow stitches them"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]"]
+reason = "the top's own chain outputs are tied low until the flow stitches them"
