@@ -1,4 +1,4 @@
-# clct_slice clocks and interfaces, read after the mode's file that sets core_period and the case analysis
+# clct_slice clocks and interfaces, read after the mode's file
 
 source /opt/signoff/sdc.tcl
 
@@ -22,6 +22,7 @@ if {![info exists abstract_views]} {
 set_load 0.020 [all_outputs]
 set_max_transition 1.5 [current_design]
 
+# Port budgets, against the mean clock arrival at the registers
 set outside [at_mean_arrival core_clk]
 
 # Hit window and controls from the top's flops

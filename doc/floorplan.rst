@@ -22,40 +22,40 @@ Stack from south to north
      - contents
      - how the height is set
    * - south band
-     - SOUTH_H
+     - 106.08
      - ``hit_capture``, ``hit_stretcher``
      - their cell area after the scan swap at 50% over the partition row's width
    * - partition row
-     - SLICE_H
+     - 620.16
      - ``u_slice0`` to ``u_slice3``, R0
      - the partition's abstract
    * - band A
-     - BAND_A_H
+     - 123.64
      - ``fit_unit`` of each column, lookup addresses, clock trunk
-     - track budget, at least 110 um, then the SRAM row rule
+     - track budget, at least 120 um, then the SRAM row rule
    * - weight SRAM row
      - 416.54
      - ``u_wram0`` to ``u_wram3``, MX (FS)
      - the macro
    * - band B
-     - BAND_B_H
+     - 80.26
      - ``weight_port``, buffer write addresses
-     - track budget, at least 55 um, then the SRAM row rule
+     - track budget, at least 76 um, then the SRAM row rule
    * - buffer SRAM row
      - 416.54
      - ``u_bram0`` to ``u_bram3``, R0
      - the macro
    * - north band
-     - NORTH_H
+     - 91.82
      - buffer read data registers of ``l1_buffer``
-     - track budget, at least 80 um, then the 2:1 outline
+     - track budget, at least 90 um, then the 2:1 outline
 
-Both SRAM rows have their top edge 0.8 um above a multiple of 6.9 um. An earlier design in this kit routed the macro's pins cleanly at that offset and overflowed at 2.5 and 3.6 um, so bands A and B grow from their least height to the next such place. For the weight row this gives DETAIL_A.
+Both SRAM rows have their top edge 0.8 um above a multiple of 6.9 um. The sign-off tool's notes on closing (section "sky130hd at size") report that this macro routed with its top edge at that offset and overflowed at 2.5 and 3.6 um, so bands A and B grow from their least height to the next such place. For the weight row this gives a top edge at 1,277.30 um in the die (6.9 x 185 + 0.8) and band A 123.64 um, and for the buffer row a top edge at 1,774.10 um (6.9 x 257 + 0.8) and band B 80.26 um.
 
 Columns
 =======
 
-Each weight and buffer SRAM sits over its partition, so that a column's lookup, fit and buffer write stay within its own width. The column pitch is the larger of two: a partition plus the 40 um channel that the statement of work allows, and an SRAM plus the 60 um gap that its pins need. With the current abstract the partition is SLICE_W um wide, so the partition pitch (PITCH um) is the larger, the SRAMs are centred over their partitions, and the gaps between them are GAP um wide. A partition narrower than 703 um would turn this around: the SRAMs would keep 60 um gaps and the partitions would be centred under them with 40 um channels.
+Each weight and buffer SRAM sits over its partition, so that a column's lookup, fit and buffer write stay within its own width. The column pitch is the larger of two: a partition plus the 40 um channel that the statement of work allows, and an SRAM plus the 60 um gap that its pins need. With the current abstract the partition is 821.10 um wide, so the partition pitch (860.66 um) is the larger, the SRAMs are centred over their partitions, and the gaps between them are 177.56 um wide. A partition narrower than 703 um would turn this around: the SRAMs would keep 60 um gaps and the partitions would be centred under them with 40 um channels.
 
 The west margin is 150 um wide and holds the clock roots, the reset synchronizers, ``axi_regs`` and the scan and AXI pins. The east margin holds ``ghost_sort``, the L1A queue, the readout sequencer and the output registers next to their pins, and takes what the 2:1 outline leaves, at least 100 um.
 
@@ -65,17 +65,17 @@ The west margin is 150 um wide and holds the clock roots, the reset synchronizer
    * - figure
      - value
    * - die
-     - DIE
+     - 3,731.98 x 1,876.80 um
    * - core
-     - CORE
+     - 3,709.90 x 1,855.04 um (2:1)
    * - core offset in the die
      - 11.04 um (24 sites) west and east, 10.88 um (4 rows) south and north
    * - channels between partitions
-     - CHANNELS
+     - 39.56 um (three)
    * - gaps between SRAMs
-     - GAPS
+     - 177.56 um (three in each row)
    * - west margin, east margin
-     - MARGINS
+     - 150.00 um, 156.82 um
 
 Orientation and track budget
 ============================
@@ -111,24 +111,24 @@ The budget counts the nets that run along a band or through a gap and sets them 
      - use
    * - band A, at the east end
      - 128 fit words to ``ghost_sort``, 42 weight bypass (port-0 address, data and write), about 8 control: 178
-     - BAND_A_TRACKS in the band, 46 over the weight row
-     - BAND_A_USE
+     - 214 in the band, 46 over the weight row
+     - 68%
    * - band B, beside ``weight_port``
      - 42 weight port-0 bus, 64 of the 128 weight read data, 10 buffer write address and select, 40 buffer read addresses and selects: about 156
-     - BAND_B_TRACKS in the band, 92 over both SRAM rows
-     - BAND_B_USE
+     - 139 in the band, 92 over both SRAM rows
+     - 68%
    * - north band
      - 128 buffer read data, 8 ``addr1[1:0]``, 4 ``csb1``: 140
-     - NORTH_TRACKS in the band, 46 over the buffer row
-     - NORTH_USE
+     - 159 in the band, 46 over the buffer row
+     - 68%
    * - weight gap
      - 7 lookup addresses, 32 buffer write data, 9 port-0 address and controls of the next SRAM, 42 weight bypass in one of the three gaps, clock: at most 91
-     - GAP_TRACKS
-     - GAP_USE
+     - 556 (177.56 um)
+     - 16%
    * - buffer gap
      - 5 read addresses, 9 write address and controls, ``csb1``, clock: about 17
-     - GAP_TRACKS
-     - under 10%
+     - 556 (177.56 um)
+     - under 5%
    * - channel between partitions
      - clock and a few controls from band A to the south band
      - 124 (40 um)

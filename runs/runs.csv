@@ -11,4 +11,5 @@ top-synth-1,2026-12-24,lipari_clct,synthesis,,,,,,288828,41643,"own logic only, 
 slice-synth-2,2026-12-24,clct_slice,synthesis,,,,,,233000,37141,"N_TEMPLATES = 4 in the RTL"
 slice-place-4,2026-12-24,clct_slice,placement,-0.043,-0.068,0.044,,,268309,38598,"N_TEMPLATES = 4, repair_timing at placement; 209 pins over the slew limit in constant ghost-filter cones"
 slice-synth-3,2026-12-24,clct_slice,synthesis,,,,,,223179,35172,"N_TEMPLATES = 4, constants optimized across the kept boundaries"
-slice-place-5,2026-12-24,clct_slice,placement,0.054,0.000,0.044,1.17,,257419,36580,"N_TEMPLATES = 4; 3,824 scan flops, 1 clock gate, core 811.90 x 609.28 um; no slew, capacitance or fanout violation"
+slice-place-5,2026-12-24,clct_slice,placement,0.054,0.000,0.044,0,,257419,36580,"N_TEMPLATES = 4; 3,824 scan flops, 1 clock gate, core 811.90 x 609.28 um; no slew, capacitance or fanout violation; global route on met1 to met4 without overflow, 1.91 m"
+top-synth-2,2026-12-24,lipari_clct,synthesis,,,,,,288982,41578,"own logic only, constants optimized across the kept boundaries"

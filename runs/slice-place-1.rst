@@ -115,4 +115,6 @@ The stage's own checks were each run once on a spoiled copy of the run 2 databas
 
 An earlier draft of the stage also failed the supply check on its own, because ``repair_design`` buffers joined no supply net, and ``global_connect`` now follows detailed placement.
 
-Not run: clock tree, routing and extraction, so hold and the port budgets rest on ideal clocks. The global route without overflow was run on the run 2 database only.
+A global route of the run 5 database also found no overflow (met1 70%, met4 26% of the tracks, 1.91 m of wire).
+
+Not run: clock tree, detailed routing and extraction, so hold and the port budgets rest on ideal clocks.

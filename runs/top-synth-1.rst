@@ -33,4 +33,6 @@ The stretcher alone (960 three-bit counters with their reload logic) is half of 
 
 The first netlist did not load in OpenSTA (``[ERROR STA-0171] build/lipari_clct/synth.v line 267085, syntax error``): Yosys had written the black box's own local parameters (``LOAD_EDGE``, ``key``, ``layer``) onto each ``clct_slice`` instance. The synthesis script now writes black-box instances without parameters, which is what the hardened block takes.
 
-Not run: placement of the top, and timing of its netlist.
+With constants carried across the kept module boundaries (run top-synth-2) the top's own logic is 41,578 cells and 288,982 um2, in 45 s.
+
+Not run here: placement of the top, and timing of its netlist.

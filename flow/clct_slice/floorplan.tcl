@@ -14,8 +14,8 @@ puts "floorplan: [llength $clock_gates] clock gates"
 
 # Core size
 # A 4:3 core at 50% utilization of the cells after the scan swap, in whole
-# sites and rows. With N_TEMPLATES = 6 the first synthesis measured 287,376 um2
-# of cells, so the core holds 574,752 um2: 875.38 x 655.52 um.
+# sites and rows. With N_TEMPLATES = 4 the scan netlist measured 247,102 um2
+# of cells, so the core holds 494,204 um2: 811.90 x 609.28 um.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -37,10 +37,7 @@ initialize_floorplan -site unithd \
   -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
 source $platform_dir/make_tracks.tcl
 
-# Pins
-# Hits go along the south edge in strip order: half-strip k's six layers
-# (bits k, 50 + k, ..., 250 + k) side by side, so that every half-strip's bits
-# lie under the keys that read them. The static controls follow at the east end.
+# Pin helpers
 proc port_names {pattern} {
   set names {}
   foreach port [get_ports $pattern] {
@@ -57,6 +54,10 @@ proc met3_track {y} {
   return [expr {0.34 + 0.68 * round(($y - 0.34) / 0.68)}]
 }
 
+# South pins
+# Hits go along the south edge in strip order: half-strip k's six layers
+# (bits k, 50 + k, ..., 250 + k) side by side, so that every half-strip's bits
+# lie under the keys that read them. The static controls follow at the east end.
 set layers 6
 set strips [expr {[llength [get_ports hits_i*]] / $layers}]
 set controls [concat frame_i rst_n \
@@ -80,8 +81,9 @@ foreach name $controls {
   set x [expr {$x + $control_pitch}]
 }
 
-# Candidates leave from the north edge around the clock pin in its middle,
-# bit 0 at the west, toward the weight SRAM's lookup port above the slice.
+# North pins
+# Candidates leave around the clock pin in the middle of the edge, bit 0 at
+# the west, toward the weight SRAM's lookup port above the partition.
 set candidates [port_names cand_o*]
 set candidate_pitch 4.6
 set half [expr {[llength $candidates] / 2}]
@@ -94,7 +96,7 @@ for {set index 0} {$index < [llength $candidates]} {incr index} {
     -location [list [expr {$middle + $offset * $candidate_pitch}] $north] -pin_size {0.28 1.0}
 }
 
-# Test pins on the west edge, toward the chip's scan pins
+# West pins, toward the chip's scan pins
 set test_pins [concat scan_en test_mode \
   [port_names scan_in*] [port_names scan_out*]]
 set y [met3_track [expr {$die_height / 2}]]
@@ -103,6 +105,7 @@ foreach name $test_pins {
   set y [expr {$y + 2.72}]
 }
 
+# Every port must have its pin here, or the placer would put it anywhere.
 foreach bterm [$block getBTerms] {
   if {[llength [$bterm getBPins]] == 0} {
     error "floorplan: port [$bterm getName] has no pin"
@@ -115,8 +118,8 @@ tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 # Power grid
 # met1 rails and met4 straps. The straps are the block's supply pins, which the
 # top joins from its met5 straps. A strap pair every 54.28 um (twice the
-# platform's pitch) keeps met4 free for signals and still drops under a
-# millivolt along the rails.
+# platform's pitch) keeps met4 free for signals. By hand estimate the rails
+# still drop well under a millivolt between straps.
 add_global_connection -net VDD -pin_pattern {^VPWR$} -power
 add_global_connection -net VDD -pin_pattern {^VPB$}
 add_global_connection -net VSS -pin_pattern {^VGND$} -ground

@@ -1,5 +1,4 @@
-# Checks on a placed database that stop the flow: unconstrained endpoints and
-# other setup faults, illegal or unplaced macros, and supply pins off the grid
+# Checks that stop the flow on a placed database
 
 set block [ord::get_db_block]
 

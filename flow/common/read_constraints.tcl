@@ -1,6 +1,7 @@
-# Read a mode's SDC files, listed in sdc_files, and stop on any warning.
+# A mode's SDC files, listed in sdc_files
+
 # OpenSTA only warns when a name matches nothing, and such a constraint would
-# be lost without a trace.
+# be lost without a trace, so every warning stops the flow here.
 
 utl::redirectStringBegin
 set read_failed [catch {

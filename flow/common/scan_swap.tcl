@@ -1,7 +1,4 @@
-# Replace every flop by its scan twin (sky130_fd_sc_hd__dfxtp_1 by sdfxtp_1,
-# edfxtp_1 by sedfxtp_1 and so on), keeping its name and connections.
-# Until the chains are stitched, SCE is tied to scan_en and SCD to the flop's
-# own output, so a shift cycle holds every flop.
+# Scan twins for every flop (dfxtp_1 to sdfxtp_1, edfxtp_1 to sedfxtp_1)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -17,6 +14,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# dbInst swapMaster refuses masters with more pins, so each flop is rebuilt
+# under its own name.
 foreach flop $flops {
   set name [$flop getName]
   set master_name [[$flop getMaster] getName]
@@ -41,6 +40,8 @@ foreach flop $flops {
   if {$output == "NULL" || [$output getNet] == "NULL"} {
     error "scan swap: $name drives nothing"
   }
+  # Until the chains are stitched, SCE goes to scan_en and SCD to the flop's
+  # own output, so a shift cycle holds every flop.
   [$scan_flop findITerm SCE] connect $scan_enable
   [$scan_flop findITerm SCD] connect [$output getNet]
 }

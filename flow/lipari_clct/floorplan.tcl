@@ -16,6 +16,14 @@ proc dbu {um} { return [ord::microns_to_dbu $um] }
 # scan area.
 source flow/common/scan_swap.tcl
 
+# Tie cells
+# Yosys shares one tie cell among many constant inputs, such as the
+# partitions' hit bits beyond the chamber's edge. Each input gets its own so
+# that no constant runs across the die.
+set tie_library [get_name [get_property [lindex [get_lib_cells */sky130_fd_sc_hd__conb_1] 0] library]]
+repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/HI
+
 # Macro sizes
 set slice_master [$db findMaster clct_slice]
 set sram_master [$db findMaster $sram_name]

@@ -7,6 +7,12 @@ source flow/common/read_constraints.tcl
 source $platform_dir/setRC.tcl
 file mkdir build/lipari_clct/reports
 
+# Repair settings
+# scan_en reaches every flop of the die. Slew repair alone strung it into a
+# chain of 40 buffers (34 ns), and a fanout bound makes repair_design build
+# it as a tree instead.
+set_max_fanout 24 [current_design]
+
 # Global placement
 # The bands were sized for half their area in cells. Taps and repair buffers
 # come on top, so the local target density leaves them room: at 0.50 the
