@@ -64,6 +64,12 @@ slice-abstract: slice-place
 	  bash -c 'for corner in slow typical fast; do \
 	    CORNER=$$corner $(call run_stage,flow/clct_slice/abstract.tcl,$(SLICE)/abstract_$$corner.log); done'
 
+# Picture of the placed partition for the documents
+.PHONY: slice-picture
+slice-picture: slice-place
+	$(OPENROAD) flow/clct_slice/picture.tcl
+	$(PYTHON_EXE) flow/common/picture.py $(SLICE)/reports/picture.tsv doc/clct_slice_placed.png
+
 # Top level
 -include flow/lipari_clct/lipari_clct.mk
 
@@ -86,7 +92,7 @@ test-slice-flow: slice-place
 test-early-slice: slice-place
 	signoff run signoff/clct_slice.toml -j $(THREADS) --early $(SLICE)/placed.odb
 
-test-early-top: synth-top
+test-early-top: synth-top slice-abstract
 	signoff run signoff/lipari_clct.toml -j $(THREADS) --early $(TOP)/synth.v
 
 test-floorplan: slice-place

@@ -27,9 +27,60 @@ Sizes
    * - partitions
      - 4 (``u_slice0`` to ``u_slice3``), 40 key half-strips each
    * - templates ``N_TEMPLATES``
-     - 4 to 8, set in ``clct_pkg``
+     - 4 (accepted range 4 to 8), set in ``clct_pkg``
    * - SRAMs
      - 4 weight (``u_wram0`` to ``u_wram3``), 4 buffer (``u_bram0`` to ``u_bram3``), 512 x 32 each
+
+Planned and trial sizes
+-----------------------
+
+The statement of work estimates 16,000 cells per partition and 14,000 for the top's own logic, with 6 templates planned. The first synthesis (runs ``slice-synth-1`` and ``top-synth-1``, ABC's delay script, no adder map) disproved both, so the planned sizes are corrected here and nothing was padded or cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - trial synthesis
+     - run
+   * - ``clct_slice``, 6 templates
+     - 16,000 cells
+     - 45,857 cells, 265,080 um2
+     - ``slice-synth-1``
+   * - ``clct_slice``, 4 templates
+     -
+     - 40,957 cells (same RTL), 35,172 cells after constant propagation across the kept module boundaries, 223,179 um2
+     - ``slice-synth-n4``, ``slice-synth-3``
+   * - ``clct_slice``, 8 templates
+     -
+     - 53,235 cells
+     - ``slice-synth-n8``
+   * - ``lipari_clct`` own logic
+     - 14,000 cells
+     - 41,578 cells, 288,982 um2
+     - ``top-synth-2``
+
+We therefore set ``N_TEMPLATES`` to 4, which comes nearest the 16,000-cell estimate. About 23,000 cells of the partition do not scale with the template count: the two ``best_two`` units, ``ghost_filter`` and the input and output registers. In the top, ``hit_stretcher`` alone is 21,557 cells (2,880 counter flops and their next-state logic). The corrected planned sizes are 35,000 cells per partition and 42,000 for the top's own logic, both within the 1.5 times that the sign-off size check allows over the locked ceilings of 32,000 and 28,000.
+
+Partition budgets
+-----------------
+
+The partition's port budgets count from the mean clock arrival at its registers, with a ``sky130_fd_sc_hd__buf_4`` driver and 20 fF load on each port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay (min, max)
+     - output delay (min, max)
+   * - ``hits_i``, ``frame_i``, ``cfg_*``, ``rst_n``
+     - 0.0 ns, 6.0 ns
+     -
+   * - ``cand_o``
+     -
+     - 0.0 ns, 6.0 ns
+
+An input leaves a flop of the south band and passes at most an OR gate and the channel wire: about 0.8 ns of clock-to-output, 0.4 ns of gate and 0.8 ns of buffered wire at the slow corner, 2.0 ns in all, so 6.0 ns outside leaves 6.1 ns inside for the pin's buffer, wire and input register. An output leaves the two-word output register and runs through band A to the weight SRAM's lookup address and the ``fit_unit`` flops, about 2.0 ns of wire and 0.3 ns of SRAM setup. The minimum of 0.0 ns holds both ways because the top clocks its south band after the partition's input registers and its SRAM pins before the output registers.
 
 Link format
 ===========
