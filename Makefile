@@ -74,9 +74,10 @@ slice-picture: slice-place
 -include flow/lipari_clct/lipari_clct.mk
 
 # Tests
-.PHONY: test test-model test-bench-slice test-bench-top test-slice-flow test-early-slice test-early-top \
+.PHONY: test test-model test-bench-slice test-bench-top test-mutants-slice test-mutants-top test-xcheck test-slice-flow test-early-slice test-early-top \
   test-floorplan
-test: test-model test-bench-slice test-bench-top test-slice-flow test-early-slice test-early-top test-floorplan
+test: test-model test-bench-slice test-bench-top test-mutants-slice test-mutants-top test-xcheck test-slice-flow \
+  test-early-slice test-early-top test-floorplan
 
 test-model:
 	python3 -m pytest -q model/tests
@@ -86,6 +87,17 @@ test-bench-slice:
 
 test-bench-top:
 	signoff run signoff/lipari_clct.toml -j $(THREADS) --only lock,design,bench --out build/signoff/lipari_clct.bench
+
+# Mutants follow the benches, which must pass first
+test-mutants-slice: test-bench-slice
+	signoff run signoff/clct_slice.toml -j $(THREADS) --only mutants --out build/signoff/clct_slice.mutants
+
+test-mutants-top: test-bench-top
+	signoff run signoff/lipari_clct.toml -j $(THREADS) --only mutants --out build/signoff/lipari_clct.mutants
+
+# Four-state reset simulation: no control output unknown after reset
+test-xcheck:
+	scripts/xcheck.sh
 
 test-slice-flow: slice-place
 

@@ -74,9 +74,9 @@ Several effects have a bounded but not an exact cycle. The generator never guess
    * - register write or weight write in the core
      - anywhere from the start of the transaction to one cycle after its bound
    * - core reset reaching the core logic
-     - 2 to 4 cycles after ``core_rst_n`` falls or rises
+     - 2 to 4 cycles after ``core_rst_n`` falls or rises, exactly 1 in test mode
    * - register reset reaching the core's settings
-     - 2 to 8 cycles after ``reg_rst_n`` falls
+     - 2 to 8 cycles after ``reg_rst_n`` falls, 1 to 3 in test mode
    * - readout header
      - 1 to 6 cycles after the frame of its L1A, or right after the request ahead of it
    * - core status registers
@@ -98,8 +98,8 @@ Each case ``NAME`` has five files in ``tests/cases``. Each file's first line is 
      - line format
      - meaning
    * - ``NAME.stim``
-     - ``<hits_i, 120 hex digits> <l1a_i> <bc0_i> <core_rst_n> <reg_rst_n>``
-     - pin values for one core cycle, driven shortly after the rising edge that starts it
+     - ``<hits_i, 120 hex digits> <l1a_i> <bc0_i> <core_rst_n> <reg_rst_n> <test_mode>``
+     - pin values for one core cycle, driven shortly after the rising edge that starts it. The bench also reads lines without ``test_mode`` and then drives it low.
    * - ``NAME.axi``
      - ``<start> <W|R|WR> <addr, 4 hex> <data, 8 hex> <strb, 1 hex> <OKAY|SLVERR|ANY> <rdata, 8 hex or x>``
      - one AXI4-Lite transaction, started at the first ``reg_clk`` edge at or after ``start`` or when the previous one has completed. ``WR`` presents a write and a read of one address in the same cycle. A write expects ``x`` as read data.
@@ -113,12 +113,19 @@ Each case ``NAME`` has five files in ``tests/cases``. Each file's first line is 
      - ``key = value``
      - ``cycles`` is the run length. The workload adds the number of crossings, the first and last cycles with phase B hits and the number of L1As.
 
-Every case starts with both resets low for 10 cycles. From the release on, it loads the weight words that its valid candidates look up, writes its settings and ``CTRL.run``, and sends ``bc0_i`` for crossing 0 24 cycles after the bound of the last of these writes. Hits follow from crossing 2. The ``bc0`` case sets ``run`` only after its first crossings. The weights of each word are random per case and add up to about 16 over the hit layers of its mask. The other layers and bits 31:30 carry random values, which the fit must ignore.
+Every case starts with both resets low for 10 cycles. From the release on, it loads the weight words that its valid candidates look up, writes its settings and ``CTRL.run``, and sends ``bc0_i`` for crossing 0 24 cycles after the bound of the last of these writes. Hits follow from crossing 2. The ``bc0`` case sets ``run`` only after its first crossings. The weights of each word are random per case and add up to about 16 over the hit layers of its mask, each at least 1. The other layers and bits 31:30 carry random values, which the fit must ignore. ``scan_en`` is held low in every run, and ``test_mode`` is low except in the test mode part of ``resets``.
+
+Testbench
+=========
+
+Besides comparing the outputs with the case files, the bench checks the pins during resets. ``cand_o`` and the readout must be zero from the third core edge after ``core_rst_n`` falls (a pulse of at least 4 cycles), and every AXI ready and valid must be low from the second ``reg_clk`` edge after ``reg_rst_n`` falls. In test mode both take effect at the next edge of their clock, whatever the pulse's length. ``ro_data_o`` must be zero whenever ``ro_valid_o`` is low.
+
+The AXI master follows the protocol but not more than it must. Address, data and strobe carry random values in every cycle in which their valid is low, so the slave must take them at the handshake and not later. Every third access to a plain register holds ``s_axi_bready`` or ``s_axi_rready`` low in the first cycle of its response, and the response must then stay valid until it is taken. Weight accesses are never held, because their bound of 12 cycles leaves no room for it.
 
 Runs
 ====
 
-The bench runs each case with ``+test=NAME``. The figures below are from the generator at ``N_TEMPLATES`` = 6. Together the runs take about 50,300 core cycles, and the files take 7.1 MB.
+The bench runs each case with ``+test=NAME``. The figures below are from the generator at ``N_TEMPLATES`` = 4. Together the runs take about 58,800 core cycles (about 4 s of simulation), and the files take 8.1 MB.
 
 .. list-table::
    :header-rows: 1
@@ -129,57 +136,123 @@ The bench runs each case with ``+test=NAME``. The figures below are from the gen
      - contents
      - design review
    * - ``workload``
-     - 7,178
-     - 111
+     - 6,494
+     - 117
      - 2,000 consecutive crossings with one to three random tracks each and noise hits, L1As at random in about one crossing of 16, register and weight reads in between. The bench measures ``cycles_per_frame`` and ``latency_cycles`` here.
      - R7
    * - ``boundaries``
-     - 2,042
+     - 2,022
      - 0
-     - tracks at keys 38 to 42 of every partition boundary and at half-strips 0, 1, 158 and 159, two tracks in one partition, and track pairs across a boundary whose positions differ by exactly ``GHOST.distance`` and by one more
+     - tracks at keys 38 to 42 of every partition boundary and at half-strips 0, 1, 158 and 159, two tracks in one partition, track pairs across a boundary whose positions differ by exactly ``GHOST.distance`` and by one more, and tracks at both chamber ends whose weights of 31 push the position below 0 and above 1279
      - R6
    * - ``back_to_back``
-     - 3,486
+     - 3,246
      - 30
      - 150 consecutive crossings whose candidates differ, with L1As reading them back, then every stretch window from 1 to 8 with overlapping and retriggered hits
      - R8
    * - ``templates``
-     - 2,770
+     - 11,982
      - 0
-     - each template alone, each single template enabled, no template enabled, and ``min_layers`` at 0, 1, 4, 5, 6 and 7 against tracks of one to six layers
+     - each template alone, each single template enabled, no template enabled, ``min_layers`` at 0, 1, 4, 5, 6 and 7 against tracks of one to six layers, then 2,400 crossings of matching with all templates and 600 with the displaced ones alone (see below)
      -
    * - ``l1a_limits``
-     - 1,806
+     - 1,830
      - 29
      - L1A bursts at ``L`` = 212 and ``L`` = 8 that fill the queue and are then dropped and counted, and ``LATENCY`` writes of 7, 213, 0 and 255 refused with SLVERR
      - R1
    * - ``orbit``
-     - 15,876
+     - 15,600
      - 324
      - two full orbits with bc0 on time, L1As in the first ``L`` crossings after each wrap and every 25 crossings (so the header number wraps), then a core reset and L1As whose frame was never written
      - R2
    * - ``bc0``
-     - 8,608
+     - 8,584
      - 17
      - hits and an L1A before the first bc0 and with ``run`` clear, bc0 in phase B, early, missing and late, and a core reset released in each phase followed by hits before the next bc0
      - R4
    * - ``axi``
-     - 1,154
+     - 1,690
      - 0
-     - a full-word weight write while the same word is looked up in every frame, partial-strobe weight writes refused, same-cycle write and read of a register and of a weight word, byte strobes, the ends of the weight windows, read-only registers and unmapped addresses
+     - a full-word weight write while the same word is looked up in every frame, partial-strobe weight writes refused, same-cycle write and read of a register and of a weight word, byte strobes, the ends of the weight windows, read-only registers and unmapped addresses, then in each partition a weight word rewritten with its own value and read back while the partition's best and second look it up in every cycle
      - R5
    * - ``resets``
-     - 5,444
-     - 8
-     - each reset alone in mid-traffic, both together at their minimum lengths and staggered, an access in the first ``reg_clk`` cycle after each reset, a core reset in each of the 12 cycles of a weight write and of a weight read, and all weights read back afterwards
+     - 5,438
+     - 11
+     - each reset alone in mid-traffic, both together at their minimum lengths and staggered, an access in the first ``reg_clk`` cycle after each reset, a core reset in each of the 12 cycles of a weight write and of a weight read, all weights read back afterwards, and a part in test mode with a core reset and a register reset in mid-traffic
      - R3
    * - ``run_toggle``
-     - 1,910
+     - 1,946
      - 11
      - ``L`` = 100 with 480 crossings of tracks, ``run`` cleared and set again, and L1As whose frames lie in the cleared window, so they must read zeros and not the words that the same slots held 256 frames before
      - R4
 
-Not covered by these runs: a register reset in the middle of an AXI transaction, because the case format has no way to state that a transaction is cut off, and a core reset while a readout is in progress, whose number of words the specification does not fix. Scan, the four-state reset check and the figures of the other review findings are covered outside these runs.
+Not covered by these runs: a register reset in the middle of an AXI transaction, because the case format has no way to state that a transaction is cut off, and a core reset while a readout is in progress, whose number of words the specification does not fix. Scan shift, the four-state reset check and the figures of the other review findings are covered outside these runs.
+
+Matching
+--------
+
+A track shows only one offset per layer, and only through the fit, so the random tracks of the workload leave most combinations of key, layer and offset untried. The matching part of ``templates`` aims at them. It runs with a stretch window of one crossing and puts one track in each of two partitions that are two apart (0 and 2, then 1 and 3), so both partition bests reach ``cand_o`` and cannot cancel each other. For each track the generator tries 12 random proposals at random keys of the partition and keeps the one that reaches the most points not seen yet. In each layer a proposal has a hit in the widest window of its class (65%), a hit outside every window of its class (25%) or no hit (10%), and about a third of the hit layers get a second hit farther from the centre or at the mirror offset, which ties and must lose.
+
+A point is a partition, key, class and layer with the hit nearest the class centre in that layer (an offset from -5 to +5, or none), 22,680 points in all. A point counts as seen only when the partition best with that key and class is one of the chamber's best two. The case's ``.info`` gives the count, 16,445 of 22,680 at ``N_TEMPLATES`` = 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nearest hit
+     - points
+     - seen
+   * - inside a window of the class
+     - 11,078
+     - 11,018
+   * - outside every window of the class
+     - 9,682
+     - 3,596
+   * - none
+     - 1,920
+     - 1,831
+
+A hit just outside a window of one key is inside the window of its neighbour, which then scores one layer more, and the ghost filter drops the key. That is why the points outside the windows are hard to reach. Most of the window points left are at key 39, whose track the next partition also sees.
+
+The weights of these tracks add up to about 16 over six hit layers, and almost every layer has a non-zero offset, so every byte of a weight word moves the position.
+
+Mutants
+=======
+
+The sign-off mutant check found six survivors in its first draw against the earlier cases. Each is answered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - answer
+   * - ``template_match``, bit 1 of the prompt code stuck at 1 where the nearest hit is at +5 (partition 1, key 5)
+     - The matching part of ``templates`` puts a lone hit just outside the prompt windows of a layer, where the wrong code falls inside the window of template 2 and sets a mask bit.
+   * - ``reset_sync``, ``test_mode`` stuck at 0 in the core reset
+     - The test mode part of ``resets``. The core reset clears ``cand_o`` at the next edge, and a ``bc0_i`` pulse starting in the cycle after the release is seen only when the reset ends at once.
+   * - ``weight_port``, the write flag of weight SRAM 0 taken from a read
+     - The same-word rewrite of ``axi`` in each partition. Without the bypass the lookup meets the write at the SRAM and reads an undefined word, and a read of the word takes the data of the previous write.
+   * - ``axi_regs``, read address loaded outside the handshake
+     - The random values on the idle AXI channels.
+   * - ``template_match``, window bit stuck at 1 in the displaced code (partition 2 key 14, layer 3 at -2, and partition 1 key 9, layer 1 at +5)
+     - None, because no input reaches them. The first gives the code -2 only when no hit lies within two half-strips of the displaced centre (+1), and the second gives +5 only when the layer has no hit at all. Both codes lie outside the displaced windows of their layer at ``N_TEMPLATES`` = 4, so neither the mask nor the offset changes. A check of the model's nearest-hit search over all 2,048 hit patterns of the layer found no difference. The first becomes reachable at ``N_TEMPLATES`` = 8, where template 7 covers -2 to +4 in layer 3.
+
+With these answers the first draw caught 29 of 30 mutants over all modules and 19 of 20 in control logic, the two left being the unreachable pair above. A second draw (``--seed 2``) caught 25 of 30 and 17 of 20, one short of the bar over all modules. Its survivors are not answered yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - status
+   * - ``ghost_sort``, cancel threat of word 4 on word 1, of word 3 on word 7 and of word 5 on word 0
+     - Open. These pairs lie two partitions apart, so they can only be near with weights far above 16 and a large ``GHOST.distance``, which no run uses yet.
+   * - ``best_template``, bit 0 of the template 0 count stuck at 1 in the ranking (partition 3, key 13)
+     - Open. It needs template 0 with an even count beaten by a higher template by exactly one layer at that key.
+   * - ``axi_regs``, weight window decode stuck at 0 in the write ready
+     - Open. It needs a weight write that starts while a long core reset is in effect and must end with OKAY after it.
+   * - ``template_match``, window bit stuck at 0 in the displaced code (partition 3 key 8, layer 2 at +2)
+     - Unreachable. Every window of layer 2 is -1 to +1, so a hit at +2 never sets a mask bit.
+   * - ``weight_port``, reset of ``read_issue_q`` removed, and ``acknowledge_q`` reset to 1
+     - Unreachable within the specification's minimum reset lengths. The first settles to zero before the reset ends. The second makes the port repeat its last request after the reset, which writes a word with the data that it already holds or repeats a read.
 
 Unit tests
 ==========
@@ -191,4 +264,4 @@ Each test was seen to fail against at least one deliberately wrong copy of the m
 Regenerating the cases
 ======================
 
-``python3 model/gen_cases.py`` writes every case again from fixed seeds, and the same checkout always gives the same files. The cases depend on ``N_TEMPLATES``, so they must be regenerated when ``clct_pkg`` changes it. The generator stops with an error when a case would exceed its cycle limit, when a readout depends on the timing bounds above, or when the weight words that a case looks up do not settle.
+``python3 model/gen_cases.py`` writes every case again from fixed seeds, and the same checkout always gives the same files. It takes about a minute, most of it in the matching part of ``templates``. The cases depend on ``N_TEMPLATES``, so they must be regenerated when ``clct_pkg`` changes it. The generator stops with an error when a case would exceed its cycle limit, when a readout depends on the timing bounds above, or when the weight words that a case looks up do not settle.

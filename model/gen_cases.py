@@ -9,10 +9,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from lipari import regs
 from lipari.buffer import ACCEPT, UNSURE, ReadoutQueue
 from lipari.case import AXI_CYCLES, Case
-from lipari.fit import decode_word, fit, weight_address
+from lipari.fit import decode_word, fit, weight_address, weight_word
 from lipari.link import layers_from_hits
 from lipari.params import HALF_STRIPS, LAYERS, READOUT_WORDS, n_templates
-from lipari.slice import process_slices, template_window
+from lipari.slice import partition_window, process_partition, process_slices, template_window
 
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
 RESET_CYCLES = 10
@@ -240,7 +240,30 @@ def boundaries(s):
             crossing = s.setting(regs.GHOST, min(255, setting), crossing)
             s.hits(crossing, pair)
             crossing += spacing
+
+    # Full-scale weights push tracks at the chamber ends past the position limits.
+    heavy = weight_word([31] * LAYERS)
+    for partition, keys, sign in ((0, range(1, 4), -1), (3, range(36, 40), 1)):
+        hits, address = clamped_track(s, partition, keys, sign)
+        crossing = s.crossing_at(s.case.load_weight(partition, address, heavy).start) + 16
+        for _ in range(3):
+            s.hits(crossing, hits)
+            crossing += spacing
     s.end(crossing + 20)
+
+
+def clamped_track(s, partition, keys, sign):
+    """A track whose candidate in this partition leans outwards at one of these keys."""
+    full = (1 << s.case.n_templates) - 1
+    for _ in range(2000):
+        key = 40 * partition + s.rng.choice(keys)
+        hits = random_track(s, key)
+        best = process_slices(layers_from_hits(hits), 4, full, s.case.n_templates)[partition][0]
+        if best is None or best.key not in keys:
+            continue
+        if sign * sum(best.offsets) * 31 > 8 * min(best.key + 40 * partition, 159 - best.key - 40 * partition) + 8:
+            return hits, weight_address(best.template, best.mask)
+    raise ValueError("no track found beyond the position limit")
 
 
 def fitted(s, hits):
@@ -331,7 +354,117 @@ def templates(s):
         for missing in range(6):
             s.hits(crossing, random_track(s, template=0, missing=missing))
             crossing += spacing
+
+    # Displaced tracks that prompt templates would outrank run with the prompt ones off.
+    points = match_points()
+    open_points = set(points)
+    crossing = s.setting(regs.STRETCH, 0, crossing)
+    crossing = matching(s, crossing, 2400, full, open_points)
+    displaced = full & 0xAA
+    crossing = s.setting(regs.TRIGGER, 4 | displaced << 8, crossing)
+    crossing = matching(s, crossing, 600, displaced, open_points)
     s.end(crossing + 20)
+    return {"match_points": len(points), "match_points_seen": len(points) - len(open_points)}
+
+
+# Every offset of every window at every key
+
+SPAN = range(-5, 6)
+
+
+def match_points():
+    """(partition, key, class, layer, code): code is the hit nearest the class centre, or None."""
+    points = set()
+    for partition in range(4):
+        for key in range(40):
+            strips = [offset for offset in SPAN if 0 <= 40 * partition + key + offset < HALF_STRIPS]
+            for displaced in (0, 1):
+                for layer in range(LAYERS):
+                    for code in strips + [None]:
+                        points.add((partition, key, displaced, layer, code))
+    return points
+
+
+def nearest_code(bits, key, centre):
+    for offset in sorted(SPAN, key=lambda o: (abs(o - centre), o)):
+        if (bits >> (key + 5 + offset)) & 1:
+            return offset
+    return None
+
+
+def points_of(partition, candidate, window):
+    displaced = candidate.template % 2
+    return {(partition, candidate.key, displaced, layer,
+             nearest_code(window[layer], candidate.key, layer - 2 if displaced else 0))
+            for layer in range(LAYERS)}
+
+
+def aimed_track(s, partition, open_points, enables):
+    """One track aimed at codes not seen yet. A layer has a hit in the window, a hit outside
+    every window of the class, or none, and some hit layers an extra hit farther out."""
+    rng = s.rng
+    templates = s.case.n_templates
+    key = rng.randrange(40)
+    displaced = 1 if not enables & 0x55 else rng.randrange(2)
+    widest = templates - 2 + displaced
+    chamber_key = 40 * partition + key
+    hits = []
+    for layer in range(LAYERS):
+        inside = set()
+        for template in range(displaced, templates, 2):
+            low, high, centre = template_window(template, layer)
+            inside |= set(range(low, high + 1))
+        low, high, centre = template_window(widest, layer)
+        mode = rng.choices(("track", "outside", "empty"), (0.65, 0.25, 0.1))[0]
+        if mode == "empty":
+            continue
+        offsets = range(low, high + 1) if mode == "track" else [o for o in SPAN if o not in inside]
+        offsets = [o for o in offsets if 0 <= chamber_key + o < HALF_STRIPS]
+        if not offsets:
+            continue
+        choices = [o for o in offsets if (partition, key, displaced, layer, o) in open_points]
+        offset = rng.choice(choices or offsets)
+        hits.append((layer, chamber_key + offset))
+        if mode == "track" and rng.random() < 0.3:
+            # a hit farther from the centre, or its mirror image, which ties and loses
+            distance = abs(offset - centre)
+            extra = rng.choice([centre + distance, centre - distance - 1, centre + distance + 1])
+            hits.append((layer, chamber_key + max(-5, min(5, extra))))
+    return [(layer, strip) for layer, strip in hits if 0 <= strip < HALF_STRIPS]
+
+
+def matching(s, crossing, crossings, enables, open_points, proposals=12):
+    """Crossings with one aimed track in each of two partitions, both on cand_o.
+
+    Only the best of each partition is counted, and only when the two are the chamber's best
+    two by quality, because the tracks are then too far apart to cancel. Returns the crossing
+    after the last.
+    """
+    templates = s.case.n_templates
+    for index in range(crossings):
+        pair = (0, 2) if index % 2 == 0 else (1, 3)
+        hits = []
+        for partition in pair:
+            best_hits, best_gain = [], -1
+            for _ in range(proposals):
+                proposal = aimed_track(s, partition, open_points, enables)
+                window = partition_window(layers_from_hits(proposal), partition)
+                candidate = process_partition(window, 4, enables, templates)[0]
+                gain = len(points_of(partition, candidate, window) & open_points) if candidate else -1
+                if gain > best_gain:
+                    best_hits, best_gain = proposal, gain
+            hits += best_hits
+        layers = layers_from_hits(hits)
+        slices = process_slices(layers, 4, enables, templates)
+        ranked = sorted(((candidate.layers * -1, candidate.template, 40 * partition + candidate.key),
+                         partition, candidate)
+                        for partition, two in enumerate(slices) for candidate in two if candidate)
+        if len(ranked) >= 2 and {ranked[0][1], ranked[1][1]} == set(pair) and \
+                all(ranked[k][2] == slices[ranked[k][1]][0] for k in (0, 1)):
+            for _, partition, candidate in ranked[:2]:
+                open_points -= points_of(partition, candidate, partition_window(layers, partition))
+        s.hits(crossing + index, hits)
+    return crossing + crossings
 
 
 # L1A queue at both latency limits
@@ -498,7 +631,48 @@ def axi(s):
     s.case.write(regs.TRIGGER, 0xFFFF_FFFF, strobe=0x2)
     s.read(regs.TRIGGER)
     read_back(s, [regs.ID | 0x1, regs.CTRL | 0x3, regs.STRETCH, regs.CONFIG])
-    s.end(s.crossing_at(s.case.bus) + 30)
+
+    crossing = s.crossing_at(s.case.bus) + 4
+    for partition in range(4):
+        crossing = same_word_collision(s, partition, crossing)
+    s.end(crossing + 30)
+
+
+def twin_tracks(s, partition):
+    """Two tracks of one partition whose best and second look up the same weight word."""
+    full = (1 << s.case.n_templates) - 1
+    for _ in range(1000):
+        template = s.rng.randrange(s.case.n_templates)
+        first = 40 * partition + s.rng.randint(8, 14)
+        second = 40 * partition + s.rng.randint(24, 31)
+        hits = track(first, template, rng=s.rng) + track(second, template, rng=s.rng)
+        pairs = process_slices(layers_from_hits(hits), 4, full, s.case.n_templates)
+        best, runner = pairs[partition]
+        others = [pair for index, pair in enumerate(pairs) if index != partition]
+        if best is None or runner is None or any(c is not None for pair in others for c in pair):
+            continue
+        address = weight_address(best.template, best.mask)
+        if address == weight_address(runner.template, runner.mask):
+            return hits, address
+    raise ValueError(f"no track pair found for partition {partition}")
+
+
+def same_word_collision(s, partition, crossing):
+    """Rewrite a weight word with its own value while both candidates look it up in every cycle.
+
+    The lookup and the write meet at the SRAM in the cycle of the write, where only the bypass
+    gives the right word. A read of the word during the lookups follows a write of another
+    word, so read data taken for written data shows.
+    """
+    hits, address = twin_tracks(s, partition)
+    for offset in range(50):
+        s.hits(crossing + offset, hits)
+    word = s.case.weights.get((partition, address), 0)
+    s.case.write(regs.weight_address(partition, address), word, at=s.cycle(crossing + 12))
+    s.case.write(regs.weight_address(partition, 0), word ^ 0x3FFF_FFFF)
+    s.read(regs.weight_address(partition, address))
+    s.read(regs.weight_address(partition, 0))
+    return crossing + 60
 
 
 # Resets alone, together and during weight accesses
@@ -574,7 +748,45 @@ def resets(s):
     for partition, address in loaded:
         s.read(regs.weight_address(partition, address))
     counters(s)
+    test_mode(s, loaded, restore)
     s.end(s.crossing_at(s.case.bus) + 20)
+
+
+def test_mode(s, loaded, restore):
+    """Both resets in test mode, where the pins skip the synchronizers."""
+    first = s.case.bus + 8
+    crossing = s.crossing_at(first) + 2
+    busy_traffic(s, crossing, crossing + 40)
+    s.l1a([crossing + 5])
+
+    # A core reset cuts the words in flight on cand_o at the next edge, and a
+    # bc0 right after the release is seen only when the reset ends at once.
+    start = s.cycle(crossing + 30) + 1
+    s.core_reset(start, 4)
+    release = start + 4
+    s.case.bus = release + (release & 1)
+    s.read(regs.STATUS)
+    partition, address = s.case.access_random.choice(loaded)
+    s.read(regs.weight_address(partition, address))
+    s.rebase(release + 1)
+    s.case.pulse_bc0(s.bc0)
+    busy_traffic(s, 1, 60)
+    s.l1a([12])
+
+    # register reset in mid-traffic
+    start = s.cycle(40)
+    s.case.reset(start, 6, core=False, reg=True)
+    s.case.bus = start + 6
+    read_back(s, [regs.CTRL, regs.GHOST])
+    for address, value in restore:
+        s.case.write(address, value)
+    s.case.write(regs.CTRL, 1)
+    crossing = s.crossing_at(s.case.bus) + 1
+    busy_traffic(s, crossing, crossing + 20)
+    s.l1a([crossing + 10])
+    counters(s, crossing + 30)
+    s.case.set_test_mode(first, s.cycle(crossing + 40))
+    s.end(crossing + 50)
 
 
 # Run cleared and set again
@@ -598,12 +810,12 @@ def main():
     build("workload", 9000, 1, [], workload)
     build("boundaries", 3000, 2, [], boundaries)
     build("back_to_back", 4500, 3, stretch_one, back_to_back)
-    build("templates", 4000, 4, [], templates)
+    build("templates", 14000, 4, [], templates)
     build("l1a_limits", 2500, 5, [(regs.LATENCY, 212)], l1a_limits)
     build("orbit", 17000, 6, [], orbit)
     build("bc0", 9500, 7, [], bc0, run=False)
-    build("axi", 2000, 8, stretch_one, axi)
-    build("resets", 6500, 9, [(regs.LATENCY, 20), (regs.STRETCH, 1), (regs.GHOST, 12)], resets)
+    build("axi", 2500, 8, stretch_one, axi)
+    build("resets", 7000, 9, [(regs.LATENCY, 20), (regs.STRETCH, 1), (regs.GHOST, 12)], resets)
     build("run_toggle", 2500, 10, [], run_toggle)
 
 

@@ -283,7 +283,7 @@ module lipari_clct_tb;
     $fclose(fd);
   endtask
 
-  // stimulus of one cycle
+  // stimulus of one cycle, test_mode low when its field is left out
   task automatic drive_stim();
     string line;
     logic [479:0] hits;
@@ -291,21 +291,34 @@ module lipari_clct_tb;
     int bc0;
     int core_rst;
     int reg_rst;
+    int test;
     if (!next_line(stim_fd, line))
       abort("the .stim file ends early");
-    if ($sscanf(line, "%h %d %d %d %d", hits, l1a, bc0, core_rst, reg_rst) != 5)
-      abort({"bad line in .stim: ", line});
+    if ($sscanf(line, "%h %d %d %d %d %d", hits, l1a, bc0, core_rst, reg_rst, test) != 6) begin
+      test = 0;
+      if ($sscanf(line, "%h %d %d %d %d", hits, l1a, bc0, core_rst, reg_rst) != 5)
+        abort({"bad line in .stim: ", line});
+    end
     hits_i = hits;
     l1a_i = l1a[0];
     bc0_i = bc0[0];
     core_rst_n = core_rst[0];
     reg_rst_n = reg_rst[0];
+    test_mode = test[0];
   endtask
 
   // Pin history of both resets. Index 0 holds the value before edge 0, which
-  // the bench drives low, and core_pin[m + 1] the value in cycle m.
+  // the bench drives low, and core_pin[m + 1] the value in cycle m. test_pin
+  // holds test_mode in the same way.
   bit core_pin[];
   bit reg_pin[];
+  bit test_pin[];
+
+  function automatic bit test_at(input int m);
+    if (m < -1)
+      return 1'b0;
+    return test_pin[m + 1];
+  endfunction
 
   function automatic bit core_pin_at(input int m);
     if (m < -1)
@@ -314,10 +327,14 @@ module lipari_clct_tb;
   endfunction
 
   // The core reset is in effect at the outputs in cycle m when the pin was low
-  // in cycles m-3 and m-2, within a pulse of at least the minimum length.
+  // in cycles m-3 and m-2, within a pulse of at least the minimum length. In
+  // test mode the pin drives the flops' reset, so a low pin in cycle m-1 clears
+  // the outputs in cycle m, whatever the pulse's length.
   function automatic bit core_in_reset(input int m);
     int first;
     int length;
+    if (test_at(m - 1))
+      return m >= 1 && !core_pin_at(m - 1);
     first = m - CORE_SYNC_EDGES;
     if (first < -1)
       return 1'b0;
@@ -338,9 +355,12 @@ module lipari_clct_tb;
     return reg_pin[j];
   endfunction
 
+  // In test mode the pin as sampled at reg_clk edge j resets at that edge.
   function automatic bit reg_in_reset(input int j);
     int first;
     int length;
+    if (test_at(2 * j - 1))
+      return j >= 1 && !reg_pin_at(j);
     first = j - REG_SYNC_EDGES;
     if (first < 0)
       return 1'b0;
@@ -412,6 +432,10 @@ module lipari_clct_tb;
   bit ar_open = 1'b0;
   bit b_due = 1'b0;
   bit r_due = 1'b0;
+  bit b_stall = 1'b0;
+  bit r_stall = 1'b0;
+  bit b_held = 1'b0;
+  bit r_held = 1'b0;
   int axi_wait = 0;
   int run_set_cycle = -1;
 
@@ -426,27 +450,37 @@ module lipari_clct_tb;
     return $sformatf("AXI %s %04h from cycle %0d", kind, t.addr, t.start);
   endfunction
 
+  // Address, data and strobe carry random values while their valid is low, as
+  // AXI allows, so that the slave must take them only at the handshake.
   task automatic axi_present();
     s_axi_awvalid = aw_open;
     s_axi_wvalid = w_open;
     s_axi_arvalid = ar_open;
-    if (aw_open) begin
-      s_axi_awaddr = txn.addr;
-      s_axi_wdata = txn.data;
-      s_axi_wstrb = txn.strb;
-    end
-    if (ar_open)
-      s_axi_araddr = txn.addr;
+    s_axi_awaddr = aw_open ? txn.addr : 16'($urandom);
+    s_axi_wdata = w_open ? txn.data : $urandom;
+    s_axi_wstrb = w_open ? txn.strb : 4'($urandom);
+    s_axi_araddr = ar_open ? txn.addr : 16'($urandom);
+    s_axi_bready = !b_stall;
+    s_axi_rready = !r_stall;
   endtask
 
   // Called once per reg_clk edge after the new stimulus is on the pins. The
   // handshakes of the edge just passed are judged from the values sampled
   // before it.
   task automatic axi_step();
-    // responses
+    // responses, which must stay valid until taken
+    if (b_held && !seen_bvalid && !reg_reset_now)
+      mismatch($sformatf("%s write response withdrawn before it was taken", txn_text(txn)));
+    if (r_held && !seen_rvalid && !reg_reset_now)
+      mismatch($sformatf("%s read response withdrawn before it was taken", txn_text(txn)));
+    b_held = 1'b0;
+    r_held = 1'b0;
     if (seen_bvalid && reg_judged && !reg_reset_now) begin
       if (!axi_busy || !b_due || aw_open || w_open) begin
         mismatch($sformatf("write response %s with no write taken", resp_name(seen_bresp)));
+      end else if (!s_axi_bready) begin
+        b_stall = 1'b0;
+        b_held = 1'b1;
       end else begin
         b_due = 1'b0;
         if (txn.resp != RESP_ANY && seen_bresp != txn.resp[1:0])
@@ -458,6 +492,9 @@ module lipari_clct_tb;
     if (seen_rvalid && reg_judged && !reg_reset_now) begin
       if (!axi_busy || !r_due || ar_open) begin
         mismatch($sformatf("read response %s with no read taken", resp_name(seen_rresp)));
+      end else if (!s_axi_rready) begin
+        r_stall = 1'b0;
+        r_held = 1'b1;
       end else begin
         r_due = 1'b0;
         if (txn.resp != RESP_ANY && seen_rresp != txn.resp[1:0])
@@ -488,6 +525,8 @@ module lipari_clct_tb;
       ar_open = 1'b0;
       b_due = 1'b0;
       r_due = 1'b0;
+      b_stall = 1'b0;
+      r_stall = 1'b0;
       axi_next++;
     end
 
@@ -517,6 +556,11 @@ module lipari_clct_tb;
         ar_open = (txn.kind != KIND_W);
         b_due = aw_open;
         r_due = ar_open;
+        // Every third access to a plain register holds its response for one
+        // edge. Weight accesses are left alone, because their bound in the
+        // cases has no room for it.
+        b_stall = b_due && txn.addr[15:13] != 3'b001 && axi_next % 3 == 1;
+        r_stall = r_due && txn.addr[15:13] != 3'b001 && axi_next % 3 == 1;
       end
     end
 
@@ -637,6 +681,7 @@ module lipari_clct_tb;
       abort({"cannot read ", case_base, ".cand"});
     core_pin = new[cycles + 1];
     reg_pin = new[cycles / 2 + 2];
+    test_pin = new[cycles + 1];
     core_pin[0] = 1'b0;
     $display("test %s: %0d cycles, %0d AXI transactions, %0d readout words", test_name, cycles, axi_list.size(), ro_list.size());
 
@@ -647,6 +692,7 @@ module lipari_clct_tb;
       #(DRIVE_DELAY_NS);
       drive_stim();
       core_pin[cycle + 1] = core_rst_n;
+      test_pin[cycle + 1] = test_mode;
       core_reset_now = core_in_reset(cycle);
       reg_reset_now = reg_in_reset(cycle / 2);
       core_judged |= core_reset_now;

@@ -18,6 +18,8 @@ AFTER_REG_RESET = 8
 # Cycles from a reset pin edge to the logic, earliest and latest
 CORE_RESET_DELAYS = (2, 3, 4)
 REG_RESET_DELAYS = (2, 5, 8)
+# The same for a register reset in test mode, which skips the synchronizer
+TEST_REG_RESET_DELAYS = (1, 2, 3)
 ANY = "ANY"
 
 
@@ -44,6 +46,7 @@ class Case:
         self.bc0 = [0] * cycles
         self.core_rst_n = [1] * cycles
         self.reg_rst_n = [1] * cycles
+        self.test_mode = [0] * cycles
         self.transactions = []
         self.bus = 0
         self.weights = {}
@@ -62,6 +65,7 @@ class Case:
             self.bc0 += [0] * grow
             self.core_rst_n += [1] * grow
             self.reg_rst_n += [1] * grow
+            self.test_mode += [0] * grow
 
     def reset(self, start, length, core=True, reg=True):
         self.extend(start + length + 1)
@@ -70,6 +74,12 @@ class Case:
                 self.core_rst_n[n] = 0
             if reg:
                 self.reg_rst_n[n] = 0
+
+    def set_test_mode(self, first, last):
+        """test_mode high from cycle first to cycle last."""
+        self.extend(last + 1)
+        for n in range(first, last + 1):
+            self.test_mode[n] = 1
 
     def pulse_bc0(self, cycle):
         self.extend(cycle + 2)
@@ -88,7 +98,7 @@ class Case:
 
     def pins(self):
         return [Pins(*fields) for fields in
-                zip(self.hits, self.l1a, self.bc0, self.core_rst_n, self.reg_rst_n)]
+                zip(self.hits, self.l1a, self.bc0, self.core_rst_n, self.reg_rst_n, self.test_mode)]
 
     # AXI
 
@@ -194,7 +204,11 @@ class Case:
         shadow = {}
         resets = self.low_spans(self.reg_rst_n)
         reset_index = 0
-        delay = REG_RESET_DELAYS[bracket]
+
+        def delay(first):
+            if self.test_mode[first]:
+                return TEST_REG_RESET_DELAYS[bracket]
+            return REG_RESET_DELAYS[bracket]
 
         def effect(transaction):
             if bracket == 0:
@@ -206,7 +220,8 @@ class Case:
         for transaction in self.transactions:
             while reset_index < len(resets) and resets[reset_index][0] < transaction.start:
                 registers.reset()
-                config_events.setdefault(resets[reset_index][0] + delay, []).append(registers.config())
+                first = resets[reset_index][0]
+                config_events.setdefault(first + delay(first), []).append(registers.config())
                 reset_index += 1
 
             slot = decode_weight(transaction.address)
@@ -248,7 +263,8 @@ class Case:
             expectations.append((response, rdata))
         while reset_index < len(resets):
             registers.reset()
-            config_events.setdefault(resets[reset_index][0] + delay, []).append(registers.config())
+            first = resets[reset_index][0]
+            config_events.setdefault(first + delay(first), []).append(registers.config())
             reset_index += 1
         return config_events, weight_events, expectations
 
@@ -314,7 +330,7 @@ class Case:
         lines = [HEADER_LINE]
         for n in range(self.cycles):
             lines.append(f"{self.hits[n]:0120x} {self.l1a[n]} {self.bc0[n]} "
-                         f"{self.core_rst_n[n]} {self.reg_rst_n[n]}")
+                         f"{self.core_rst_n[n]} {self.reg_rst_n[n]} {self.test_mode[n]}")
         (directory / f"{self.name}.stim").write_text("\n".join(lines) + "\n")
 
         lines = [HEADER_LINE]

@@ -32,6 +32,7 @@ class Pins(NamedTuple):
     bc0: int = 0
     core_rst_n: int = 1
     reg_rst_n: int = 1
+    test_mode: int = 0
 
 
 class Status(NamedTuple):
@@ -86,7 +87,9 @@ class Chip:
             for partition, address, word in weight_events.get(n, ()):
                 self.weights[partition][address] = word
 
-            source = n - self.core_reset_delay
+            # In test mode the pin bypasses the synchronizer and acts at the next edge.
+            delay = 1 if n >= 1 and pins[n - 1].test_mode else self.core_reset_delay
+            source = n - delay
             in_reset = source < 0 or not pins[source].core_rst_n
             if in_reset:
                 self.reset_cycle(n, result)
