@@ -7,9 +7,9 @@ The top level ``lipari_clct`` is a 2:1 core with its long side to the south, whe
 .. figure:: lipari_clct_placed.png
    :width: 100%
 
-   The placed top (run ``RUN_ID``). Macros are grey, keep-outs yellow, and cells are coloured by unit: ``hit_capture`` and ``hit_stretcher`` blue, ``fit_unit`` red, ``ghost_sort`` purple, ``l1_buffer`` green, ``weight_port`` orange, ``axi_regs`` brown, repair buffers grey.
+   The placed top (run ``top-place-2``, drawn by ``make top-picture``). Macros are grey, keep-outs yellow, and cells are coloured by unit: ``hit_capture`` blue, ``hit_stretcher`` cyan, ``fit_unit`` red, ``ghost_sort`` purple, ``l1_buffer`` green, ``weight_port`` orange, ``axi_regs`` brown, repair buffers grey.
 
-The floorplan is computed by ``flow/lipari_clct/floorplan.tcl`` from the partition's abstract, the SRAM's LEF and the synthesized netlist, so a change of ``N_TEMPLATES`` or of the partition's size moves every band and pin with it. The figures below are those of run ``RUN_ID``.
+The floorplan is computed by ``flow/lipari_clct/floorplan.tcl`` from the partition's abstract, the SRAM's LEF and the synthesized netlist, so a change of ``N_TEMPLATES`` or of the partition's size moves every band and pin with it. The figures below are those of run ``top-place-2``.
 
 Stack from south to north
 =========================
@@ -50,14 +50,18 @@ Stack from south to north
      - buffer read data registers of ``l1_buffer``
      - track budget, at least 90 um, then the 2:1 outline
 
+The south band of run top-place-2 holds 178,029 um2 of ``hit_capture`` and ``hit_stretcher`` cells after the scan swap. At 50% over the partition row's 3,403.08 um that needs 104.6 um, which rounds up to 39 rows (106.08 um).
+
 Both SRAM rows have their top edge 0.8 um above a multiple of 6.9 um. The sign-off tool's notes on closing (section "sky130hd at size") report that this macro routed with its top edge at that offset and overflowed at 2.5 and 3.6 um, so bands A and B grow from their least height to the next such place. For the weight row this gives a top edge at 1,277.30 um in the die (6.9 x 185 + 0.8) and band A 123.64 um, and for the buffer row a top edge at 1,774.10 um (6.9 x 257 + 0.8) and band B 80.26 um.
 
 Columns
 =======
 
-Each weight and buffer SRAM sits over its partition, so that a column's lookup, fit and buffer write stay within its own width. The column pitch is the larger of two: a partition plus the 40 um channel that the statement of work allows, and an SRAM plus the 60 um gap that its pins need. With the current abstract the partition is 821.10 um wide, so the partition pitch (860.66 um) is the larger, the SRAMs are centred over their partitions, and the gaps between them are 177.56 um wide. A partition narrower than 703 um would turn this around: the SRAMs would keep 60 um gaps and the partitions would be centred under them with 40 um channels.
+Each weight and buffer SRAM sits over its partition, so that a column's lookup, fit and buffer write stay within its own width. The column pitch is the larger of two: a partition plus the 40 um channel that the specification allows, and an SRAM plus the 60 um gap that its pins need. With the current abstract the partition is 821.10 um wide, so the partition pitch (860.66 um) is the larger, the SRAMs are centred over their partitions, and the gaps between them are 177.56 um wide. A partition narrower than 703 um would turn this around: the SRAMs would keep 60 um gaps and the partitions would be centred under them with 40 um channels.
 
 The west margin is 150 um wide and holds the clock roots, the reset synchronizers, ``axi_regs`` and the scan and AXI pins. The east margin holds ``ghost_sort``, the L1A queue, the readout sequencer and the output registers next to their pins, and takes what the 2:1 outline leaves, at least 100 um.
+
+The core's height is the sum of the stack, 1,855.04 um, and its width twice that, 3,709.90 um on the site grid. The partition row takes 3,403.08 um of it (four partitions and three channels), the west margin 150 um, and the east margin the remaining 156.82 um.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +104,7 @@ The SRAM's pins, read from its LEF in R0, are listed below. Its met1 to met4 are
 
 The weight row is mirrored (MX, DEF's FS) so that the 32 ``dout1`` pins, ``addr1[1:0]`` and ``clk1`` face band A and the fit units. The cost is that ``addr1[6:2]`` and ``addr1[8:7]`` lie 320 to 416 um up on the east side, so seven lookup address bits per column climb the gap east of their SRAM. In R0 the 32 read data bits would have to make that climb instead. The buffer row stays R0: its port 0 (``din0`` from the fit word register, write address) faces band B, and ``dout1`` faces the north band and the readout.
 
-The budget counts the nets that run along a band or through a gap and sets them against the tracks there. Along a band the through tracks are met3 (0.68 um pitch) and met5 (3.4 um pitch, less the power straps, about 12%), 1.73 tracks per um of height. met1 and met2 serve the cells' own pins. Through a gap they are met2 (0.46 um) and met4 (0.92 um, less its straps, about 12%), 3.1 tracks per um of width. We plan for 70% of the tracks, and count met5 over the SRAM row beside a band at half its 92 free tracks, since two bands share it.
+The budget counts the nets that run along a band or through a gap and sets them against the tracks there. Along a band the through tracks are met3 (0.68 um pitch) and met5 (3.4 um pitch, less the power straps, about 12%), 1.73 tracks per um of height. met1 and met2 serve the cells' own pins. Through a gap they are met2 (0.46 um) and met4 (0.92 um, less its straps, about 12%), 3.1 tracks per um of width. We plan for 70% of the tracks, and count met5 over the SRAM row beside a band at half its 92 free tracks, since two bands share it. The least heights in the floorplan script follow from that: band A needs (178 / 0.7 - 46) / 1.73 = 120 um, band B (156 / 0.7 - 92) / 1.73 = 76 um and the north band (140 / 0.7 - 46) / 1.73 = 90 um.
 
 .. list-table::
    :header-rows: 1
@@ -146,14 +150,62 @@ Power grid
 
 The grid has met1 rails on every row, met4 straps (1.6 um every 27.14 um) between the macros and met5 straps (1.6 um every 27.2 um) across the whole core, joined met1 to met4 and met4 to met5. The SRAMs' ``vccd1`` and ``vssd1`` rings and the partitions' met4 straps are joined from the met5 straps by a macro grid. The met5 straps run to the die edge, and each has a supply pin at both ends (``VDD`` and ``VSS``), since the supply enters there from the chip's ring. No other shape is a supply pin, so the drop analysis feeds the grid only at the edge.
 
-A first estimate of the static drop: a met5 strap is fed from both ends, so its middle is about 1,950 um from a feed, and the supply current of about 60 mA (four partitions, eight SRAMs at 4 mW and the top's own logic) is shared by about 70 straps of each net. With met5 at about 0.03 ohm per square a strap drops about 7 mV at its middle, 0.4% of 1.8 V, and the met4 straps in parallel lower that further. This is against the 2% that the specification gives the top's grid. The drop has not been analyzed yet.
+A first estimate of the static drop: a met5 strap is fed from both ends, so its middle is about 1,860 um from a feed, and the supply current of about 60 mA (four partitions, eight SRAMs at 4 mW and the top's own logic) is shared by about 68 straps of each net. With met5 at about 0.03 ohm per square a strap drops about 7 mV at its middle, 0.4% of 1.8 V, and the met4 straps in parallel lower that further. This is against the 2% that the specification gives the top's grid. The drop has not been analyzed yet.
 
 Keep-outs, rows and taps
 ========================
 
-The placer fills the gaps between SRAMs with logic, and global routing then overflows at their mouths, so every gap in both SRAM rows is covered by a soft placement blockage. Rows stop 2 um short of every macro, so that its edge pins keep their access. No row beside a macro is shorter than 14 um, since such a row gets no tap. Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) stand every 14 um along each row.
+Left free, the placer fills the gaps between SRAMs with logic, and global routing then overflows at their mouths (the sign-off tool's closing notes report this for this kit), so every gap in both SRAM rows is covered by a soft placement blockage. Rows stop 2 um short of every macro, so that its edge pins keep their access. No row beside a macro is shorter than 14 um, since such a row gets no tap. Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) stand every 14 um along each row.
 
 Placement results
 =================
 
-PLACEMENT_RESULTS
+The figures come from run top-place-2 (``make top-place``), with ideal clocks at the slow corner (``ss_100C_1v60``, the partition's slow abstract, the SRAM's typical view with its 10% derate), 5% OCV and 0.35 ns of uncertainty. Timing through the SRAMs rests on their typical-only view and is an estimate. Utilization counts cells and taps over the rows that lie wholly inside a band, each cell where its centre lies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - size (um)
+     - cell area (um2)
+     - utilization
+   * - south band
+     - 3,403.08 x 106.08
+     - 161,620
+     - 45.9%
+   * - band A
+     - 3,265.08 x 123.64
+     - 65,670
+     - 17.1%
+   * - band B
+     - 3,265.08 x 80.26
+     - 109,087
+     - 45.0%
+   * - north band
+     - 3,265.08 x 91.82
+     - 16,416
+     - 5.6%
+   * - west margin
+     - 218.96 x 1,855.04
+     - 26,036
+     - 7.2%
+   * - east margin
+     - 225.86 x 1,855.04
+     - 19,561
+     - 5.3%
+
+The west and east margins here run from the core's edge to the SRAM rows, so they include the strips beside the partition row. The top holds 46,510 placed cells (372,287 um2) besides its taps, 6,397 of them scan flops and 9 clock gates from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - worst setup slack, total negative slack
+     - 1.177 ns, 0.000 ns
+   * - worst path
+     - ``u_wram3/u_macro`` port 0 read data to ``u_weight_port/read_q``, 3.2 ns of wire along band B
+   * - slew violations
+     - 4, listed in the run's record
+
+Two parts of the plan are not met yet. ``ghost_sort`` lies along band B rather than in the east margin, because a region that held it there made global placement diverge. The readout registers of ``l1_buffer`` sit in band B and the north band, away from their pins. Both paths meet timing, but ``ro_data_o[2]`` and ``ro_data_o[18]`` miss the 1.0 ns slew limit by up to 80 ps. Hold, the clock tree, global routing and the drop analysis have not been run on the top.

@@ -13,3 +13,7 @@ slice-place-4,2026-12-24,clct_slice,placement,-0.043,-0.068,0.044,,,268309,38598
 slice-synth-3,2026-12-24,clct_slice,synthesis,,,,,,223179,35172,"N_TEMPLATES = 4, constants optimized across the kept boundaries"
 slice-place-5,2026-12-24,clct_slice,placement,0.054,0.000,0.044,0,,257419,36580,"N_TEMPLATES = 4; 3,824 scan flops, 1 clock gate, core 811.90 x 609.28 um; no slew, capacitance or fanout violation; global route on met1 to met4 without overflow, 1.91 m"
 top-synth-2,2026-12-24,lipari_clct,synthesis,,,,,,288982,41578,"own logic only, constants optimized across the kept boundaries"
+top-place-trial1,2026-12-24,lipari_clct,placement,0.856,0.000,-0.003,,,379516,45329,"scratch netlist at N_TEMPLATES = 6, ideal clocks, density 0.50, functional SDC in the flow; scan_en left unbuffered, south band spilled"
+top-place-trial2,2026-12-24,lipari_clct,placement,-5.901,-5291.764,-0.004,,,383917,45338,"density 0.65, test pins free in the flow: scan_en strung into a chain of 40 buffers; ghost_sort region diverged (GPL-0305)"
+top-place-1,2026-12-24,lipari_clct,placement,1.245,0.000,-0.004,,,374494,46420,"build netlist at N_TEMPLATES = 4, fanout bound 24, on top of 80ecb00; 34 slew misses on shared tie cells"
+top-place-2,2026-12-24,lipari_clct,placement,1.177,0.000,-0.004,,,372287,46510,"tie cells repaired; 4 slew misses left (scan_out[6:7] until stitching, ro_data_o[2] and [18] by 80 ps)"

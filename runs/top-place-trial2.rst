@@ -27,6 +27,6 @@ The south band now holds its cells (168,000 um2 against 134,000 before). Every o
 Diagnosis and fix
 =================
 
-On the placed database, with the chain's 283 buffers removed and ``set_max_fanout 24`` before ``repair_design``, the scan enable became a tree: its flops' SCE pins are reached after 7.1 ns and ``u_slice3/scan_en`` after 24.5 ns. Of that, 19.7 ns is the last buffer driving the partition's pin, whose abstract gives it 18.4 pF: the partition's own scan enable is unbuffered inside it, for the same reason as here in top-place-trial1. That is left to the partition's flow.
+On the placed database, with the chain's 283 buffers removed and ``set_max_fanout 24`` before ``repair_design``, the scan enable became a tree: its flops' SCE pins are reached after 7.1 ns and ``u_slice3/scan_en`` after 24.5 ns. Of that, 19.7 ns is the last buffer driving the partition's pin, whose abstract gives it 18.4 pF: the partition's own scan enable was unbuffered inside that abstract, for the same reason as here in top-place-trial1. The abstract used from top-place-1 on gives the pin 10.6 fF.
 
 The placement stage now sets the fanout bound, and the flow's clock file bounds ``scan_en`` and ``test_mode`` by half the 50 ns shift period instead of the functional cycle. The shift mode of sign-off times them at their own period.

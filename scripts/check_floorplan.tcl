@@ -1,7 +1,6 @@
 # Floorplan and scan targets of clct_slice and lipari_clct, read from their databases
-# Databases: FLOORPLAN_SLICE_FLOORPLAN, FLOORPLAN_SLICE_PLACED and FLOORPLAN_TOP
-# (defaults below). Any miss is printed, and the script exits non-zero.
 
+# Databases, which the environment may name instead
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   return $default

@@ -17,6 +17,95 @@ sdc = ["constraints/lipari_clct_func.sdc", "constraints/lipari_clct.sdc", "const
 name = "shift"
 sdc = ["constraints/lipari_clct_shift.sdc", "constraints/lipari_clct.sdc", "constraints/lipari_clct_scan.sdc"]
 
+# Port budgets in shift mode: the functional ones, so that a shift edge sees
+# the same outside world
+[[timing.port]]
+name = "hits_i"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "l1a_i"
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "bc0_i"
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cand_o"
+modes = ["shift"]
+output_ns = [0.0, 5.6]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ro_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 11.2]
+output_ns = [0.0, 11.2]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# Scan chains, against the clock of their chain
+[[timing.port]]
+name = "scan_in"
+input_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out"
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# Clocks, resets and test pins have no budget, only the link block's driver.
+[[timing.port]]
+name = "core_clk"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "reg_clk"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "reg_rst_n"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_en"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
 # The flow reads the run-time LEF copy, whose input pins carry antenna gate area.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

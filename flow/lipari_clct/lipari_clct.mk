@@ -4,7 +4,7 @@ TOP_VIEWS := flow/common/kit.tcl flow/lipari_clct/views.tcl build/kit/kit.hash $
 TOP_SDC := constraints/lipari_clct_flow.sdc constraints/lipari_clct.sdc constraints/lipari_clct_scan.sdc \
   flow/common/read_constraints.tcl
 
-.PHONY: top-floorplan top-pdn top-place top-picture check-floorplan-top check-floorplan-fault
+.PHONY: top-floorplan top-pdn top-place top-picture check-floorplan-fault
 
 top-floorplan: synth-top slice-abstract
 	$(STAGE) $(TOP)/floorplan.hash $(TOP)/synth.hash $(TOP_VIEWS) $(TOP_SDC) flow/common/scan_swap.tcl \
@@ -21,10 +21,12 @@ top-place: top-pdn
 	  $(call run_stage,flow/lipari_clct/place.tcl,$(TOP)/place.log)
 	FLOORPLAN_TOP=$(TOP)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# Picture of the placed top for the documents
+# Picture of the placed top for the documents, drawn by KLayout's Python module
+PYTHON_EXE ?= python3
+
 top-picture: top-place
 	$(OPENROAD) flow/lipari_clct/picture.tcl
-	$(PYTHON_EXE) flow/lipari_clct/picture.py $(TOP)/reports/picture.tsv doc/lipari_clct_placed.png
+	$(PYTHON_EXE) flow/common/picture.py $(TOP)/reports/picture.tsv doc/lipari_clct_placed.png
 
 # In CI the top is checked at its power grid, since only the partition is placed there.
 test-floorplan: top-pdn

@@ -5,7 +5,6 @@ read_db build/lipari_clct/floorplan.odb
 source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
-proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 proc dbu {um} { return [ord::microns_to_dbu $um] }
 
 # Taps
