@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan of Lipari-CLCT was reviewed against the statement of work before any design work, by working concrete cases through it: ordinary operation, limits and mode changes, and the area, timing, clock and power budgets. Each fault that could be shown with a failing case is listed below with the fix that the specification now holds and the test or run that covers it. A row stays open until its test or run exists and passes. The status column names the run that last showed it.
+The plan of Lipari-CLCT was reviewed against the statement of work before any design work, by working concrete cases through it: ordinary operation, limits and mode changes, and the area, timing, clock and power budgets. Each fault that could be shown with a failing case is listed below with the fix that the specification now holds and the test or run that covers it. A row stays open until its test or run exists and passes. The status column names the run that last showed it, at the trial netlist and placement.
 
 Findings on the plan
 ====================
@@ -22,67 +22,67 @@ Findings on the plan
      - high
      - The buffer depth covers the latency plus the longest queue wait of 36 crossings, so ``L`` is accepted from 8 to 212 and other values are refused with SLVERR.
      - bench run ``l1a_limits``: bursts that fill the queue at ``L`` = 212 and 8, one more L1A dropped and counted, writes of 0, 7, 213 and 255 refused
-     - open
+     - passes (bench run ``l1a_limits``)
    * - R2
      - The buffer slot was taken from the orbit counter. With ``L`` = 100 an L1A at crossing 20 reads the slot of crossing 3504 instead of 3484, because 3564 is not a multiple of 256.
      - high
      - A free-running frame count gives the slot. The queue stores the slot, and the header carries ``(c - L) mod 3564``.
      - bench run ``orbit``: L1As in the first ``L`` crossings of an orbit, across several orbit wraps, and after a core reset with ``L`` reaching frames never written
-     - open
+     - passes (bench run ``orbit``)
    * - R3
      - A register reset after an even number of configuration writes left the core's copy unchanged. A core reset during a weight write cleared the acknowledge, so AXI answered OKAY for a write that never happened.
      - high
      - The core re-registers the configuration every cycle. Either reset clears both ends of a weight access, and a cut-off access answers SLVERR. All flops take their domain's synchronized reset synchronously.
      - bench run ``resets``: each reset alone and both together, in every cycle of a weight write and read, an access in the first cycle after each reset, weights read back
-     - open
+     - passes (bench run ``resets``)
    * - R4
      - After a core reset the phase restarts at A and is wrong half the time until the next bc0, so a six-layer track is split into two three-layer candidates. Weights are unknown until loaded.
      - high
      - Candidate words, buffer contents and L1A acceptance wait for ``phase_known`` and ``run``, both readable in ``STATUS``.
      - bench run ``bc0`` (core reset released in each phase), four-state reset simulation with no X on any control output
-     - open
+     - passes (bench run ``bc0``, four-state reset check)
    * - R5
      - A partial-strobe weight write in the cycle of a lookup of the same word: the bypass would need old bytes that only the colliding read can give.
      - high
      - Weight windows take only full-word writes. Others answer SLVERR.
      - bench run ``axi``: partial-strobe write refused, full-word write during lookups of the same word returns the new word
-     - open
+     - passes (bench run ``axi``)
    * - R6
      - A straight six-layer track at half-strip 40 scores six layers at keys 40 and 41, which outrank a second five-layer track at key 60. Both fit to 40.0 and the track at 60 is lost.
      - high
      - ``ghost_filter`` drops a key when a better key within two half-strips of the same partition exists, before ``best_two``. Pairs across partitions stay with ``ghost_sort``.
      - bench run ``boundaries``: two tracks in one partition, tracks across each partition boundary
-     - open
+     - passes (bench run ``boundaries``)
    * - R7
      - Counted pin cycle to pin cycle the old table gave 18 cycles, with no spare, and its stage budget was about 1 ns too generous. A compare tree for the best two of 20 needs about 13 ns.
      - high
      - The stretched-frame register and the separate output stage were dropped (17 cycles). The stage budget is 10 ns, and the best two are found by all-pairs ranking.
      - bench figure ``latency_cycles`` (at most 18); placed timing at the slow corner with scan, gates, OCV and uncertainty
-     - open
+     - latency 17 (bench run ``workload``), placed slack +0.054 ns (``slice-place-5``) and +1.177 ns (``top-place-2``)
    * - R8
      - The second of 40 was picked after its half had been overwritten by the next crossing, so key 12 of crossing ``c`` was replaced by key 3 of crossing ``c + 1``. The transport register in ``ghost_sort`` held the best words for one cycle only.
      - medium
      - Best and second are chosen together into a two-word output register, and ``ghost_sort`` has a collect register for all eight words.
      - bench run ``back_to_back``: consecutive crossings whose candidates differ
-     - open
+     - passes (bench run ``back_to_back``)
    * - R9
      - 3,400 to 3,900 scan flops plus about 7,000 gates fill a 70 um south band to 75 to 87% before buffers, taps and the trunk.
      - medium
      - The south band is sized from the trial's cell area at about 50%, and the die from the trial.
      - placed utilization per band from the trial placement, cell count at the first synthesis
-     - open
+     - south band at 45.9% of its rows (``top-place-2``)
    * - R10
      - At a 705 um column pitch the gap between SRAMs is 22 um (about 70 tracks) against about 66 nets, and in FS the lookup address pins lie 320 to 416 um from band A.
      - medium
      - Gaps of at least 60 um, corrected pin facts, a track budget for each gap and band before the orientation is final.
      - global route of the top with no overflow; floorplan check of gap widths and macro orientation in CI
-     - open
+     - gaps of 177.6 um and orientations held by the floorplan check, global route not run yet
    * - R11
      - With the top's flops at the partitions' mean arrival, a partition input register late by 0.24 ns at the fast corner needs about two delay cells on each of 1,200 nets, about 21,000 um2 against the 8% limit.
      - medium
      - Planned arrival offsets: south band flops about 0.1 ns after the partition input registers, SRAM clock pins about 0.1 ns before the partition output registers, within the 0.7 ns skew.
      - flat clock report and hold-buffer area after the first full pass
-     - open
+     - open, no clock tree yet
 
 Checked by the review and found sound: the link bit mapping and the 300-bit windows, one frame per crossing through every unit, the weight address width at 8 templates, the SRAM read path into a flop (about 4.9 ns spare), clock insertion (about 4 to 4.5 ns), the IR budget on a met5 grid fed from the edge, and pin counts on each edge. No finding eased a requirement.
 
@@ -106,13 +106,13 @@ A second reading of the plan found three more cases. Each is given with what the
      - high
      - The buffer is written in every frame once the phase is known, with zero words while ``run_active`` is clear. The count of frames since the core reset still marks frames never written.
      - bench run ``run_toggle``
-     - open
+     - passes (bench run ``run_toggle``)
    * - R13
      - A reset that asserts between clock edges reaches a request flag and its address bits inside their setup window: the flag loads while address bit 8 does not, and the core writes weight 0x0FF for 0x1FF with no error. STA does not time an asynchronous assertion and a zero-delay simulation resets all bits together.
      - high
      - Each domain's reset is synchronized on assertion as well as release, and every flop takes it synchronously, so a reset takes effect at a clock edge. The minimum reset lengths include the two synchronizer cycles.
      - sign-off check ``crossings`` (each reset pin reaches only its synchronizer's first stage), reset-to-flop paths timed as synchronous paths in ``slack``
-     - open
+     - each reset pin reaches only its synchronizer (``top-crossings-1``), full sign-off not run yet
    * - R14
      - With a minimum input delay of 0.0 ns counted from the clock at the port, hit capture flops clocked about 4 ns later need about 4 ns of delay on each of 480 paths, about 30,000 um2 of delay cells against the 8% limit.
      - medium

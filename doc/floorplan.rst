@@ -7,7 +7,7 @@ The top level ``lipari_clct`` is a 2:1 core with its long side to the south, whe
 .. figure:: lipari_clct_placed.png
    :width: 100%
 
-   The placed top (run ``top-place-2``, drawn by ``make top-picture``). Macros are grey, keep-outs yellow, and cells are coloured by unit: ``hit_capture`` blue, ``hit_stretcher`` cyan, ``fit_unit`` red, ``ghost_sort`` purple, ``l1_buffer`` green, ``weight_port`` orange, ``axi_regs`` brown, repair buffers grey.
+   The placed top (run ``top-place-2``, drawn by ``make top-picture``). Macros are grey and keep-outs yellow. Cells have one colour per unit (south band at the bottom, ``fit_unit`` in band A, ``ghost_sort`` and ``l1_buffer`` along band B), and repair buffers are grey.
 
 The floorplan is computed by ``flow/lipari_clct/floorplan.tcl`` from the partition's abstract, the SRAM's LEF and the synthesized netlist, so a change of ``N_TEMPLATES`` or of the partition's size moves every band and pin with it. The figures below are those of run ``top-place-2``.
 

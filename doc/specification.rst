@@ -405,3 +405,37 @@ Scan
 ====
 
 Full scan at both levels, with chains kept within one clock domain, so no lockup latches are needed. The partition's scan ports (two chains) are declared in its RTL and tied off until the flow stitches them. The top has twelve chains: 0 to 7 pass through the partitions, 8 to 10 hold the top's ``core_clk`` flops and 11 its ``reg_clk`` flops. No chain ends on a synchronizer's first stage. In ``test_mode`` the reset synchronizers are bypassed so that the tester controls the resets.
+
+Floorplan
+=========
+
+The floorplan, its band heights and its routing track budget are derived in the Lipari-CLCT floorplan document. The figures from the trial placement (runs ``slice-place-5`` and ``top-place-2``) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - partition core (4:3 at 50%)
+     - 811.90 x 609.28 um, die 821.10 x 620.16 um, met1 to met4
+   * - top core (2:1)
+     - 3,709.90 x 1,855.04 um, die 3,731.98 x 1,876.80 um, met1 to met5
+   * - channels between partitions
+     - 39.56 um
+   * - gaps between SRAMs
+     - 177.56 um, both rows
+   * - weight SRAMs, buffer SRAMs
+     - MX (FS) with port 1 toward band A, R0 with port 0 toward band B
+   * - south band
+     - 106.08 um, 45.9% of its rows
+   * - band A, band B, north band
+     - 123.64 um, 80.26 um, 91.82 um
+   * - west and east margins
+     - 150.00 um, 156.82 um
+
+The partitions came out wider than the plan's 665 um, so the die is about 15% wider and taller than the first estimate of 3,250 x 1,625 um, and the SRAM gaps are set by the partition pitch rather than by the 60 um minimum.
+
+.. figure:: clct_slice_placed.png
+   :width: 60%
+
+   The placed partition (run ``slice-place-5``), cells coloured by unit: the input register along the south edge, the matchers and best-template units below the middle, the ghost filter toward the north and the best-two and output units in the middle.

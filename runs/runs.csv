@@ -17,3 +17,4 @@ top-place-trial1,2026-12-24,lipari_clct,placement,0.856,0.000,-0.003,,,379516,45
 top-place-trial2,2026-12-24,lipari_clct,placement,-5.901,-5291.764,-0.004,,,383917,45338,"density 0.65, test pins free in the flow: scan_en strung into a chain of 40 buffers; ghost_sort region diverged (GPL-0305)"
 top-place-1,2026-12-24,lipari_clct,placement,1.245,0.000,-0.004,,,374494,46420,"build netlist at N_TEMPLATES = 4, fanout bound 24, on top of 80ecb00; 34 slew misses on shared tie cells"
 top-place-2,2026-12-24,lipari_clct,placement,1.177,0.000,-0.004,,,372287,46510,"tie cells repaired; 4 slew misses left (scan_out[6:7] until stitching, ro_data_o[2] and [18] by 80 ps)"
+top-crossings-1,2026-12-24,lipari_clct,placement,,,,,,,,"crossings and structure alone on the placed top: both reset pins reach only their synchronizer's first stage; scan and AXI constant-bit items open"
