@@ -125,7 +125,7 @@ The AXI master follows the protocol but not more than it must. Address, data and
 Runs
 ====
 
-The bench runs each case with ``+test=NAME``. The figures below are from the generator at ``N_TEMPLATES`` = 4. Together the runs take about 58,800 core cycles (about 4 s of simulation), and the files take 8.1 MB.
+The bench runs each case with ``+test=NAME``. The figures below are from the generator at ``N_TEMPLATES`` = 4. Together the runs take about 61,500 core cycles (about 4 s of simulation), and the files take 8.8 MB.
 
 .. list-table::
    :header-rows: 1
@@ -141,9 +141,9 @@ The bench runs each case with ``+test=NAME``. The figures below are from the gen
      - 2,000 consecutive crossings with one to three random tracks each and noise hits, L1As at random in about one crossing of 16, register and weight reads in between. The bench measures ``cycles_per_frame`` and ``latency_cycles`` here.
      - R7
    * - ``boundaries``
-     - 2,022
-     - 0
-     - tracks at keys 38 to 42 of every partition boundary and at half-strips 0, 1, 158 and 159, two tracks in one partition, track pairs across a boundary whose positions differ by exactly ``GHOST.distance`` and by one more, and tracks at both chamber ends whose weights of 31 push the position below 0 and above 1279
+     - 4,750
+     - 100
+     - tracks at keys 38 to 42 of every partition boundary and at half-strips 0, 1, 158 and 159, two tracks in one partition, track pairs across a boundary whose positions differ by exactly ``GHOST.distance`` and by one more, and tracks at both chamber ends whose weights of 31 push the position below 0 and above 1279, then crowded partitions read back by L1A (see below)
      - R6
    * - ``back_to_back``
      - 3,246
@@ -215,6 +215,11 @@ A hit just outside a window of one key is inside the window of its neighbour, wh
 
 The weights of these tracks add up to about 16 over six hit layers, and almost every layer has a non-zero offset, so every byte of a weight word moves the position.
 
+Crowded partitions
+------------------
+
+``cand_o`` shows only the chamber's best two, so a wrong partition second is often hidden behind a better word of another partition. The last part of ``boundaries`` therefore reads every crossing back with an L1A, whose readout carries all eight fitted words. It has 90 crossings with two to four tracks in each partition, bunched near keys 12, 19 to 23 and 36 to 39 and mostly on the high edge of their windows, so that the key below a track scores fewer layers and chains of valid keys of differing quality form. Two fixed hit sets in partition 3 give two surviving keys three apart in the upper half, with a third key beaten by exactly these two. With ``min_layers`` at 2 and then 1, a straight track at key 17 of each partition leaves key 12 a two-layer displaced candidate.
+
 Mutants
 =======
 
@@ -253,6 +258,26 @@ With these answers the first draw caught 29 of 30 mutants over all modules and 1
      - Unreachable. Every window of layer 2 is -1 to +1, so a hit at +2 never sets a mask bit.
    * - ``weight_port``, reset of ``read_issue_q`` removed, and ``acknowledge_q`` reset to 1
      - Unreachable within the specification's minimum reset lengths. The first settles to zero before the reset ends. The second makes the port repeat its last request after the reset, which writes a word with the data that it already holds or repeats a read.
+
+The partition's own draw (the mutant check of ``clct_slice``, default seed) applies each mutant to every copy of the partition and judges it in the top's bench. Against the earlier cases it caught 23 of 30 over all modules and 17 of 20 in control logic, below the bar of 26 over all modules. Each survivor was run again against the new ``boundaries`` case with the mutant binary of that check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - status
+   * - ``best_template``, bit 1 of the template 1 count stuck at 0 in the winner's non-zero test (key 12)
+     - Caught by the two-layer displaced candidates at key 12 in ``boundaries``. The winner with a count of 2 is lost and the partition second goes invalid.
+   * - ``ghost_filter``, ``!survives[HIGHER_KEY]`` stuck at 0, ``survives[39]`` stuck at 1 in the same term, and bit 1 of the rank of key 39 inverted in the pair order
+     - Open. Each is one pair of the pair-order register, not every pair. The first is the pair of keys 2 and 6 of one half, and the crowded crossings do not reach it. The lower key of the other two has not been traced yet.
+   * - ``best_template``, ``code >= LOW`` stuck at 1 in the mask of key 19
+     - Open. It needs a winner at key 19 whose nearest hit in some layer lies below the window, with key 18 scoring fewer layers.
+   * - ``best_two``, the terms of key 20 stuck at 0 in the upper half's many-bits test
+     - Open. The two fixed hit sets of partition 3 were laid out for it but do not kill it.
+   * - ``template_match``, four window bits of the prompt and displaced codes
+     - Not examined yet for reachability at ``N_TEMPLATES`` = 4.
+
+The second draw's ``best_template`` survivor (template 0 beaten by exactly one layer at key 13 of partition 3) also survives the new ``boundaries`` case.
 
 Unit tests
 ==========

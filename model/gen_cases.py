@@ -249,7 +249,71 @@ def boundaries(s):
         for _ in range(3):
             s.hits(crossing, hits)
             crossing += spacing
+
+    crossing = crowded(s, crossing, spacing)
     s.end(crossing + 20)
+
+
+# Hit sets of partition 3 in which two keys three apart in the upper half both survive and a
+# third key is beaten by exactly these two
+TWO_LEADERS = (
+    ((0, 138), (2, 139), (5, 139), (1, 140), (3, 142), (4, 142), (2, 143), (5, 143), (1, 144),
+     (0, 145), (4, 145)),
+    ((0, 138), (1, 138), (4, 138), (0, 141), (2, 141), (2, 142), (3, 142), (3, 143), (1, 144),
+     (5, 144), (4, 145), (5, 145), (5, 146)),
+)
+
+
+def clustered_tracks(s, partition):
+    """Two to four tracks bunched near keys 12, 19 to 23 and 36 to 39 of a partition, most of
+    them on the high edge of their windows so that the key below scores fewer layers."""
+    rng = s.rng
+    hits = []
+    for _ in range(rng.choice((2, 3, 3, 4))):
+        key = rng.choice((rng.randrange(40), rng.randrange(17, 25), rng.randrange(34, 40), rng.randrange(10, 15)))
+        template = rng.randrange(s.case.n_templates)
+        edge = rng.random() < 0.5
+        for layer in range(LAYERS):
+            if rng.random() < 0.15:
+                continue
+            low, high, _ = template_window(template, layer)
+            offset = high if edge and rng.random() < 0.8 else rng.randint(low, high)
+            if rng.random() < 0.1:
+                offset = rng.randint(-5, 5)
+            strip = 40 * partition + key + offset
+            if 0 <= strip < HALF_STRIPS:
+                hits.append((layer, strip))
+    return hits
+
+
+def crowded(s, crossing, spacing):
+    """Crowded partitions read back by L1A, so that every partition's best and second are seen."""
+    frames = []
+    for _ in range(90):
+        hits = []
+        for partition in range(4):
+            hits += clustered_tracks(s, partition)
+        s.hits(crossing, hits)
+        frames.append(crossing)
+        crossing += spacing
+    for hits in TWO_LEADERS:
+        s.hits(crossing, list(hits))
+        frames.append(crossing)
+        crossing += spacing
+
+    # A straight track at key 17 leaves key 12 a two-layer displaced candidate.
+    full = (1 << s.case.n_templates) - 1
+    for min_layers in (2, 1):
+        crossing = s.setting(regs.TRIGGER, min_layers | full << 8, crossing)
+        for partition in range(4):
+            s.hits(crossing, track(40 * partition + 17, 0, (1, 0, 1, 1, -1, 0)))
+            frames.append(crossing)
+            crossing += spacing
+    crossing = s.setting(regs.TRIGGER, 4 | full << 8, crossing)
+
+    latency = regs.RegisterFile(s.case.n_templates).reset_values()[regs.LATENCY]
+    s.l1a([frame + latency for frame in frames])
+    return max(crossing, frames[-1] + latency + spacing)
 
 
 def clamped_track(s, partition, keys, sign):
@@ -808,7 +872,7 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     stretch_one = [(regs.STRETCH, 0)]
     build("workload", 9000, 1, [], workload)
-    build("boundaries", 3000, 2, [], boundaries)
+    build("boundaries", 5000, 2, [], boundaries)
     build("back_to_back", 4500, 3, stretch_one, back_to_back)
     build("templates", 14000, 4, [], templates)
     build("l1a_limits", 2500, 5, [(regs.LATENCY, 212)], l1a_limits)
