@@ -37,7 +37,7 @@ initialize_floorplan -site unithd \
   -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
 source $platform_dir/make_tracks.tcl
 
-# Pin helpers
+# Pin placement procedures
 proc port_names {pattern} {
   set names {}
   foreach port [get_ports $pattern] {
