@@ -261,6 +261,8 @@ With these answers the first draw caught 29 of 30 mutants over all modules and 1
 
 The partition's own draw (the mutant check of ``clct_slice``, default seed) applies each mutant to every copy of the partition and judges it in the top's bench. Against the earlier cases it caught 23 of 30 over all modules and 17 of 20 in control logic, below the bar of 26 over all modules. Each survivor was run again against the new ``boundaries`` case with the mutant binary of that check.
 
+Most of these survivors sit in one bit of the ghost filter's pair-order register, which holds one bit for every key pair of a half. A mutant there changes the order of exactly one pair, so the test must lay out tracks at exactly those two keys. The crowded part of ``boundaries`` therefore draws random tracks at chosen keys of partition 1 until the model's candidates meet a stated condition, and reads every such crossing back by an L1A. The draw is seeded, so the hit sets are fixed.
+
 .. list-table::
    :header-rows: 1
 
@@ -268,16 +270,22 @@ The partition's own draw (the mutant check of ``clct_slice``, default seed) appl
      - status
    * - ``best_template``, bit 1 of the template 1 count stuck at 0 in the winner's non-zero test (key 12)
      - Caught by the two-layer displaced candidates at key 12 in ``boundaries``. The winner with a count of 2 is lost and the partition second goes invalid.
-   * - ``ghost_filter``, ``!survives[HIGHER_KEY]`` stuck at 0, ``survives[39]`` stuck at 1 in the same term, and bit 1 of the rank of key 39 inverted in the pair order
-     - Open. Each is one pair of the pair-order register, not every pair. The first is the pair of keys 2 and 6 of one half, and the crowded crossings do not reach it. The lower key of the other two has not been traced yet.
-   * - ``best_template``, ``code >= LOW`` stuck at 1 in the mask of key 19
-     - Open. It needs a winner at key 19 whose nearest hit in some layer lies below the window, with key 18 scoring fewer layers.
-   * - ``best_two``, the terms of key 20 stuck at 0 in the upper half's many-bits test
-     - Open. The two fixed hit sets of partition 3 were laid out for it but do not kill it.
-   * - ``template_match``, four window bits of the prompt and displaced codes
-     - Not examined yet for reachability at ``N_TEMPLATES`` = 4.
+   * - ``ghost_filter``, ``!survives[HIGHER_KEY]`` stuck at 0 in the order of keys 2 and 6 of the lower half
+     - Caught. Key 2 survives and is in the partition's best two, while key 6 ranks above it but is dropped by key 7 or 8. The mutant puts the dropped key ahead of key 2, so key 2 is beaten twice and leaves the best two.
+   * - ``ghost_filter``, ``survives[39]`` stuck at 1 in the order of keys 23 and 39
+     - Caught by the same layout in the upper half, with key 39 dropped by key 37 or 38.
+   * - ``ghost_filter``, bit 1 of the rank of key 39 inverted in the order of keys 29 and 39
+     - Caught. Keys 29 and 39 are the partition's best two with the same layer count, and their templates are chosen so that the inverted bit turns the comparison, which swaps best and second.
+   * - ``best_template``, ``code >= LOW`` stuck at 1 in the mask of template 1, layer 0, key 19
+     - Caught. With template 3 disabled, a template 1 track at key 19 has its layer 0 hit at -5, inside the displaced search but below the window of template 1 (-4 to 0). The mutant keeps the hit in the mask and the offset.
+   * - ``best_two``, the first three terms of the many-bits test of key 22 in the upper half, group of keys 32 to 35
+     - Caught. Keys 32 and 35 survive as the best two and key 22 is beaten by exactly these two, so the mutant makes key 22 a second pick as well and the two seconds are merged.
+   * - ``template_match``, window bits of the nearest-hit search (key 16 layer 3 at -3 inverted, key 7 layer 2 at -4 stuck at 1, key 18 layer 1 at +4 stuck at 0, key 17 layer 3 at -5 inverted)
+     - Unreachable at ``N_TEMPLATES`` = 4. Each changes the code only when the nearest hit lies outside every window of its class in that layer (displaced windows of layer 3 reach -1 to +3, those of layer 1 reach -3 to +1, and the prompt windows of layers 2 and 3 reach at most -2 to +2). A scratch copy of the model's nearest-hit search was compared with its mutated copy over all 2,048 hit patterns of the layer. The code changes in 16, 8, 2 and 4 patterns, and the mask bit and the offset of every template of the class never change.
 
-The second draw's ``best_template`` survivor (template 0 beaten by exactly one layer at key 13 of partition 3) also survives the new ``boundaries`` case.
+With these cases the partition's draw caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The one left over all modules is the first ``template_match`` window bit above, and the three left in control logic are the other three.
+
+The second draw's ``best_template`` survivor (bit 0 of the template 0 count stuck at 1 in one comparator of its ranking, key 13 of partition 3) is still open. The crowded part now also has key 13 of partition 3 leading with template 2 or 3 at five layers over template 0 at four, and, with template 3 disabled, template 1 at five over template 0 at four. Run against the second draw's mutant binary, the mutant survives all three. Template 1 can beat template 0 by a single layer only while template 3 is disabled, because the windows of template 3 contain those of template 1.
 
 Unit tests
 ==========

@@ -12,7 +12,8 @@ from lipari.case import AXI_CYCLES, Case
 from lipari.fit import decode_word, fit, weight_address, weight_word
 from lipari.link import layers_from_hits
 from lipari.params import HALF_STRIPS, LAYERS, READOUT_WORDS, n_templates
-from lipari.slice import partition_window, process_partition, process_slices, template_window
+from lipari.slice import (best_template, best_two, ghost_filter, match, partition_window, process_partition,
+                          process_slices, template_window)
 
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
 RESET_CYCLES = 10
@@ -300,6 +301,14 @@ def crowded(s, crossing, spacing):
         s.hits(crossing, list(hits))
         frames.append(crossing)
         crossing += spacing
+    for layout in PAIR_ORDER_LAYOUTS:
+        s.hits(crossing, chosen_layout(s, 1, *layout))
+        frames.append(crossing)
+        crossing += spacing
+    for layout in ONE_LAYER_LAYOUTS:
+        s.hits(crossing, chosen_layout(s, 3, *layout))
+        frames.append(crossing)
+        crossing += spacing
 
     # A straight track at key 17 leaves key 12 a two-layer displaced candidate.
     full = (1 << s.case.n_templates) - 1
@@ -309,11 +318,104 @@ def crowded(s, crossing, spacing):
             s.hits(crossing, track(40 * partition + 17, 0, (1, 0, 1, 1, -1, 0)))
             frames.append(crossing)
             crossing += spacing
+
+    # With template 3 off, a layer-0 hit five half-strips low is outside every enabled window at key 19.
+    crossing = s.setting(regs.TRIGGER, 4 | 0x7 << 8, crossing)
+    lone = track(59, 1, (-5, -2, 0, 2, 4, 5))
+    best, second = process_slices(layers_from_hits(lone), 4, 0x7, s.case.n_templates)[1]
+    assert best.key == 19 and best.template == 1 and not best.mask & 1
+    s.hits(crossing, lone)
+    frames.append(crossing)
+    crossing += spacing
+    # Template 1 can beat template 0 by a single layer only while template 3 is off.
+    s.hits(crossing, chosen_layout(s, 3, (13,), one_layer_above_template_0(1, 0x7), 0x7))
+    frames.append(crossing)
+    crossing += spacing
     crossing = s.setting(regs.TRIGGER, 4 | full << 8, crossing)
 
     latency = regs.RegisterFile(s.case.n_templates).reset_values()[regs.LATENCY]
     s.l1a([frame + latency for frame in frames])
     return max(crossing, frames[-1] + latency + spacing)
+
+
+def ranked(candidate):
+    """The pair-order register's rank, layer count above the inverted template number."""
+    return candidate.layers << 2 | (~candidate.template & 3)
+
+
+def lower_key_beaten_by_dropped(keys, survivors, top, window):
+    """Key 2 in the partition's best two and key 6 better than it but dropped."""
+    low, high = keys[2], keys[6]
+    return (low in survivors and high is not None and high not in survivors
+            and high.rank() < low.rank() and low in top)
+
+
+def upper_key_beaten_by_dropped(keys, survivors, top, window):
+    """Key 23 in the partition's best two and key 39 better than it but dropped."""
+    low, high = keys[23], keys[39]
+    return (low in survivors and high is not None and high not in survivors
+            and high.rank() < low.rank() and low in top)
+
+
+def close_ranks_at_ends(keys, survivors, top, window):
+    """Keys 29 and 39 are the best two and their order turns on bit 1 of the rank of key 39."""
+    low, high = keys[29], keys[39]
+    if low is None or high is None or {candidate.key for candidate in top if candidate} != {29, 39}:
+        return False
+    return (ranked(low) >= ranked(high)) != (ranked(low) >= ranked(high) ^ 2)
+
+
+def third_behind_two_leaders(keys, survivors, top, window):
+    """Keys 32 and 35 are the best two and key 22 is beaten by exactly these two."""
+    upper = sorted((candidate for candidate in survivors if candidate.key >= 20), key=lambda c: c.rank())
+    return [candidate.key for candidate in upper[:3]] in ([32, 35, 22], [35, 32, 22]) and \
+        {candidate.key for candidate in top if candidate} == {32, 35}
+
+
+def one_layer_above_template_0(winner, enables=0xF):
+    """Key 13 leads the partition with this template at five layers over template 0 at four,
+    and no other enabled template reaches five."""
+    def condition(keys, survivors, top, window):
+        counts = [bin(match(window, 13, template)[0]).count("1") if enables >> template & 1 else 0
+                  for template in range(4)]
+        return (counts[0] == 4 and counts[winner] == 5 and counts.count(5) == 1 and 6 not in counts
+                and top[0] is not None and top[0].key == 13)
+    condition.__name__ = f"one_layer_above_template_0({winner})"
+    return condition
+
+
+# Keys placed around the pair of the pair-order register that each layout exercises
+PAIR_ORDER_LAYOUTS = (
+    ((2, 6, 7, 8), lower_key_beaten_by_dropped),
+    ((2, 6, 8), lower_key_beaten_by_dropped),
+    ((23, 37, 39), upper_key_beaten_by_dropped),
+    ((23, 38, 39), upper_key_beaten_by_dropped),
+    ((29, 39), close_ranks_at_ends),
+    ((29, 39), close_ranks_at_ends),
+    ((22, 32, 35), third_behind_two_leaders),
+    ((22, 32, 35), third_behind_two_leaders),
+)
+
+# Template 0 beaten by exactly one layer at key 13 of partition 3
+ONE_LAYER_LAYOUTS = tuple(((13,), one_layer_above_template_0(winner)) for winner in (2, 3))
+
+
+def chosen_layout(s, partition, keys, condition, enables=None, tries=20000):
+    """Random tracks at these keys of a partition until the model's keys meet the condition."""
+    rng = s.rng
+    enables = (1 << s.case.n_templates) - 1 if enables is None else enables
+    for _ in range(tries):
+        hits = []
+        for key in keys:
+            template = rng.randrange(s.case.n_templates)
+            skip = rng.sample(range(LAYERS), rng.choice((0, 0, 1, 2)))
+            hits += track(40 * partition + key, template, skip=skip, rng=rng)
+        window = partition_window(layers_from_hits(hits), partition)
+        candidates = [best_template(window, key, 4, enables, s.case.n_templates) for key in range(40)]
+        survivors = ghost_filter(candidates)
+        if condition(candidates, survivors, best_two(survivors), window):
+            return hits
+    raise ValueError(f"no layout at keys {keys} meets {condition.__name__}")
 
 
 def clamped_track(s, partition, keys, sign):

@@ -8,7 +8,7 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 ## Status
 
-The RTL of both levels is complete at `N_TEMPLATES` = 4, tested against the reference model, synthesized and placed at both levels on their designed floorplans. Scan stitching, clock trees, routing, GDS and the full sign-off are not done yet, so nothing is signed off. The figures below come from commit 63aaf52 and the runs named in the table (records in `runs/`).
+The RTL of both levels is complete at `N_TEMPLATES` = 4, tested against the reference model, synthesized and placed at both levels on their designed floorplans. Scan stitching, clock trees, routing, GDS and the full sign-off are not done yet, so nothing is signed off. The flow figures below come from commit 63aaf52, the bench and mutant figures from the commit that adds this line and the runs named in the table (records in `runs/`).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -21,12 +21,12 @@ The RTL of both levels is complete at `N_TEMPLATES` = 4, tested against the refe
 | partition outline | 4:3 at 50%, met1 to met4 | 811.90 x 609.28 um core | slice-place-5 |
 | top outline | 2:1, channels at most 40 um, met1 to met5 | 3,709.90 x 1,855.04 um core, 39.56 um channels | top-place-2 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `--only coverage` |
-| mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; partition 23 of 30 and 17 of 20 (pending) | signoff `--only mutants` |
+| mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; partition 29 of 30 and 17 of 20 | signoff `--only mutants` |
 | clock insertion, skew | 6.0 ns, 0.7 ns | not measured, no tree yet | |
 | hold buffers | under 8% of cell area | not measured, no tree yet | |
 | static IR drop | 3% per rail | not analyzed | |
 
-Open items stand in `signoff/pending`. The partition's mutant check is under its bar, and the design review table in `doc/design_review.rst` lists each finding's status.
+The design review table in `doc/design_review.rst` lists each finding's status, and `doc/verification.rst` lists every surviving mutant with what answers it or why no test can reach it.
 
 ## Tools
 
