@@ -287,6 +287,24 @@ With these cases the partition's draw caught 29 of 30 mutants over all modules a
 
 The second draw's ``best_template`` survivor (bit 0 of the template 0 count stuck at 1 in one comparator of its ranking, key 13 of partition 3) is still open. The crowded part now also has key 13 of partition 3 leading with template 2 or 3 at five layers over template 0 at four, and, with template 3 disabled, template 1 at five over template 0 at four. Run against the second draw's mutant binary, the mutant survives all three. Template 1 can beat template 0 by a single layer only while template 3 is disabled, because the windows of template 3 contain those of template 1.
 
+Checks after the clock tree
+===========================
+
+Some cases of the design review depend on the clock tree and cannot be run on the trial placement. They are planned for the first full pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - review case
+     - check
+     - pass when
+   * - R11
+     - flat clock report and hold-buffer area
+     - boundary hold met with the planned arrival offsets, hold buffers under 8% of cell area
+   * - R14
+     - hold slack at every ``hits_i`` pin at the fast corner, after the tree, with the budgets counted from the mean clock arrival
+     - no hold miss, and the delay cells on the hit paths within the 8% hold-buffer area
+
 Unit tests
 ==========
 

@@ -8,7 +8,7 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 ## Status
 
-The RTL of both levels is complete at `N_TEMPLATES` = 4, tested against the reference model, synthesized and placed at both levels on their designed floorplans. Scan stitching, clock trees, routing, GDS and the full sign-off are not done yet, so nothing is signed off. The flow figures below come from commit 63aaf52, the bench and mutant figures from the commit that adds this line and the runs named in the table (records in `runs/`).
+The RTL of both levels is complete at `N_TEMPLATES` = 4, tested against the reference model, synthesized and placed at both levels on their designed floorplans. Scan stitching, clock trees, routing, GDS and the full sign-off are not done yet, so nothing is signed off. The flow figures below come from commit 63aaf52, the bench and mutant figures from commit b9b5bf2 and the runs named in the table (records in `runs/`).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
