@@ -22,7 +22,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 SLICE := build/clct_slice
 TOP := build/lipari_clct
 
-.PHONY: all cases kit synth-slice synth-top slice-floorplan slice-place slice-abstract
+.PHONY: all cases kit synth-slice synth-top slice-floorplan slice-place slice-cts slice-route slice-final \
+  slice-abstract slice-abstract-placed
 all: slice-abstract synth-top
 
 # Model test cases
@@ -54,15 +55,40 @@ slice-floorplan: synth-slice
 
 slice-place: slice-floorplan
 	$(STAGE) $(SLICE)/place.hash $(SLICE)/floorplan.hash $(SLICE_SDC) flow/common/kit.tcl \
-	  flow/common/read_constraints.tcl flow/common/check_placed.tcl flow/clct_slice/place.tcl -- \
+	  flow/common/read_constraints.tcl flow/common/check_placed.tcl flow/common/scan_stitch.tcl \
+	  flow/clct_slice/place.tcl -- \
 	  $(call run_stage,flow/clct_slice/place.tcl,$(SLICE)/place.log)
 
-# Views of the hardened partition, one OpenROAD session per corner
-slice-abstract: slice-place
-	$(STAGE) $(SLICE)/abstract.hash $(SLICE)/place.hash $(SLICE_SDC) flow/common/kit.tcl \
+# Clock tree, routing and final views of the partition
+slice-cts: slice-place
+	$(STAGE) $(SLICE)/cts.hash $(SLICE)/place.hash $(SLICE_SDC) flow/common/kit.tcl \
+	  flow/common/read_constraints.tcl flow/clct_slice/cts.tcl -- \
+	  $(call run_stage,flow/clct_slice/cts.tcl,$(SLICE)/cts.log)
+
+slice-route: slice-cts
+	$(STAGE) $(SLICE)/route.hash $(SLICE)/cts.hash flow/clct_slice/route.tcl -- \
+	  $(call run_stage,flow/clct_slice/route.tcl,$(SLICE)/route.log)
+
+slice-final: slice-route
+	$(STAGE) $(SLICE)/final.hash $(SLICE)/route.hash flow/clct_slice/final.tcl \
+	  flow/common/gds.sh flow/common/gds_check.py -- \
+	  bash -c '$(call run_stage,flow/clct_slice/final.tcl,$(SLICE)/final.log) && \
+	    flow/common/gds.sh clct_slice $(SLICE)/final.def $(SLICE)/final.gds -- > $(SLICE)/gds.log'
+
+# Views of the hardened partition, one OpenROAD session per corner: from the
+# routed database for the top, and from the placed one for the early checks
+SLICE_VIEW_SCRIPT = for corner in slow typical fast; do \
+	  CORNER=$$corner $(call run_stage,flow/clct_slice/abstract.tcl,$$VIEW_DIR/abstract_$$corner.log); done
+
+slice-abstract: slice-final
+	$(STAGE) $(SLICE)/abstract.hash $(SLICE)/final.hash $(SLICE_SDC) flow/common/kit.tcl \
 	  flow/clct_slice/abstract.tcl -- \
-	  bash -c 'for corner in slow typical fast; do \
-	    CORNER=$$corner $(call run_stage,flow/clct_slice/abstract.tcl,$(SLICE)/abstract_$$corner.log); done'
+	  env VIEW_SOURCE=final VIEW_DIR=$(SLICE)/abstract bash -c '$(SLICE_VIEW_SCRIPT)'
+
+slice-abstract-placed: slice-place
+	$(STAGE) $(SLICE)/abstract_placed.hash $(SLICE)/place.hash $(SLICE_SDC) flow/common/kit.tcl \
+	  flow/clct_slice/abstract.tcl -- \
+	  env VIEW_SOURCE=placed VIEW_DIR=$(SLICE)/abstract_placed bash -c '$(SLICE_VIEW_SCRIPT)'
 
 # Picture of the placed partition for the documents
 .PHONY: slice-picture
@@ -73,10 +99,20 @@ slice-picture: slice-place
 # Top level
 -include flow/lipari_clct/lipari_clct.mk
 
+# Own checks: targets that signoff does not measure, scan shift and flat timing
+-include scripts/targets.mk
+-include scripts/scan.mk
+-include scripts/flat.mk
+
 # Tests
-.PHONY: test test-model test-bench-slice test-bench-top test-mutants-slice test-mutants-top test-xcheck test-slice-flow test-early-slice test-early-top \
-  test-floorplan
-test: test-model test-bench-slice test-bench-top test-mutants-slice test-mutants-top test-xcheck test-slice-flow \
+.PHONY: test test-steps test-model test-bench-slice test-bench-top test-mutants-slice test-mutants-top test-xcheck \
+  test-slice-flow test-early-slice test-early-top test-floorplan
+# The tests build the top on the placed partition's views, so that they need
+# no routing.
+test:
+	$(MAKE) test-steps SLICE_VIEWS=abstract_placed
+
+test-steps: test-model test-bench-slice test-bench-top test-mutants-slice test-mutants-top test-xcheck test-slice-flow \
   test-early-slice test-early-top test-floorplan
 
 test-model:
@@ -86,14 +122,14 @@ test-bench-slice:
 	signoff run signoff/clct_slice.toml -j $(THREADS) --only lock,design,bench --out build/signoff/clct_slice.bench
 
 test-bench-top:
-	signoff run signoff/lipari_clct.toml -j $(THREADS) --only lock,design,bench --out build/signoff/lipari_clct.bench
+	signoff run signoff/lipari_clct.toml -j $(THREADS) -D slice_views=$(SLICE_VIEWS) --only lock,design,bench --out build/signoff/lipari_clct.bench
 
 # Mutants follow the benches, which must pass first
 test-mutants-slice: test-bench-slice
 	signoff run signoff/clct_slice.toml -j $(THREADS) --only mutants --out build/signoff/clct_slice.mutants
 
 test-mutants-top: test-bench-top
-	signoff run signoff/lipari_clct.toml -j $(THREADS) --only mutants --out build/signoff/lipari_clct.mutants
+	signoff run signoff/lipari_clct.toml -j $(THREADS) -D slice_views=$(SLICE_VIEWS) --only mutants --out build/signoff/lipari_clct.mutants
 
 # Four-state reset simulation: no control output unknown after reset
 test-xcheck:
@@ -104,8 +140,8 @@ test-slice-flow: slice-place
 test-early-slice: slice-place
 	signoff run signoff/clct_slice.toml -j $(THREADS) --early $(SLICE)/placed.odb
 
-test-early-top: synth-top slice-abstract
-	signoff run signoff/lipari_clct.toml -j $(THREADS) --early $(TOP)/synth.v
+test-early-top: synth-top slice-abstract-placed
+	signoff run signoff/lipari_clct.toml -j $(THREADS) -D slice_views=$(SLICE_VIEWS) --early $(TOP)/synth.v
 
 test-floorplan: slice-place
 	$(OPENROAD) scripts/check_floorplan.tcl

@@ -5,9 +5,15 @@ design = "designs/lipari_clct.json"
 # Both clocks come from one PLL, and every second core_clk edge is a reg_clk edge.
 related_clocks = [["core_clk", "reg_clk"]]
 
+# The partition's views: abstract from the routed partition, abstract_placed
+# from the placed one for the early checks
+[vars]
+slice_views = "abstract"
+
 [files]
 synth = "build/lipari_clct/synth.v"
-odb = "build/lipari_clct/placed.odb"
+odb = "build/lipari_clct/final.odb"
+gds = "build/lipari_clct/final.gds"
 
 [[mode]]
 name = "func"
@@ -110,12 +116,14 @@ load_ff = 20
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "clct_slice"
-lef = "build/clct_slice/abstract/clct_slice.lef"
-lib = { slow = "build/clct_slice/abstract/clct_slice_slow.lib", typical = "build/clct_slice/abstract/clct_slice_typical.lib", fast = "build/clct_slice/abstract/clct_slice_fast.lib" }
+gds = "build/clct_slice/final.gds"
+lef = "build/clct_slice/$slice_views/clct_slice.lef"
+lib = { slow = "build/clct_slice/$slice_views/clct_slice_slow.lib", typical = "build/clct_slice/$slice_views/clct_slice_typical.lib", fast = "build/clct_slice/$slice_views/clct_slice_fast.lib" }
 
 [[timing.macro_pin]]
 name = ["u_wram*/u_macro/addr0*", "u_wram*/u_macro/addr1*", "u_wram*/u_macro/wmask0*",
@@ -143,9 +151,19 @@ reason = "the flow swaps in scan flops after synthesis and stitches the chains l
 [[allow]]
 what = "unread_input"
 names = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]"]
-reason = "the top's own chains are read once the flow stitches them"
+reason = "the RTL leaves the top's own chain inputs unread, and the flow stitches the chains after placement"
 
 [[allow]]
 what = "constant_output"
 names = ["scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]"]
-reason = "the top's own chain outputs are tied low until the flow stitches them"
+reason = "the RTL ties the top's own chain outputs low, and the flow stitches the chains after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "accesses are 32-bit words, so the byte address bits are ignored"

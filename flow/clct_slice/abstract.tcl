@@ -1,22 +1,53 @@
-# clct_slice views for the top at one corner (CORNER)
+# clct_slice views for the top at one corner (CORNER), from the routed
+# database or, for the early checks, the placed one (VIEW_SOURCE)
 # Each corner has a session of its own: with several corners loaded, the fast
 # view would get the slow corner's clock-to-output and hide hold at the top.
 
 set corner $::env(CORNER)
 set corners [list $corner]
 source flow/common/kit.tcl
-read_db build/clct_slice/placed.odb
+set views $::env(VIEW_DIR)
+read_db build/clct_slice/$::env(VIEW_SOURCE).odb
 set abstract_views 1
+set ::clock_tree_built [expr {$::env(VIEW_SOURCE) == "final"}]
 set sdc_files {constraints/clct_slice_func.sdc constraints/clct_slice.sdc}
+
+file mkdir $views
+
+# Parasitics
+# Routed views take extracted parasitics, the slow one with the maximum RC
+# rules and the fast one with the minimum. Placed views estimate them.
+if {$::env(VIEW_SOURCE) == "final"} {
+  set rules [dict get {slow max typical nom fast min} $corner]
+  define_process_corner -ext_model_index 0 $rules
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+  write_spef $views/clct_slice_$corner.spef
+  read_spef $views/clct_slice_$corner.spef
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# The constraints' loads are timed wrongly until the parasitics are read
+# again after them.
 source flow/common/read_constraints.tcl
+if {$::env(VIEW_SOURCE) == "final"} {
+  read_spef $views/clct_slice_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 # Free as in the flow, so that the views keep the scan arcs of the shift mode
 unset_case_analysis [get_ports {scan_en test_mode}]
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
 
-file mkdir build/clct_slice/abstract
 write_timing_model -library_name clct_slice_$corner -cell_name clct_slice \
-  build/clct_slice/abstract/clct_slice_$corner.lib
+  $views/clct_slice_$corner.lib
 if {$corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers build/clct_slice/abstract/clct_slice.lef
+  write_abstract_lef -bloat_occupied_layers $views/clct_slice.lef
+}
+
+# Clock insertion of the partition's registers, for the top's clock tree
+if {$::clock_tree_built} {
+  set insertion [open $views/insertion_$corner.txt w]
+  puts $insertion [format "%.4f" [mean_clock_arrival core_clk]]
+  close $insertion
 }

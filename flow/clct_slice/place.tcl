@@ -19,6 +19,13 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 # Global placement
 global_placement -density 0.60 -timing_driven -routability_driven
 
+# Scan chains
+# Stitched by location once the flops have their places, so that repair
+# buffers the chains with the rest.
+set scan_groups {{core_clk {0 1}}}
+set scan_report build/clct_slice/reports
+source flow/common/scan_stitch.tcl
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design

@@ -1,12 +1,18 @@
 # lipari_clct floorplan, power grid and placement, included by the Makefile
 
-TOP_VIEWS := flow/common/kit.tcl flow/lipari_clct/views.tcl build/kit/kit.hash $(SLICE)/abstract.hash
+# The top is built on the routed partition's views. SLICE_VIEWS=abstract_placed
+# builds it on the placed partition's instead, to start before the partition
+# is routed.
+SLICE_VIEWS ?= abstract
+export SLICE_VIEWS_DIR := $(SLICE)/$(SLICE_VIEWS)
+SLICE_VIEWS_TARGET := $(if $(filter abstract,$(SLICE_VIEWS)),slice-abstract,slice-abstract-placed)
+TOP_VIEWS := flow/common/kit.tcl flow/lipari_clct/views.tcl build/kit/kit.hash $(SLICE)/$(SLICE_VIEWS).hash
 TOP_SDC := constraints/lipari_clct_flow.sdc constraints/lipari_clct.sdc constraints/lipari_clct_scan.sdc \
   flow/common/read_constraints.tcl
 
 .PHONY: top-floorplan top-pdn top-place top-picture check-floorplan-fault
 
-top-floorplan: synth-top slice-abstract
+top-floorplan: synth-top $(SLICE_VIEWS_TARGET)
 	$(STAGE) $(TOP)/floorplan.hash $(TOP)/synth.hash $(TOP_VIEWS) $(TOP_SDC) flow/common/scan_swap.tcl \
 	  flow/lipari_clct/floorplan.tcl -- \
 	  $(call run_stage,flow/lipari_clct/floorplan.tcl,$(TOP)/floorplan.log)
@@ -16,7 +22,7 @@ top-pdn: top-floorplan
 	  $(call run_stage,flow/lipari_clct/pdn.tcl,$(TOP)/pdn.log)
 
 top-place: top-pdn
-	$(STAGE) $(TOP)/place.hash $(TOP)/pdn.hash $(TOP_VIEWS) $(TOP_SDC) \
+	$(STAGE) $(TOP)/place.hash $(TOP)/pdn.hash $(TOP_VIEWS) $(TOP_SDC) flow/common/scan_stitch.tcl \
 	  flow/lipari_clct/place.tcl flow/lipari_clct/bands.tcl -- \
 	  $(call run_stage,flow/lipari_clct/place.tcl,$(TOP)/place.log)
 	FLOORPLAN_TOP=$(TOP)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -36,3 +42,41 @@ check-floorplan-fault: top-pdn
 	$(OPENROAD) flow/lipari_clct/flip_macro.tcl
 	! FLOORPLAN_TOP=$(TOP)/fault_flipped.odb $(OPENROAD) scripts/check_floorplan.tcl > $(TOP)/fault_flipped.log
 	grep -q 'MISS u_wram1/u_macro is R0, not MX' $(TOP)/fault_flipped.log
+
+# Clock structure, routing and final views of the top
+.PHONY: top-cts top-route top-final
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+top-cts: top-place
+	$(STAGE) $(TOP)/cts.hash $(TOP)/place.hash $(TOP_VIEWS) $(TOP_SDC) flow/lipari_clct/clock_structure.tcl \
+	  flow/lipari_clct/cts.tcl -- \
+	  $(call run_stage,flow/lipari_clct/cts.tcl,$(TOP)/cts.log)
+
+top-route: top-cts
+	$(STAGE) $(TOP)/route.hash $(TOP)/cts.hash flow/lipari_clct/route.tcl -- \
+	  $(call run_stage,flow/lipari_clct/route.tcl,$(TOP)/route.log)
+
+top-final: top-route slice-final
+	$(STAGE) $(TOP)/final.hash $(TOP)/route.hash $(SLICE)/final.hash flow/lipari_clct/final.tcl \
+	  flow/common/gds.sh flow/common/gds_check.py -- \
+	  bash -c '$(call run_stage,flow/lipari_clct/final.tcl,$(TOP)/final.log) && \
+	    flow/common/gds.sh lipari_clct $(TOP)/final.def $(TOP)/final.gds \
+	      build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(SLICE_VIEWS_DIR)/clct_slice.lef -- \
+	      $(SRAM_GDS) $(SLICE)/final.gds > $(TOP)/gds.log'
+
+# Hand-off views of both levels, collected under build/handoff
+.PHONY: top-handoff handoff
+top-handoff: top-final
+	$(STAGE) $(TOP)/handoff.hash $(TOP)/final.hash $(TOP_SDC) constraints/lipari_clct_func.sdc \
+	  flow/lipari_clct/handoff.tcl -- \
+	  bash -c 'for corner in slow typical fast; do \
+	    CORNER=$$corner $(call run_stage,flow/lipari_clct/handoff.tcl,$(TOP)/handoff_$$corner.log); done'
+
+handoff: slice-abstract top-handoff
+	rm -rf build/handoff
+	mkdir -p build/handoff/clct_slice build/handoff/lipari_clct
+	cp $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/abstract/clct_slice.lef $(SLICE)/abstract/*.lib \
+	  $(SLICE)/abstract/*.spef constraints/clct_slice*.sdc build/handoff/clct_slice/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/handoff/lipari_clct.lef $(TOP)/handoff/*.lib \
+	  $(TOP)/handoff/*.spef constraints/lipari_clct_func.sdc constraints/lipari_clct_shift.sdc \
+	  constraints/lipari_clct.sdc constraints/lipari_clct_scan.sdc build/handoff/lipari_clct/

@@ -21,6 +21,27 @@ global_placement -density 0.65 -timing_driven -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 puts [format "place: WNS %.3f ns after global placement" [sta::worst_slack -max -corner slow]]
 
+# Scan chains
+# The top's own flops are stitched by location, core_clk into chains 8 to 10
+# and reg_clk into chain 11. Chains 0 to 7 run through the partitions, whose
+# lengths are taken from the partition's own chain table.
+set scan_groups {{core_clk {8 9 10}} {reg_clk {11}}}
+set scan_report build/lipari_clct/reports
+source flow/common/scan_stitch.tcl
+set slice_chains [open build/clct_slice/reports/scan_chains.tsv]
+gets $slice_chains
+set chain_table [open build/lipari_clct/reports/scan_chains.tsv a]
+while {[gets $slice_chains line] >= 0} {
+  lassign [split $line \t] chain - - length clock
+  for {set column 0} {$column < 4} {incr column} {
+    set top_chain [expr {2 * $column + $chain}]
+    puts $chain_table "$top_chain\tscan_in\[$top_chain\]\tscan_out\[$top_chain\]\t$length\t$clock"
+  }
+}
+close $slice_chains
+close $chain_table
+estimate_parasitics -placement
+
 # Electrical repair
 # The fit words cross most of the die to ghost_sort, so long wires get
 # buffers here rather than after the tree.
@@ -37,16 +58,13 @@ write_db build/lipari_clct/placed.odb
 set block [ord::get_db_block]
 
 # Constraints
-# The partitions' scan outputs have no arcs in their abstract until the
-# chains are stitched, so they are the only endpoints that may stand
-# unconstrained.
 utl::redirectStringBegin
 check_setup -verbose
 set setup_messages [utl::redirectStringEnd]
 puts -nonewline $setup_messages
 set listed {}
 foreach line [split $setup_messages \n] {
-  if {[regexp {^  (\S+)$} $line -> name] && ![regexp {^scan_out\[[0-7]\]$} $name]} { lappend listed $name }
+  if {[regexp {^  (\S+)$} $line -> name]} { lappend listed $name }
 }
 if {[llength $listed]} { error "place: constraint faults at [lrange $listed 0 9]" }
 

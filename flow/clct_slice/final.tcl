@@ -1,0 +1,14 @@
+# clct_slice fill and final views
+
+source flow/common/kit.tcl
+read_db build/clct_slice/routed.odb
+
+# Filler
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+# Views
+write_db build/clct_slice/final.odb
+write_def build/clct_slice/final.def
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} build/clct_slice/final.v

@@ -1,0 +1,317 @@
+# lipari_clct clock structure: roots, trunks, column taps and leaf trees
+#
+# Each clock has a root buffer at its west pin. core_clk runs on two
+# balanced trunks, one along band A and one along the south band, each a
+# two-level H to one tap per column. A band A tap drives its partition's clock
+# pin directly, so that the partition's own tree starts early, and leaf nets
+# for the column's top flops and SRAM pins. The tree builder makes the leaf
+# trees only. Delay buffers ahead of the leaves then bring every group of
+# sinks to the partitions' mean register arrival plus its planned offset.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+proc dbu {um} { return [ord::microns_to_dbu $um] }
+
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set leaf_cell sky130_fd_sc_hd__clkbuf_8
+set delay_cell sky130_fd_sc_hd__clkbuf_2
+
+# Clock structure procedures
+proc clock_buffer {name cell x y input output} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $inst
+}
+proc clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [um $x] [um $y]]
+}
+proc bterm_xy {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Floorplan by query
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "clct_slice"} { lappend slices $inst }
+}
+set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $slices]
+if {[llength $slices] != 4} { error "clock: [llength $slices] partitions, not 4" }
+set slice_bottom [um [[[lindex $slices 0] getBBox] yMin]]
+set slice_top [um [[[lindex $slices 0] getBBox] yMax]]
+set sram_bottom [um [[[$block findInst u_wram0/u_macro] getBBox] yMin]]
+set band_a_y [expr {$slice_top + 8.0}]
+set south_y [expr {($core_y0 + $slice_bottom) / 2}]
+for {set column 0} {$column < 4} {incr column} {
+  set inst [lindex $slices $column]
+  set slice_name($column) [$inst getName]
+  lassign [pin_xy [$inst findITerm core_clk]] slice_pin_x($column) -
+  set box [$inst getBBox]
+  set column_x($column) [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+for {set column 0} {$column < 3} {incr column} {
+  set column_edge($column) [expr {($column_x($column) + $column_x([expr {$column + 1}])) / 2}]
+}
+proc column_of {x} {
+  global column_edge
+  for {set column 0} {$column < 3} {incr column} {
+    if {$x < $column_edge($column)} { return $column }
+  }
+  return 3
+}
+
+# Sinks of each clock, by where they stand
+proc clock_sinks {port} {
+  set sinks {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  return $sinks
+}
+set core_port_net [[$block findBTerm core_clk] getNet]
+set reg_port_net [[$block findBTerm reg_clk] getNet]
+set groups [dict create]
+foreach iterm [clock_sinks core_clk] {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  lassign [pin_xy $iterm] x y
+  set column [column_of $x]
+  if {[[$inst getMaster] getName] eq "clct_slice"} {
+    set group slice$column
+  } elseif {[string match u_wram* $name]} {
+    set group wram$column
+  } elseif {[string match u_bram* $name]} {
+    set group bram$column
+  } elseif {$y < $slice_bottom} {
+    set group south$column
+  } else {
+    set group top$column
+  }
+  dict lappend groups $group $iterm
+}
+dict set groups reg [clock_sinks reg_clk]
+dict for {group sinks} $groups {
+  puts [format "clock: group %-7s %5d sinks" $group [llength $sinks]]
+}
+
+# Roots at the west pins
+foreach port {core_clk reg_clk} {
+  lassign [bterm_xy $port] x y
+  set root_net($port) [clock_net ${port}_root]
+  clock_buffer clock_root_$port $trunk_cell [expr {$core_x0 + 2.0}] $y [[$block findBTerm $port] getNet] $root_net($port)
+}
+
+# Trunks, each a two-level H to one tap per column
+proc trunk {name y input} {
+  global trunk_cell slice_pin_x column_x
+  set mid_net [clock_net ${name}_mid]
+  clock_buffer clock_${name}_mid $trunk_cell [expr {($column_x(1) + $column_x(2)) / 2}] $y $input $mid_net
+  set taps {}
+  foreach {half first second} {west 0 1 east 2 3} {
+    set half_net [clock_net ${name}_$half]
+    clock_buffer clock_${name}_$half $trunk_cell [expr {($column_x($first) + $column_x($second)) / 2}] $y $mid_net $half_net
+    foreach column [list $first $second] {
+      set tap_net [clock_net ${name}_tap$column]
+      clock_buffer clock_${name}_tap$column $trunk_cell $column_x($column) $y $half_net $tap_net
+      lappend taps $tap_net
+    }
+  }
+  return $taps
+}
+set band_a_taps [trunk core_clk_a $band_a_y $root_net(core_clk)]
+set south_taps [trunk core_clk_s $south_y $root_net(core_clk)]
+
+# Leaves
+# Each group of sinks hangs on a leaf net of its own, whose driver stands by
+# its tap. A partition's clock pin is its own leaf, driven by the tap itself.
+set leaf_nets {}
+dict for {group sinks} $groups {
+  regexp {^([a-z]+)(\d?)$} $group -> kind column
+  switch $kind {
+    south { set source_net [lindex $south_taps $column] }
+    reg { set source_net $root_net(reg_clk) }
+    default { set source_net [lindex $band_a_taps $column] }
+  }
+  set driver [[lindex [$source_net getITerms] 0] getInst]
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  lassign [$driver getLocation] x y
+  set leaf_net [clock_net [expr {$kind eq "reg" ? "reg_clk_leaf" : "core_clk_leaf_$group"}]]
+  clock_buffer clock_leaf_$group $leaf_cell [um $x] [um $y] $source_net $leaf_net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  set leaf_of($group) $leaf_net
+  if {$kind ni {slice}} { lappend leaf_nets [$leaf_net getName] }
+}
+
+# Registers of each group, gated ones included, for the balance below
+set register_group [dict create]
+dict for {group sinks} $groups {
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    dict set register_group [string map {\\ ""} [$inst getName]] $group
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+      foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$gated isInputSignal]} { dict set register_group [string map {\\ ""} [[$gated getInst] getName]] $group }
+      }
+    }
+  }
+}
+
+# Gated branches get trees of their own.
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
+# Leaf trees
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The names go as one plain string, since a Tcl list would brace the
+# escaped brackets in the gated nets' names and the tree builder would not
+# find them.
+clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf $leaf_cell \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_enable -repair_clock_nets
+detailed_placement
+
+# Balance
+# Delay buffers go in front of each group's leaf driver until the group's mean
+# arrival at the slow corner is the partitions' mean register arrival plus
+# its offset. The south band is clocked after the partitions' input
+# registers and the weight SRAMs before their output registers, which gives
+# the short boundary paths their hold margin without delay cells in the data.
+set offset [dict create]
+for {set column 0} {$column < 4} {incr column} {
+  dict set offset south$column 0.1
+  dict set offset wram$column -0.1
+}
+set slice_insertion [dict create]
+foreach corner $corners {
+  set file [open $slice_views/insertion_$corner.txt]
+  dict set slice_insertion $corner [string trim [read $file]]
+  close $file
+}
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+source flow/common/gate_balance.tcl
+
+proc group_arrivals {corner} {
+  global register_group slice_insertion
+  estimate_parasitics -placement
+  set sums [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set inst [sta::get_full_name [$pin instance]]
+      if {![dict exists $register_group $inst]} { continue }
+      dict lappend sums [dict get $register_group $inst] [expr {[dict get $corners $corner] * 1e9}]
+    }
+  }
+  set names {}
+  for {set column 0} {$column < 4} {incr column} {
+    lappend names u_wram$column/u_macro/clk0 u_wram$column/u_macro/clk1 \
+      u_bram$column/u_macro/clk0 u_bram$column/u_macro/clk1 u_slice$column/core_clk
+  }
+  foreach pin [get_pins $names] {
+    set name [get_full_name $pin]
+    regexp {^u_(wram|bram|slice)(\d)} $name -> kind column
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]
+    set arrival [expr {$arrival * 1e9}]
+    if {$kind eq "slice"} { set arrival [expr {$arrival + [dict get $slice_insertion $corner]}] }
+    dict lappend sums $kind$column $arrival
+  }
+  set means [dict create]
+  dict for {group values} $sums {
+    dict set means $group [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  return $means
+}
+
+set arrivals [group_arrivals slow]
+set slice_mean 0.0
+for {set column 0} {$column < 4} {incr column} {
+  set slice_mean [expr {$slice_mean + [lindex [dict get $arrivals slice$column] 0] / 4}]
+}
+set target $slice_mean
+dict for {group values} $arrivals {
+  set planned [expr {[dict exists $offset $group] ? [dict get $offset $group] : 0.0}]
+  set target [expr {max($target, [lindex $values 0] - $planned)}]
+}
+puts [format "clock: partitions' mean arrival %.3f ns, target %.3f ns at the slow corner" $slice_mean $target]
+
+set step [dict create]
+set added [dict create]
+dict for {group values} $arrivals {
+  dict set step $group 0.15
+  dict set added $group 0
+}
+set tolerance 0.06
+set pending [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  set late 0
+  dict for {group values} $arrivals {
+    set planned [expr {[dict exists $offset $group] ? [dict get $offset $group] : 0.0}]
+    set deficit [expr {$target + $planned - [lindex $values 0]}]
+    if {$deficit <= $tolerance} { continue }
+    set late 1
+    set count [expr {max(1, int($deficit / [dict get $step $group] + 0.5))}]
+    set leaf [$block findInst clock_leaf_$group]
+    for {set n 0} {$n < $count} {incr n} {
+      set index [dict get $added $group]
+      set input [[$leaf findITerm A] getNet]
+      set delay_net [clock_net clock_delay_${group}_${index}_net]
+      lassign [$leaf getLocation] x y
+      set delay [clock_buffer clock_delay_${group}_$index $delay_cell [um $x] [um $y] $input $delay_net]
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $delay_net
+      dict incr added $group
+    }
+    dict set pending $group [list [lindex $values 0] $count]
+  }
+  if {!$late} { break }
+  set arrivals [group_arrivals slow]
+  dict for {group change} $pending {
+    lassign $change before count
+    set per_buffer [expr {([lindex [dict get $arrivals $group] 0] - $before) / $count}]
+    if {$per_buffer > 0.02} { dict set step $group $per_buffer }
+  }
+  set pending [dict create]
+}
+detailed_placement
+
+# Group table for the clock report
+file mkdir build/lipari_clct/reports
+set table [open build/lipari_clct/reports/clock_groups.tsv w]
+puts $table "group\tdelay_buffers\tplanned_ns\tslow_mean_ns\tslow_min_ns\tslow_max_ns\tfast_mean_ns\tfast_min_ns\tfast_max_ns"
+set slow [group_arrivals slow]
+set fast [group_arrivals fast]
+foreach group [lsort [dict keys $slow]] {
+  set planned [expr {$target + ([dict exists $offset $group] ? [dict get $offset $group] : 0.0)}]
+  puts $table [format "%s\t%d\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f" $group [dict get $added $group] $planned \
+    {*}[dict get $slow $group] {*}[dict get $fast $group]]
+}
+close $table

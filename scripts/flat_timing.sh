@@ -1,0 +1,63 @@
+#!/bin/bash
+# Flat timing sessions of lipari_clct: flat_timing.sh SLICE_RUN TOP_RUN OUT [MODE:CORNER ...]
+
+set -euo pipefail
+
+if [ $# -lt 3 ]; then
+  echo "usage: $0 SLICE_RUN TOP_RUN OUT [MODE:CORNER ...]" >&2
+  exit 2
+fi
+slice=$1
+top=$2
+out=$3
+shift 3
+sessions=${*:-func:slow func:fast shift:slow shift:fast}
+mkdir -p "$out"
+
+# SDC files of a mode, as the top's sign-off configuration lists them
+mode_sdc() {
+  python3 - "$1" <<'EOF'
+import sys, tomllib
+with open("signoff/lipari_clct.toml", "rb") as handle:
+    modes = {mode["name"]: mode["sdc"] for mode in tomllib.load(handle).get("mode", [])}
+if sys.argv[1] not in modes:
+    sys.exit(f"flat_timing: no mode {sys.argv[1]} in signoff/lipari_clct.toml")
+print(" ".join(modes[sys.argv[1]]))
+EOF
+}
+
+# Sessions
+# Each session has its own log, and every session runs even when an earlier
+# one misses, so that the clock report covers all of them.
+failed=()
+for session in $sessions; do
+  mode=${session%:*}
+  corner=${session#*:}
+  sdc=$(mode_sdc "$mode")
+  if FLAT_SLICE=$slice FLAT_TOP=$top FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=$sdc \
+      FLAT_REPORT=$out/${mode}_$corner \
+      sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1; then
+    tail -n 1 "$out/${mode}_$corner.log"
+  else
+    grep '^MISS\|^Error\|flat_timing:' "$out/${mode}_$corner.log" | head -n 20 || true
+    failed+=("$session")
+  fi
+done
+
+# Clock report
+tables=()
+for session in $sessions; do
+  table=$out/${session%:*}_${session#*:}_clock.tsv
+  [ -s "$table" ] && tables+=("$table")
+done
+if [ ${#tables[@]} -gt 0 ]; then
+  awk 'FNR > 1 || NR == 1' "${tables[@]}" > "$out/clock_report.tsv"
+else
+  rm -f "$out/clock_report.tsv"
+fi
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "flat_timing: FAIL in ${failed[*]}" >&2
+  exit 1
+fi
+echo "flat_timing: PASS in $sessions, clock report in $out/clock_report.tsv"

@@ -1,0 +1,317 @@
+# Flat timing of lipari_clct and the clock report, one mode and corner a session
+# scripts/flat_timing.sh starts it in sta and sets the FLAT_* variables.
+
+set insertion_target 6.0
+set skew_target 0.7
+
+set misses {}
+proc miss {text} {
+  lappend ::misses $text
+  puts "MISS $text"
+}
+
+proc need {path} {
+  if {![file isfile $path]} { error "flat_timing: no file $path" }
+  return $path
+}
+
+proc ns {seconds} { expr {$seconds * 1e9} }
+
+# Settings
+foreach name {FLAT_SLICE FLAT_TOP FLAT_MODE FLAT_SDC FLAT_CORNER FLAT_REPORT} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { error "flat_timing: $name is not set" }
+}
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set corner_names {slow ss_100C_1v60 fast ff_n40C_1v95}
+if {![dict exists $corner_names $corner]} { error "flat_timing: corner $corner is neither slow nor fast" }
+set corner_name [dict get $corner_names $corner]
+set kit [expr {[info exists ::env(FLAT_KIT)] ? $::env(FLAT_KIT) : "build/kit"}]
+set report_file $::env(FLAT_REPORT).rpt
+set clock_file $::env(FLAT_REPORT)_clock.tsv
+file mkdir [file dirname $report_file]
+file delete -force $report_file $clock_file
+
+# Liberty
+# The SRAM has only a typical view. It stands in at both corners, and the
+# constraints give it a 10% derate for that.
+read_liberty [need $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner_name.lib]
+read_liberty [need $kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
+
+# Netlists of both levels
+# No Liberty view of clct_slice is loaded, so each instance links to the
+# partition's own netlist.
+read_verilog [need $::env(FLAT_SLICE)/layout/final.v]
+read_verilog [need $::env(FLAT_TOP)/layout/final.v]
+link_design lipari_clct
+
+set slices [lsort [lmap cell [get_cells -quiet -filter "ref_name == clct_slice"] { get_full_name $cell }]]
+if {$slices ne {u_slice0 u_slice1 u_slice2 u_slice3}} { error "flat_timing: the top holds partitions {$slices}, not u_slice0 to u_slice3" }
+
+# Parasitics
+proc read_parasitics {} {
+  read_spef [need $::env(FLAT_TOP)/parasitics/$::corner_name.spef]
+  foreach slice $::slices {
+    read_spef -path $slice [need $::env(FLAT_SLICE)/parasitics/$::corner_name.spef]
+  }
+}
+read_parasitics
+
+# Constraints
+# The mean arrival that the SDC takes its port budgets from is measured on
+# propagated clocks. The SDC sets loads after the parasitics are in, and such a
+# load is only timed right once the parasitics are read again.
+set clock_tree_built 1
+foreach sdc $::env(FLAT_SDC) {
+  read_sdc [need $sdc]
+}
+read_parasitics
+
+# Annotation
+# A driver with no load has no wire to extract, so only loaded nets count.
+# The search for loads stops at a few examples, which keeps a badly annotated
+# run short.
+proc has_loads {name} {
+  set pin [get_pins -quiet $name]
+  set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+  if {$net in {"" NULL}} { return 0 }
+  expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0}
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set counts {}
+set loaded {unannotated {} {partially unannotated} {}}
+set list ""
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count list]} {
+    dict set counts $list $count
+  } elseif {$list ne "" && $name ne "" && [llength [dict get $loaded $list]] < 3 && [has_loads $name]} {
+    dict lappend loaded $list $name
+  }
+}
+if {[dict size $counts] != 2} { error "flat_timing: report_parasitic_annotation gave no counts" }
+dict for {list names} $loaded {
+  if {[llength $names]} {
+    miss "parasitics: [dict get $counts $list] $list drivers, loaded ones among them such as [join $names {, }]"
+  }
+}
+
+# Slack
+set slack_rows {}
+set checks [expr {$corner eq "slow" ? {max min} : {min}}]
+foreach side $checks {
+  set kind [dict get {max setup min hold} $side]
+  set worst [sta::worst_slack -$side]
+  set tns [sta::total_negative_slack -$side]
+  lappend slack_rows [list $kind $worst $tns]
+  if {$worst > 1e6} {
+    miss "$kind: no constrained path"
+  } elseif {$worst < 0} {
+    miss [format "%s: worst slack %.3f ns, TNS %.3f ns" $kind $worst $tns]
+  }
+}
+
+# Paths across the partition boundaries
+# A path that enters a partition is found through its input pins and one that
+# leaves through its outputs. The clock pin is left out, since it carries only
+# the tree.
+set boundary_rows {}
+set boundary_pins {}
+foreach slice $slices {
+  foreach direction {input output} {
+    set pins [get_pins -quiet $slice/* -filter "direction == $direction"]
+    set pins [lsearch -all -inline -not -glob [lmap pin $pins { get_full_name $pin }] */core_clk]
+    if {![llength $pins]} { error "flat_timing: $slice has no $direction pins" }
+    dict set boundary_pins $slice $direction $pins
+    foreach side $checks {
+      set kind [dict get {max setup min hold} $side]
+      set ends [find_timing_paths -through [get_pins $pins] -path_delay $side -group_path_count 1]
+      if {![llength $ends]} {
+        miss "boundary: no $kind path through the ${direction}s of $slice"
+        continue
+      }
+      set end [lindex $ends 0]
+      lappend boundary_rows [list $slice $direction $kind [get_property $end slack] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+  }
+}
+
+# Clock arrivals at the sinks
+# The arrival at a sink is the midpoint of its early and late arrival, which
+# with the symmetric 5% derate on the tree is its underated insertion delay.
+# Clock gates drive the tree and are no sinks of it.
+proc active_edge {vertex} {
+  set edges [$vertex out_edge_iterator]
+  set active ""
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "Reg Clk to Q"} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+      break
+    }
+  }
+  $edges finish
+  return $active
+}
+
+proc arrivals {vertex edge side} {
+  set found {}
+  set paths [$vertex path_iterator $edge $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {(\S+) [v^] \(clock (prop|ideal)\)} [$path tag] -> clock kind]} continue
+    if {$kind ne "prop"} { error "flat_timing: $clock is not propagated at [get_full_name [$vertex pin]]" }
+    set time [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
+    if {[dict exists $found $clock]} { set time [tcl::mathfunc::$side $time [dict get $found $clock]] }
+    dict set found $clock $time
+  }
+  $paths finish
+  return $found
+}
+
+set sinks {}
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  set instance [get_full_name [$pin instance]]
+  set cell [get_property [$pin instance] ref_name]
+  if {[string match *dlclkp* $cell]} continue
+  set vertex [lindex [$pin vertices] 0]
+  set edge [active_edge $vertex]
+  if {$edge eq ""} {
+    incr unclocked
+    continue
+  }
+  if {[regexp {^(u_slice\d+)/} $instance -> slice]} {
+    set group $slice
+  } elseif {[string match sky130_sram_* $cell]} {
+    set group [get_full_name $pin]
+  } else {
+    set group top
+  }
+  set early [arrivals $vertex $edge min]
+  set late [arrivals $vertex $edge max]
+  dict for {clock time} $early {
+    if {![dict exists $late $clock]} continue
+    dict lappend sinks [list $clock $group] [ns [expr {($time + [dict get $late $clock]) / 2}]]
+  }
+}
+if {$unclocked} { miss "clock report: $unclocked register clock pins have no clock-to-output arc" }
+
+proc summary {times} {
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  list [llength $times] $low [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}]
+}
+
+set clock_rows {}
+set everything {}
+foreach clock {core_clk reg_clk} {
+  set groups [lsort [lmap key [dict keys $sinks] { expr {[lindex $key 0] eq $clock ? [lindex $key 1] : [continue]} }]]
+  if {![llength $groups]} {
+    miss "clock report: $clock reaches no sink"
+    continue
+  }
+  foreach group $groups {
+    set times [dict get $sinks [list $clock $group]]
+    lassign [summary $times] count low mean high skew
+    set status pass
+    if {$high > $insertion_target} {
+      set status MISS
+      miss [format "insertion: %s at %s reaches %.3f ns, over %.1f ns" $clock $group $high $insertion_target]
+    }
+    lappend clock_rows [list $clock $group $count $low $mean $high $skew $status]
+    lappend everything {*}$times
+  }
+}
+foreach key {{core_clk u_slice0} {core_clk u_slice1} {core_clk u_slice2} {core_clk u_slice3} {core_clk top} {reg_clk top}} {
+  if {![dict exists $sinks $key]} { miss "clock report: [lindex $key 0] reaches no flop of [lindex $key 1]" }
+}
+set sram_pins [llength [lsearch -all -index 1 [dict keys $sinks] */u_macro/clk*]]
+if {$sram_pins != 16} { miss "clock report: $sram_pins SRAM clock pins reached, not 16" }
+if {[llength $everything]} {
+  lassign [summary $everything] count low mean high skew
+  set status pass
+  if {$skew > $skew_target} {
+    set status MISS
+    miss [format "skew: %.3f ns over all %d sinks of both clocks, over %.1f ns" $skew $count $skew_target]
+  }
+  if {$high > $insertion_target} { set status MISS }
+  lappend clock_rows [list both all $count $low $mean $high $skew $status]
+}
+
+# Report
+set report [open $report_file w]
+puts $report "Flat timing of lipari_clct, mode $mode, corner $corner_name"
+puts $report ""
+puts $report "partition  $::env(FLAT_SLICE)"
+puts $report "top        $::env(FLAT_TOP)"
+puts $report "SDC        $::env(FLAT_SDC)"
+puts $report ""
+puts $report "Parasitics"
+puts $report "unannotated drivers [dict get $counts unannotated], partially annotated [dict get $counts {partially unannotated}]"
+puts $report "loaded nets among them: [expr {[llength [concat {*}[dict values $loaded]]] ? {yes} : {none}}]"
+puts $report ""
+puts $report "Slack"
+puts $report [format "%-6s %10s %12s" check "worst (ns)" "TNS (ns)"]
+foreach row $slack_rows {
+  puts $report [format "%-6s %10.3f %12.3f" {*}$row]
+}
+puts $report ""
+puts $report "Worst path through each partition boundary"
+puts $report [format "%-9s %-7s %-6s %10s  %s" partition pins check "slack (ns)" "startpoint -> endpoint"]
+foreach row $boundary_rows {
+  lassign $row slice direction kind slack from to
+  puts $report [format "%-9s %-7s %-6s %10.3f  %s -> %s" $slice $direction $kind $slack $from $to]
+}
+puts $report ""
+puts $report "Clock insertion and skew (ns, midpoint of early and late arrival)"
+puts $report [format "%-8s %-22s %6s %7s %7s %7s %7s  %s" clock sinks count min mean max skew status]
+foreach row $clock_rows {
+  puts $report [format "%-8s %-22s %6d %7.3f %7.3f %7.3f %7.3f  %s" {*}$row]
+}
+puts $report ""
+puts $report [format "Targets: insertion at most %.1f ns to any sink, skew at most %.1f ns over all sinks of both clocks" \
+  $insertion_target $skew_target]
+puts $report ""
+close $report
+
+# Worst paths, full
+sta::redirect_file_append_begin $report_file
+foreach side $checks {
+  puts "Worst [dict get {max setup min hold} $side] paths"
+  report_checks -path_delay $side -group_path_count 3 -format end
+  report_checks -path_delay $side -fields {slew cap fanout} -format full_clock_expanded
+  foreach slice $slices {
+    puts "Worst [dict get {max setup min hold} $side] path into $slice"
+    report_checks -path_delay $side -through [get_pins [dict get $boundary_pins $slice input]] \
+      -fields {slew cap} -format full_clock_expanded
+    puts "Worst [dict get {max setup min hold} $side] path out of $slice"
+    report_checks -path_delay $side -through [get_pins [dict get $boundary_pins $slice output]] \
+      -fields {slew cap} -format full_clock_expanded
+  }
+}
+sta::redirect_file_end
+
+# Clock table
+set table [open $clock_file w]
+puts $table [join {mode corner clock sinks count min_ns mean_ns max_ns skew_ns status} \t]
+foreach row $clock_rows {
+  lassign $row clock group count low mean high skew status
+  puts $table [join [list $mode $corner_name $clock $group $count {*}[lmap value [list $low $mean $high $skew] { format %.3f $value }] $status] \t]
+}
+close $table
+
+# Verdict
+set verdict [open $report_file a]
+foreach text $misses { puts $verdict "MISS $text" }
+puts $verdict [expr {[llength $misses] ? "FLAT FAIL, [llength $misses] misses" : "FLAT PASS"}]
+close $verdict
+if {[llength $misses]} {
+  puts "flat_timing: $mode $corner_name FAIL, [llength $misses] misses, see $report_file"
+  exit 1
+}
+puts "flat_timing: $mode $corner_name PASS, see $report_file"
