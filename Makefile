@@ -22,8 +22,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 SLICE := build/clct_slice
 TOP := build/lipari_clct
 
-.PHONY: all cases kit synth-slice synth-top slice-floorplan slice-place slice-cts slice-route slice-final \
-  slice-abstract slice-abstract-placed
+.PHONY: all cases kit synth-slice synth-top slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
+  slice-abstract slice-abstract-cts slice-abstract-placed
 all: slice-abstract synth-top
 
 # Model test cases
@@ -62,11 +62,15 @@ slice-place: slice-floorplan
 # Clock tree, routing and final views of the partition
 slice-cts: slice-place
 	$(STAGE) $(SLICE)/cts.hash $(SLICE)/place.hash $(SLICE_SDC) flow/common/kit.tcl \
-	  flow/common/read_constraints.tcl flow/clct_slice/cts.tcl -- \
+	  flow/common/read_constraints.tcl flow/common/sweep.tcl flow/common/gate_balance.tcl flow/clct_slice/cts.tcl -- \
 	  $(call run_stage,flow/clct_slice/cts.tcl,$(SLICE)/cts.log)
 
-slice-route: slice-cts
-	$(STAGE) $(SLICE)/route.hash $(SLICE)/cts.hash flow/clct_slice/route.tcl -- \
+slice-grt: slice-cts
+	$(STAGE) $(SLICE)/grt.hash $(SLICE)/cts.hash flow/clct_slice/grt.tcl -- \
+	  $(call run_stage,flow/clct_slice/grt.tcl,$(SLICE)/grt.log)
+
+slice-route: slice-grt
+	$(STAGE) $(SLICE)/route.hash $(SLICE)/grt.hash flow/clct_slice/route.tcl -- \
 	  $(call run_stage,flow/clct_slice/route.tcl,$(SLICE)/route.log)
 
 slice-final: slice-route
@@ -84,6 +88,11 @@ slice-abstract: slice-final
 	$(STAGE) $(SLICE)/abstract.hash $(SLICE)/final.hash $(SLICE_SDC) flow/common/kit.tcl \
 	  flow/clct_slice/abstract.tcl -- \
 	  env VIEW_SOURCE=final VIEW_DIR=$(SLICE)/abstract bash -c '$(SLICE_VIEW_SCRIPT)'
+
+slice-abstract-cts: slice-cts
+	$(STAGE) $(SLICE)/abstract_cts.hash $(SLICE)/cts.hash $(SLICE_SDC) flow/common/kit.tcl \
+	  flow/clct_slice/abstract.tcl -- \
+	  env VIEW_SOURCE=cts VIEW_DIR=$(SLICE)/abstract_cts bash -c '$(SLICE_VIEW_SCRIPT)'
 
 slice-abstract-placed: slice-place
 	$(STAGE) $(SLICE)/abstract_placed.hash $(SLICE)/place.hash $(SLICE_SDC) flow/common/kit.tcl \

@@ -26,9 +26,14 @@ set_max_transition 1.5 [current_design]
 set outside [at_mean_arrival core_clk]
 
 # Hit window and controls from the top's flops
-set window_inputs [get_ports {hits_i[*] frame_i cfg_min_layers_i[*] cfg_tmpl_en_i[*] rst_n}]
+set window_inputs [get_ports {hits_i[*] frame_i rst_n}]
 set_input_delay {*}$outside -max 6.0 $window_inputs
 set_input_delay {*}$outside -min 0.0 $window_inputs
+
+# Configuration from the top's registers beside the partition
+set config_inputs [get_ports {cfg_min_layers_i[*] cfg_tmpl_en_i[*]}]
+set_input_delay {*}$outside -max 4.0 $config_inputs
+set_input_delay {*}$outside -min 0.0 $config_inputs
 
 # Candidates toward the weight SRAM and fit_unit
 set_output_delay {*}$outside -max 6.0 [get_ports {cand_o[*]}]

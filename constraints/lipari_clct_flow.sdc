@@ -21,3 +21,6 @@ set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # Hold is meaningless for an asynchronous pin sampled by a synchronizer.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# Scan pins as in functional mode
+set scan_outside 5.0

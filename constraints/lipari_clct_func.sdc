@@ -16,3 +16,6 @@ set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # Hold is meaningless for an asynchronous pin sampled by a synchronizer.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# The scan pins carry no data here and take the south edge budget.
+set scan_outside 5.0

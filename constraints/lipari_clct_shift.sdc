@@ -15,3 +15,6 @@ set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # The tester holds the reset pins steady around every shift edge.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# The tester drives and samples the scan pins with 10.0 ns outside.
+set scan_outside 10.0

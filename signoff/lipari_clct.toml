@@ -68,16 +68,34 @@ output_ns = [0.0, 11.2]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
-# Scan chains, against the clock of their chain
+# Scan chains, against the clock of their chain. The tester shifts at 20 MHz
+# with 10.0 ns outside. In functional mode the pins carry no data, but their
+# paths cross the die from the west edge, so they take the south edge's 5.0 ns.
 [[timing.port]]
 name = "scan_in"
+modes = ["shift"]
 input_ns = [0.0, 10.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "scan_out"
+modes = ["shift"]
 output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 5.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 

@@ -1,5 +1,6 @@
 # clct_slice views for the top at one corner (CORNER), from the routed
-# database or, for the early checks, the placed one (VIEW_SOURCE)
+# database, the one after the clock tree for an early start of the top, or
+# the placed one for the early checks (VIEW_SOURCE)
 # Each corner has a session of its own: with several corners loaded, the fast
 # view would get the slow corner's clock-to-output and hide hold at the top.
 
@@ -9,7 +10,7 @@ source flow/common/kit.tcl
 set views $::env(VIEW_DIR)
 read_db build/clct_slice/$::env(VIEW_SOURCE).odb
 set abstract_views 1
-set ::clock_tree_built [expr {$::env(VIEW_SOURCE) == "final"}]
+set ::clock_tree_built [expr {$::env(VIEW_SOURCE) != "placed"}]
 set sdc_files {constraints/clct_slice_func.sdc constraints/clct_slice.sdc}
 
 file mkdir $views

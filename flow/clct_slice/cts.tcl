@@ -2,6 +2,7 @@
 
 source flow/common/kit.tcl
 read_db build/clct_slice/placed.odb
+source flow/common/sweep.tcl
 set_dont_use [get_lib_cells $dont_use_cells]
 set sdc_files {constraints/clct_slice_func.sdc constraints/clct_slice.sdc}
 source flow/common/read_constraints.tcl

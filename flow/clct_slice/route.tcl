@@ -1,7 +1,7 @@
-# clct_slice global and detailed routing, met1 to met4
+# clct_slice detailed routing, met1 to met4
 
 source flow/common/kit.tcl
-read_db build/clct_slice/cts.odb
+read_db build/clct_slice/grt.odb
 set_dont_use [get_lib_cells $dont_use_cells]
 set ::clock_tree_built 1
 set sdc_files {constraints/clct_slice_func.sdc constraints/clct_slice.sdc}
@@ -10,49 +10,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 source $platform_dir/setRC.tcl
 set report build/clct_slice/reports/route
 
-# Layers
-# met1 and met2 lose a quarter of their capacity to pins and rails. With
-# 0.6 and 0.45 there the partition overflowed by 19,209 edges, with 0.3,
-# 0.25, 0.15 and 0.1 by 58 single edges on met3 and met1.
+# Layers as in global routing
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-
-# Global route
-pin_access
-global_route -congestion_iterations 100 -congestion_report_file $report.congestion.rpt -verbose
-estimate_parasitics -global_routing
-puts [format "route: after global route WNS %.3f ns, hold WNS %.3f ns" \
-  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-
-# Repair on global-route parasitics
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.02
-detailed_placement
-global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
-
-# Antennas
-# Long nets get diodes before detailed routing, with a margin on the ratio,
-# so that the router's detours do not push them back over.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-global_connect
-estimate_parasitics -global_routing
-puts [format "route: after repair WNS %.3f ns, hold WNS %.3f ns" \
-  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-write_db build/clct_slice/grt.odb
 
 # Detailed route
-detailed_route -output_drc $report.drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
 if {[check_antennas -report_file $report.antenna.rpt]} {
   repair_antennas
-  detailed_route -output_drc $report.drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-    -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
 }
 write_db build/clct_slice/routed.odb

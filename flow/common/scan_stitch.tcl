@@ -113,6 +113,24 @@ foreach group $scan_groups {
     }
     set first [expr {$last + 1}]
 
+    # Each chain runs east along the south half of its flops and back west
+    # along the north half, so that both of its ends lie near the scan pins
+    # on the west edge.
+    set by_y {}
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      lappend by_y [list $y $x $flop]
+    }
+    set by_y [lsort -integer -index 0 $by_y]
+    set half [expr {[llength $by_y] / 2}]
+    set members {}
+    foreach item [lsort -integer -index 1 [lrange $by_y 0 [expr {$half - 1}]]] {
+      lappend members [lindex $item 2]
+    }
+    foreach item [lsort -integer -decreasing -index 1 [lrange $by_y $half end]] {
+      lappend members [lindex $item 2]
+    }
+
     # Keep a port-sampling flop off the end
     set tail [expr {[llength $members] - 1}]
     while {$tail > 0 && [scan_samples_port [lindex $members $tail]]} {
@@ -146,7 +164,10 @@ foreach group $scan_groups {
       incr position
     }
 
-    # Tail: the port's own buffer takes the last Q, and the tie behind it goes
+    # Tail: the port's own buffer takes the last Q
+    # The buffers and tie that held the port low are left without loads. They
+    # are removed in the next stage's fresh session, since removing them here
+    # crashed the repair that follows (a stale terminal in the timer).
     set out_net [$out_bterm getNet]
     set port_driver ""
     foreach iterm [$out_net getITerms] {
@@ -157,31 +178,8 @@ foreach group $scan_groups {
     if {$port_driver == "" || ![regexp {__(clk)?buf_} [[$port_driver getMaster] getName]]} {
       error "scan stitch: scan_out\[$chain\] is not driven by a buffer"
     }
-    set old_net [[$port_driver findITerm A] getNet]
     [$port_driver findITerm A] disconnect
     [$port_driver findITerm A] connect $previous
-    while {$old_net != "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
-      set dead_output [lindex [$old_net getITerms] 0]
-      set dead [$dead_output getInst]
-      set dead_input "NULL"
-      set busy 0
-      foreach iterm [$dead getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
-          set dead_input [$iterm getNet]
-        }
-        if {[$iterm isOutputSignal] && $iterm != $dead_output && [$iterm getNet] != "NULL"} {
-          set busy 1
-        }
-      }
-      if {$busy} {
-        $dead_output disconnect
-        odb::dbNet_destroy $old_net
-        break
-      }
-      odb::dbInst_destroy $dead
-      odb::dbNet_destroy $old_net
-      set old_net $dead_input
-    }
 
     puts $tsv "$chain\tscan_in\[$chain\]\tscan_out\[$chain\]\t[llength $members]\t$clock"
     puts "scan stitch: chain $chain on $clock, [llength $members] flops"

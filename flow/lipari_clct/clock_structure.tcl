@@ -1,12 +1,15 @@
 # lipari_clct clock structure: roots, trunks, column taps and leaf trees
 #
-# Each clock has a root buffer at its west pin. core_clk runs on two
-# balanced trunks, one along band A and one along the south band, each a
-# two-level H to one tap per column. A band A tap drives its partition's clock
-# pin directly, so that the partition's own tree starts early, and leaf nets
-# for the column's top flops and SRAM pins. The tree builder makes the leaf
-# trees only. Delay buffers ahead of the leaves then bring every group of
-# sinks to the partitions' mean register arrival plus its planned offset.
+# Each clock has a root buffer at its west pin. core_clk runs on two trunks,
+# one along band A and one along the south band. Each trunk is one long net
+# on met5, whose low resistance keeps the four column taps within a few
+# picoseconds of each other. A band A tap drives its partition's clock pin
+# through a single leaf buffer, so that the partition's own tree starts early,
+# and leaf nets for the column's top flops and SRAM pins. Each clock gate has
+# a leaf of its own, so that its branch can be balanced like any other group.
+# The tree builder makes the leaf trees only. Delay buffers ahead of the
+# leaves then bring every group of sinks to the partitions' mean register
+# arrival plus its planned offset.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -98,6 +101,8 @@ foreach iterm [clock_sinks core_clk] {
   set column [column_of $x]
   if {[[$inst getMaster] getName] eq "clct_slice"} {
     set group slice$column
+  } elseif {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    set group gate[llength [dict keys $groups gate*]]
   } elseif {[string match u_wram* $name]} {
     set group wram$column
   } elseif {[string match u_bram* $name]} {
@@ -109,7 +114,14 @@ foreach iterm [clock_sinks core_clk] {
   }
   dict lappend groups $group $iterm
 }
-dict set groups reg [clock_sinks reg_clk]
+foreach iterm [clock_sinks reg_clk] {
+  set inst [$iterm getInst]
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    dict set groups regate[llength [dict keys $groups regate*]] [list $iterm]
+  } else {
+    dict lappend groups reg $iterm
+  }
+}
 dict for {group sinks} $groups {
   puts [format "clock: group %-7s %5d sinks" $group [llength $sinks]]
 }
@@ -121,20 +133,18 @@ foreach port {core_clk reg_clk} {
   clock_buffer clock_root_$port $trunk_cell [expr {$core_x0 + 2.0}] $y [[$block findBTerm $port] getNet] $root_net($port)
 }
 
-# Trunks, each a two-level H to one tap per column
+# Trunks
+# Each trunk driver stands at the west end of its band and drives one net
+# to the four column taps.
 proc trunk {name y input} {
-  global trunk_cell slice_pin_x column_x
-  set mid_net [clock_net ${name}_mid]
-  clock_buffer clock_${name}_mid $trunk_cell [expr {($column_x(1) + $column_x(2)) / 2}] $y $input $mid_net
+  global trunk_cell column_x core_x0
+  set spine_net [clock_net ${name}_spine]
+  clock_buffer clock_${name}_driver $trunk_cell [expr {$core_x0 + 20.0}] $y $input $spine_net
   set taps {}
-  foreach {half first second} {west 0 1 east 2 3} {
-    set half_net [clock_net ${name}_$half]
-    clock_buffer clock_${name}_$half $trunk_cell [expr {($column_x($first) + $column_x($second)) / 2}] $y $mid_net $half_net
-    foreach column [list $first $second] {
-      set tap_net [clock_net ${name}_tap$column]
-      clock_buffer clock_${name}_tap$column $trunk_cell $column_x($column) $y $half_net $tap_net
-      lappend taps $tap_net
-    }
+  for {set column 0} {$column < 4} {incr column} {
+    set tap_net [clock_net ${name}_tap$column]
+    clock_buffer clock_${name}_tap$column $trunk_cell $column_x($column) $y $spine_net $tap_net
+    lappend taps $tap_net
   }
   return $taps
 }
@@ -145,8 +155,15 @@ set south_taps [trunk core_clk_s $south_y $root_net(core_clk)]
 # Each group of sinks hangs on a leaf net of its own, whose driver stands by
 # its tap. A partition's clock pin is its own leaf, driven by the tap itself.
 set leaf_nets {}
+set south_gates {}
 dict for {group sinks} $groups {
-  regexp {^([a-z]+)(\d?)$} $group -> kind column
+  regexp {^([a-z]+)(\d*)$} $group -> kind column
+  if {$kind in {gate regate}} {
+    lassign [pin_xy [lindex $sinks 0]] x y
+    set column [column_of $x]
+    set kind [expr {$kind eq "regate" ? "reg" : ($y < $slice_bottom ? "south" : "top")}]
+    if {$kind eq "south"} { lappend south_gates $group }
+  }
   switch $kind {
     south { set source_net [lindex $south_taps $column] }
     reg { set source_net $root_net(reg_clk) }
@@ -157,14 +174,14 @@ dict for {group sinks} $groups {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
   lassign [$driver getLocation] x y
-  set leaf_net [clock_net [expr {$kind eq "reg" ? "reg_clk_leaf" : "core_clk_leaf_$group"}]]
+  set leaf_net [clock_net [expr {$kind eq "reg" ? "reg_clk_leaf_$group" : "core_clk_leaf_$group"}]]
   clock_buffer clock_leaf_$group $leaf_cell [um $x] [um $y] $source_net $leaf_net
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $leaf_net
   }
   set leaf_of($group) $leaf_net
-  if {$kind ni {slice}} { lappend leaf_nets [$leaf_net getName] }
+  if {[llength $sinks] > 1} { lappend leaf_nets [$leaf_net getName] }
 }
 
 # Registers of each group, gated ones included, for the balance below
@@ -209,6 +226,9 @@ for {set column 0} {$column < 4} {incr column} {
   dict set offset south$column 0.1
   dict set offset wram$column -0.1
 }
+foreach group $south_gates {
+  dict set offset $group 0.1
+}
 set slice_insertion [dict create]
 foreach corner $corners {
   set file [open $slice_views/insertion_$corner.txt]
@@ -217,7 +237,7 @@ foreach corner $corners {
 }
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-source flow/common/gate_balance.tcl
+set_wire_rc -clock -layer met4
 
 proc group_arrivals {corner} {
   global register_group slice_insertion
@@ -279,6 +299,9 @@ for {set round 0} {$round < 8} {incr round} {
     if {$deficit <= $tolerance} { continue }
     set late 1
     set count [expr {max(1, int($deficit / [dict get $step $group] + 0.5))}]
+    if {[dict get $added $group] + $count > 40} {
+      error "clock: group $group needs more than 40 delay buffers, [format %.3f $deficit] ns short"
+    }
     set leaf [$block findInst clock_leaf_$group]
     for {set n 0} {$n < $count} {incr n} {
       set index [dict get $added $group]

@@ -2,6 +2,7 @@
 
 source flow/lipari_clct/views.tcl
 read_db build/lipari_clct/placed.odb
+source flow/common/sweep.tcl
 set_dont_use [get_lib_cells $dont_use_cells]
 source flow/common/read_constraints.tcl
 source $platform_dir/setRC.tcl

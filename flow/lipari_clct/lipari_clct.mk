@@ -1,11 +1,12 @@
 # lipari_clct floorplan, power grid and placement, included by the Makefile
 
-# The top is built on the routed partition's views. SLICE_VIEWS=abstract_placed
-# builds it on the placed partition's instead, to start before the partition
-# is routed.
+# The top is built on the routed partition's views. SLICE_VIEWS=abstract_cts
+# builds it on the partition's views after its clock tree, to start before
+# the partition is routed, and SLICE_VIEWS=abstract_placed on the placed
+# partition's, for the early checks.
 SLICE_VIEWS ?= abstract
 export SLICE_VIEWS_DIR := $(SLICE)/$(SLICE_VIEWS)
-SLICE_VIEWS_TARGET := $(if $(filter abstract,$(SLICE_VIEWS)),slice-abstract,slice-abstract-placed)
+SLICE_VIEWS_TARGET := slice-$(subst _,-,$(SLICE_VIEWS))
 TOP_VIEWS := flow/common/kit.tcl flow/lipari_clct/views.tcl build/kit/kit.hash $(SLICE)/$(SLICE_VIEWS).hash
 TOP_SDC := constraints/lipari_clct_flow.sdc constraints/lipari_clct.sdc constraints/lipari_clct_scan.sdc \
   flow/common/read_constraints.tcl
@@ -44,16 +45,20 @@ check-floorplan-fault: top-pdn
 	grep -q 'MISS u_wram1/u_macro is R0, not MX' $(TOP)/fault_flipped.log
 
 # Clock structure, routing and final views of the top
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-grt top-route top-final
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
 top-cts: top-place
-	$(STAGE) $(TOP)/cts.hash $(TOP)/place.hash $(TOP_VIEWS) $(TOP_SDC) flow/lipari_clct/clock_structure.tcl \
+	$(STAGE) $(TOP)/cts.hash $(TOP)/place.hash $(TOP_VIEWS) $(TOP_SDC) flow/common/sweep.tcl flow/lipari_clct/clock_structure.tcl \
 	  flow/lipari_clct/cts.tcl -- \
 	  $(call run_stage,flow/lipari_clct/cts.tcl,$(TOP)/cts.log)
 
-top-route: top-cts
-	$(STAGE) $(TOP)/route.hash $(TOP)/cts.hash flow/lipari_clct/route.tcl -- \
+top-grt: top-cts
+	$(STAGE) $(TOP)/grt.hash $(TOP)/cts.hash flow/lipari_clct/grt.tcl -- \
+	  $(call run_stage,flow/lipari_clct/grt.tcl,$(TOP)/grt.log)
+
+top-route: top-grt
+	$(STAGE) $(TOP)/route.hash $(TOP)/grt.hash flow/lipari_clct/route.tcl -- \
 	  $(call run_stage,flow/lipari_clct/route.tcl,$(TOP)/route.log)
 
 top-final: top-route slice-final
