@@ -114,15 +114,16 @@ slice-picture: slice-place
 -include scripts/flat.mk
 
 # Tests
-.PHONY: test test-steps test-model test-bench-slice test-bench-top test-mutants-slice test-mutants-top test-xcheck \
+.PHONY: test test-steps test-model test-bench-slice test-bench-top test-coverage-slice test-coverage-top \
+  test-mutants-slice test-mutants-top test-xcheck \
   test-slice-flow test-early-slice test-early-top test-floorplan
 # The tests build the top on the placed partition's views, so that they need
 # no routing.
 test:
 	$(MAKE) test-steps SLICE_VIEWS=abstract_placed
 
-test-steps: test-model test-bench-slice test-bench-top test-mutants-slice test-mutants-top test-xcheck test-slice-flow \
-  test-early-slice test-early-top test-floorplan
+test-steps: test-model test-bench-slice test-bench-top test-coverage-slice test-coverage-top test-mutants-slice \
+  test-mutants-top test-xcheck test-slice-flow test-early-slice test-early-top test-floorplan
 
 test-model:
 	python3 -m pytest -q model/tests
@@ -132,6 +133,13 @@ test-bench-slice:
 
 test-bench-top:
 	signoff run signoff/lipari_clct.toml -j $(THREADS) -D slice_views=$(SLICE_VIEWS) --only lock,design,bench --out build/signoff/lipari_clct.bench
+
+# Coverage of lines and branches, from the RTL freeze on
+test-coverage-slice: test-bench-slice
+	signoff run signoff/clct_slice.toml -j $(THREADS) --only coverage --out build/signoff/clct_slice.coverage
+
+test-coverage-top: test-bench-top
+	signoff run signoff/lipari_clct.toml -j $(THREADS) -D slice_views=$(SLICE_VIEWS) --only coverage --out build/signoff/lipari_clct.coverage
 
 # Mutants follow the benches, which must pass first
 test-mutants-slice: test-bench-slice
@@ -154,3 +162,23 @@ test-early-top: synth-top slice-abstract-placed
 
 test-floorplan: slice-place
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Full sign-off
+# Both levels from a clean checkout to GDS, then signoff at each level and the
+# project's own checks. Every step runs, and the target fails at the end if
+# any of them failed.
+.PHONY: signoff
+signoff: slice-abstract top-final handoff
+	status=0; \
+	signoff run signoff/clct_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/lipari_clct.toml -j $(THREADS) || status=1; \
+	for check in check-targets test-scan flat-timing test-xcheck; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+# Pictures of the routed levels for the documents, drawn from their GDS
+.PHONY: routed-pictures
+routed-pictures:
+	$(PYTHON_EXE) flow/common/gds_picture.py $(SLICE)/final.gds clct_slice doc/clct_slice_routed.png 800
+	$(PYTHON_EXE) flow/common/gds_picture.py $(TOP)/final.gds lipari_clct doc/lipari_clct_routed.png 1000

@@ -73,14 +73,17 @@ The partition's port budgets count from the mean clock arrival at its registers,
    * - ports
      - input delay (min, max)
      - output delay (min, max)
-   * - ``hits_i``, ``frame_i``, ``cfg_*``, ``rst_n``
+   * - ``hits_i``, ``frame_i``, ``rst_n``, ``scan_in``, ``scan_en``, ``test_mode``
      - 0.0 ns, 6.0 ns
      -
-   * - ``cand_o``
+   * - ``cfg_min_layers_i``, ``cfg_tmpl_en_i``
+     - 0.0 ns, 4.0 ns
+     -
+   * - ``cand_o``, ``scan_out``
      -
      - 0.0 ns, 6.0 ns
 
-An input leaves a flop of the south band and passes at most an OR gate and the channel wire: about 0.8 ns of clock-to-output, 0.4 ns of gate and 0.8 ns of buffered wire at the slow corner, 2.0 ns in all, so 6.0 ns outside leaves 6.1 ns inside for the pin's buffer, wire and input register. An output leaves the two-word output register and runs through band A to the weight SRAM's lookup address and the ``fit_unit`` flops, about 2.0 ns of wire and 0.3 ns of SRAM setup. The minimum of 0.0 ns holds both ways because the top clocks its south band after the partition's input registers and its SRAM pins before the output registers.
+An input leaves a flop of the south band and passes at most an OR gate and the channel wire: about 0.8 ns of clock-to-output, 0.4 ns of gate and 0.8 ns of buffered wire at the slow corner, 2.0 ns in all, so 6.0 ns outside leaves 6.1 ns inside for the pin's buffer, wire and input register. An output leaves the two-word output register and runs through band A to the weight SRAM's lookup address and the ``fit_unit`` flops, about 2.0 ns of wire and 0.3 ns of SRAM setup. The configuration inputs come straight from the top's ``slice_min_layers_q`` and ``slice_tmpl_en_q`` registers beside the partition and feed the qualifying logic of every key, so they get 4.0 ns outside and 8.1 ns inside. With 6.0 ns they missed setup by 0.49 ns on global-route parasitics (run ``slice-route-1``). The minimum of 0.0 ns holds both ways because the top clocks its south band after the partition's input registers and its SRAM pins before the output registers.
 
 Link format
 ===========
@@ -381,7 +384,15 @@ Clock structure
 
 Each clock has a root buffer at the west edge, a trunk along band A and one along the south band, and matched branches to each column. The targets hold at both levels and at every corner: insertion at most 6.0 ns to any flop or SRAM clock pin, and skew at most 0.7 ns over all sinks of both clocks, SRAM pins and the partitions' flops included.
 
-A partition's own tree (about 1.0 to 1.5 ns, measured at the first full pass) is deeper than the path to an SRAM clock pin. The top therefore delivers each partition's clock pin early by that insertion and delays its SRAM pins and its own flops to the partitions' mean arrival. The ``reg_clk`` tree is matched to the same arrival.
+A partition's own tree is deeper than the path to an SRAM clock pin. After the first routing its registers' mean arrival from the partition's clock pin was 2.07 ns at the slow corner and 0.83 ns at the fast one (the partition's views after its tree, ``abstract_cts``). The top therefore delivers each partition's clock pin early by that insertion and delays its SRAM pins and its own flops to the partitions' mean arrival. The ``reg_clk`` tree is matched to the same arrival.
+
+The structure is built by ``flow/lipari_clct/clock_structure.tcl``, which finds every sink by query:
+
+* A ``clkbuf_16`` root at each clock's west pin.
+* For ``core_clk``, two trunk drivers at the west end of band A and of the south band. Each drives one net along its band to the four column taps. A three-level H of buffers took 2.1 ns before the taps and was dropped (run ``top-cts-trial1``). The taps' different distances from the driver are taken up by the delay buffers below. Clock nets route on met3 to met5. With met4 and met5 alone, global routing of the top was still removing overflow after 39 extra iterations and was stopped.
+* A leaf buffer at the tap for each group of sinks: the partition's clock pin, the column's top flops in the south band and above it, the weight SRAM's two clock pins, the buffer SRAM's two clock pins, and each clock gate by itself. ``reg_clk`` has one leaf for its flops and one for the register file's gate.
+* Leaf trees by ``clock_tree_synthesis -clk_nets`` below the leaves and the gates, and nothing above them.
+* Delay buffers (``clkbuf_2``) ahead of each leaf, added or taken out until the group's mean arrival at the slow corner is within 0.04 ns of the partitions' mean register arrival plus the group's planned offset below. A group that would need more than 40 stops the flow.
 
 The short paths across a boundary are wire only and have about 10 ns of setup slack, so their hold is planned with arrival offsets rather than delay cells:
 
@@ -404,7 +415,7 @@ Port budgets count from the mean clock arrival at the registers (sign-off's ``at
 Scan
 ====
 
-Full scan at both levels, with chains kept within one clock domain, so no lockup latches are needed. The partition's scan ports (two chains) are declared in its RTL and tied off until the flow stitches them. The top has twelve chains: 0 to 7 pass through the partitions, 8 to 10 hold the top's ``core_clk`` flops and 11 its ``reg_clk`` flops. No chain ends on a synchronizer's first stage. In ``test_mode`` the reset synchronizers are bypassed so that the tester controls the resets.
+Full scan at both levels, with chains kept within one clock domain, so no lockup latches are needed. The partition's scan ports (two chains) are declared in its RTL and tied off until the flow stitches them. The flow stitches the chains right after global placement (``flow/common/scan_stitch.tcl``): the flops of a clock are put in serpentine row order and cut into equal chains, and each chain then runs east along the south half of its flops and back west along the north half, so that both ends lie near the scan pins. The top has twelve chains: 0 to 7 pass through the partitions, 8 to 10 hold the top's ``core_clk`` flops and 11 its ``reg_clk`` flops. No chain ends on a synchronizer's first stage. In ``test_mode`` the reset synchronizers are bypassed so that the tester controls the resets.
 
 Floorplan
 =========

@@ -305,6 +305,67 @@ Some cases of the design review depend on the clock tree and cannot be run on th
      - hold slack at every ``hits_i`` pin at the fast corner, after the tree, with the budgets counted from the mean clock arrival
      - no hold miss, and the delay cells on the hit paths within the 8% hold-buffer area
 
+Target checks
+=============
+
+Four short OpenROAD scripts measure the targets that sign-off does not, and ``make check-targets`` runs them all. Each has a ``-fault`` target that runs it on a scratch copy of a database with one fault and requires the matching miss. All four were seen to fail in this way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - reads
+     - measures
+     - fault that it was seen to fail on
+   * - ``check_utilization.tcl``
+     - the partition's floorplan and latest database
+     - a 4:3 core within half a row (0.0030), and cell area over core area at the floorplan of 50% within the rounding to whole sites and rows (0.14 points); taps, fill and decap left out; the latest stage's figure for information
+     - every tenth cell removed
+   * - ``check_channels.tcl``
+     - the top's latest database
+     - the channels between the four ``clct_slice`` instances, found by master and sorted west to east, wider than 0 and at most 40 um; the SRAM gaps for information
+     - ``u_slice3`` moved 10 um east
+   * - ``check_hold_buffers.tcl``
+     - one level's database after the clock tree
+     - the area of the cells that ``repair_timing -hold`` inserted (named ``hold<N>``) under 8% of the standard-cell area, taps, fill, decap and macros left out; a database without a clock tree is refused
+     - delay cells named ``hold<N>`` added to 10% of the cell area
+   * - ``check_pin_order.tcl``
+     - the top's latest database
+     - every pin of the south edge's list in the Lipari-CLCT interface (Top-level ports) on the south edge, each strictly east of the one before, and no other pin there
+     - ``hits_i[0]`` and ``hits_i[1]`` swapped
+
+Scan shift
+==========
+
+``make test-scan-slice`` and ``make test-scan-top`` flush every scan chain of the final netlists in Verilator. The cell models are derived by Yosys from the typical Liberty file at run time, and the project's models stand in for the scan clock gate and the SRAM. Tap and fill cells are empty modules. The top's netlist holds the partitions as black boxes, so the partition's own final netlist is read with it. The testbench holds ``scan_en`` and ``test_mode`` high and both resets inactive, and runs ``core_clk`` and ``reg_clk`` together. It drives every ``scan_in`` with a pseudo-random pattern of runs of one to eight equal bits, for the longest chain plus 1,024 cycles. After its chain is flushed, each ``scan_out`` must equal its ``scan_in`` delayed by exactly the chain length in the stitching stage's chain table (``reports/scan_chains.tsv``), so a stuck, inverting, short or long chain fails. Verilator has two states, so the run is repeated with every flop starting at 0, at 1 and at random. A missing file, an unreadable row of the chain table or a chain whose ports are not in the netlist also fails.
+
+``make test-scan-fault`` shows the check failing on a chain table with a chain that the netlist lacks, on a partition netlist in which one scan flop takes its scan data from ``scan_in[0]``, and on the unstitched floorplan database, where every flop holds its value in shift.
+
+Flat timing
+===========
+
+Sign-off times the top with the partition's Liberty view, so the partition's own paths and clock tree are missing from the top's figures. ``scripts/flat_timing.tcl`` times the design flat in ``sta``, in one session for each mode (``func``, ``shift``) and corner (``ss_100C_1v60`` with maximum RC, ``ff_n40C_1v95`` with minimum RC). It reads the final netlists of both levels from their sign-off runs and links every ``clct_slice`` instance as the partition's netlist. The top's extracted parasitics are read once and the partition's once for each instance. The SRAM uses its typical view at both corners with the constraints' 10% derate, so figures that depend on it are estimates. ``make flat-timing`` runs the four sessions and writes ``build/flat/MODE_CORNER.rpt`` and ``build/flat/clock_report.tsv``.
+
+Each report gives setup slack (slow corner) and hold slack (both corners), the worst path into and out of each partition instance, and the clock report: insertion delay (min, mean, max) and skew for each partition instance, each SRAM clock pin and the top's own flops, for both clocks. A sink's arrival is the midpoint of its early and late arrival from the clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - parasitics
+     - a loaded net has a driver without extracted parasitics
+   * - slack
+     - setup or hold slack is negative, or no path is constrained
+   * - insertion
+     - a flop or SRAM clock pin is more than 6.0 ns from its clock port
+   * - skew
+     - the sinks of both clocks together spread by more than 0.7 ns
+   * - coverage
+     - a partition instance, the top's flops of either clock, one of the 16 SRAM clock pins or a partition boundary has no sink or path
+
+``make flat-timing-fault`` shows the check failing on netlists and estimated parasitics written from the placed databases, which have no clock tree (every session misses insertion and skew), and on the same views with the partition's parasitics cut after 1,000 nets (annotation miss).
+
 Unit tests
 ==========
 

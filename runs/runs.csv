@@ -18,3 +18,9 @@ top-place-trial2,2026-12-24,lipari_clct,placement,-5.901,-5291.764,-0.004,,,3839
 top-place-1,2026-12-24,lipari_clct,placement,1.245,0.000,-0.004,,,374494,46420,"build netlist at N_TEMPLATES = 4, fanout bound 24, on top of 80ecb00; 34 slew misses on shared tie cells"
 top-place-2,2026-12-24,lipari_clct,placement,1.177,0.000,-0.004,,,372287,46510,"tie cells repaired; 4 slew misses left (scan_out[6:7] until stitching, ro_data_o[2] and [18] by 80 ps)"
 top-crossings-1,2026-12-24,lipari_clct,placement,,,,,,,,"crossings and structure alone on the placed top: both reset pins reach only their synchronizer's first stage; scan and AXI constant-bit items open"
+slice-route-1,2026-12-24,clct_slice,global route,-0.723,,0.111,19209,,,,"first global route after the tree, adjustments 0.6/0.45/0.2/0.15: 93.8% usage, GRT-0116; detailed route stopped on DRT-0509"
+slice-grt-trial,2026-12-24,clct_slice,global route,,,,58,,,,"scratch global route only, adjustments 0.3/0.25/0.15/0.1: 68.0% usage, single-edge overflows on met3 and met1"
+slice-route-1b,2026-12-24,clct_slice,global route,-0.491,,0.115,0,,,,"adjustments 0.25/0.25/0.1/0.1: no overflow, 2.15 m; all misses from cfg_min_layers_i into best_template at the 6.0 ns budget"
+top-cts-trial1,2026-12-24,lipari_clct,clock tree,-7.725,,-7.756,,,,,"three-level H trunks on the placed partition views: 11.5 ns leaf into the untreed partition pin, 2.1 ns before the taps, gated branches 0.6 to 1.4 ns late; stopped"
+slice-route-2,2026-12-24,clct_slice,detailed route (stopped),0.212,0.000,0.041,0,37589,,,"configuration inputs at 4.0 ns; global route clean at 62.8%; detailed route 47,579 / 38,753 / 37,589 violations in iterations 0 to 2, 26,844 met1 shorts; stopped"
+top-cts-1,2026-12-24,lipari_clct,clock tree,0.993,0.000,0.015,,,,,"met5 trunks, gate groups, balance with legalization: group means within 0.08 ns of plan; sinks 4.63 to 5.36 ns slow, 1.82 to 2.08 ns fast; 769 hold buffers; on the partition's views after its tree"

@@ -40,11 +40,12 @@ over the core, at 68% usage:
      - 61.4%
      - 0
 
-The flow now uses the last set. It routed globally without overflow in 2.15 m
-of wire (run slice-route-2). Setup slack fell from -0.003 ns after the tree to
--0.723 ns on global-route parasitics, all of it on paths from
-``cfg_min_layers_i`` to the ``best_template`` result registers (see
-slice-route-2). The detailed route of that run stopped at once, since this
+The flow then used the last set. It routed globally without overflow in 2.15 m
+of wire (run slice-route-1b). Setup slack fell from -0.003 ns after the tree to
+-0.723 ns on global-route parasitics and -0.491 ns after repair, all of it on
+paths from ``cfg_min_layers_i`` to the ``best_template`` result registers at
+the 6.0 ns input budget, which is now 4.0 ns (see the partition budgets in
+the specification). The detailed route of that run stopped at once, since this
 OpenROAD build no longer takes ``-bottom_routing_layer`` (DRT-0509); the
 layers now come from ``set_routing_layers`` alone, and global and detailed
 routing are separate stages.

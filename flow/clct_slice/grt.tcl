@@ -11,14 +11,15 @@ source $platform_dir/setRC.tcl
 set report build/clct_slice/reports/grt
 
 # Layers
-# met1 and met2 lose a quarter of their capacity to pins and rails. With
-# 0.6 and 0.45 there the partition overflowed by 19,209 edges, with 0.3,
-# 0.25, 0.15 and 0.1 by 58 single edges on met3 and met1.
+# With 0.6, 0.45, 0.2 and 0.15 global routing overflowed by 19,209 edges, and
+# with 0.5, 0.35, 0.1 and 0.05 it still had not converged after 240 extra
+# iterations. These settings route globally without overflow, and met4 takes
+# what met1 cannot (runs slice-route-1 to slice-route-3).
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met4 0.05
 
 # Global route
 pin_access

@@ -17,7 +17,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 
 # Global placement
-global_placement -density 0.60 -timing_driven -routability_driven
+# The target density sits just above the partition's 50% so that cells
+# spread evenly. At 0.60 the detailed router still had 37,589 violations,
+# most of them met1 shorts, after three iterations (run slice-route-2).
+global_placement -density 0.55 -timing_driven -routability_driven
 
 # Scan chains
 # Stitched by location once the flops have their places, so that repair

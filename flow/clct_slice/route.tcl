@@ -14,9 +14,10 @@ set report build/clct_slice/reports/route
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Detailed route
-detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
-if {[check_antennas -report_file $report.antenna.rpt]} {
-  repair_antennas
-  detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
-}
+# The first full pass stops after three iterations and keeps what is left, so
+# that sign-off reads real figures. A report is written every iteration.
+detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 1 -droute_end_iter 3 -verbose 1
+# Antennas after routing are counted here and left to sign-off, since a
+# second detailed route does not fit the first pass.
+check_antennas -report_file $report.antenna.rpt
 write_db build/clct_slice/routed.odb

@@ -1,9 +1,8 @@
 # lipari_clct clock structure: roots, trunks, column taps and leaf trees
 #
 # Each clock has a root buffer at its west pin. core_clk runs on two trunks,
-# one along band A and one along the south band. Each trunk is one long net
-# on met5, whose low resistance keeps the four column taps within a few
-# picoseconds of each other. A band A tap drives its partition's clock pin
+# one along band A and one along the south band, each one long net from a
+# driver at the band's west end to the four column taps. A band A tap drives its partition's clock pin
 # through a single leaf buffer, so that the partition's own tree starts early,
 # and leaf nets for the column's top flops and SRAM pins. Each clock gate has
 # a leaf of its own, so that its branch can be balanced like any other group.
@@ -216,9 +215,9 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf $leaf_cell \
 detailed_placement
 
 # Balance
-# Delay buffers go in front of each group's leaf driver until the group's mean
-# arrival at the slow corner is the partitions' mean register arrival plus
-# its offset. The south band is clocked after the partitions' input
+# Delay buffers go in front of each group's leaf driver, or come out again,
+# until the group's mean arrival at the slow corner is within 0.04 ns of the
+# partitions' mean register arrival plus its offset. The south band is clocked after the partitions' input
 # registers and the weight SRAMs before their output registers, which gives
 # the short boundary paths their hold margin without delay cells in the data.
 set offset [dict create]
@@ -241,6 +240,9 @@ set_wire_rc -clock -layer met4
 
 proc group_arrivals {corner} {
   global register_group slice_insertion
+  # Legalized first, since a stack of new delay buffers spreads along its row
+  # and gains wire.
+  detailed_placement
   estimate_parasitics -placement
   set sums [dict create]
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
@@ -289,33 +291,52 @@ dict for {group values} $arrivals {
   dict set step $group 0.15
   dict set added $group 0
 }
-set tolerance 0.06
+set tolerance 0.04
 set pending [dict create]
-for {set round 0} {$round < 8} {incr round} {
-  set late 0
+for {set round 0} {$round < 12} {incr round} {
+  set changed 0
   dict for {group values} $arrivals {
     set planned [expr {[dict exists $offset $group] ? [dict get $offset $group] : 0.0}]
     set deficit [expr {$target + $planned - [lindex $values 0]}]
-    if {$deficit <= $tolerance} { continue }
-    set late 1
-    set count [expr {max(1, int($deficit / [dict get $step $group] + 0.5))}]
-    if {[dict get $added $group] + $count > 40} {
-      error "clock: group $group needs more than 40 delay buffers, [format %.3f $deficit] ns short"
-    }
+    set count [expr {int(abs($deficit) / [dict get $step $group] + 0.5)}]
+    if {abs($deficit) <= $tolerance || $count == 0} { continue }
     set leaf [$block findInst clock_leaf_$group]
-    for {set n 0} {$n < $count} {incr n} {
-      set index [dict get $added $group]
-      set input [[$leaf findITerm A] getNet]
-      set delay_net [clock_net clock_delay_${group}_${index}_net]
-      lassign [$leaf getLocation] x y
-      set delay [clock_buffer clock_delay_${group}_$index $delay_cell [um $x] [um $y] $input $delay_net]
-      [$leaf findITerm A] disconnect
-      [$leaf findITerm A] connect $delay_net
-      dict incr added $group
+    if {$deficit > 0} {
+      if {[dict get $added $group] + $count > 40} {
+        error "clock: group $group needs more than 40 delay buffers, [format %.3f $deficit] ns short"
+      }
+      for {set n 0} {$n < $count} {incr n} {
+        set index [dict get $added $group]
+        set input [[$leaf findITerm A] getNet]
+        set delay_net [clock_net clock_delay_${group}_${index}_net]
+        lassign [$leaf getLocation] x y
+        clock_buffer clock_delay_${group}_$index $delay_cell [um $x] [um $y] $input $delay_net
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $delay_net
+        dict incr added $group
+      }
+    } else {
+      # Too late: the delay buffers nearest the leaf come out again.
+      set count [expr {min($count, [dict get $added $group])}]
+      if {$count == 0} { continue }
+      for {set n 0} {$n < $count} {incr n} {
+        set delay_net [[$leaf findITerm A] getNet]
+        foreach iterm [$delay_net getITerms] {
+          if {[$iterm isOutputSignal]} { set delay [$iterm getInst] }
+        }
+        set input [[$delay findITerm A] getNet]
+        [$leaf findITerm A] disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+        [$leaf findITerm A] connect $input
+        dict incr added $group -1
+      }
+      set count [expr {-$count}]
     }
+    set changed 1
     dict set pending $group [list [lindex $values 0] $count]
   }
-  if {!$late} { break }
+  if {!$changed} { break }
   set arrivals [group_arrivals slow]
   dict for {group change} $pending {
     lassign $change before count

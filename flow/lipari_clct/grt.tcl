@@ -13,7 +13,7 @@ set report build/lipari_clct/reports/grt
 # met1 and met2 lose a quarter of their capacity to pins and rails. With
 # 0.6 and 0.45 there the partition overflowed by 19,209 edges, with 0.3,
 # 0.25, 0.15 and 0.1 by 58 single edges on met3 and met1.
-set_routing_layers -signal met1-met5 -clock met4-met5
+set_routing_layers -signal met1-met5 -clock met3-met5
 set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.1

@@ -10,12 +10,13 @@ source $platform_dir/setRC.tcl
 set report build/lipari_clct/reports/route
 
 # Layers as in global routing
-set_routing_layers -signal met1-met5 -clock met4-met5
+set_routing_layers -signal met1-met5 -clock met3-met5
 
 # Detailed route
-detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
-if {[check_antennas -report_file $report.antenna.rpt]} {
-  repair_antennas
-  detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
-}
+# The first full pass stops after four iterations and keeps what is left, so
+# that sign-off reads real figures. A report is written every iteration.
+detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 1 -droute_end_iter 4 -verbose 1
+# Antennas after routing are counted here and left to sign-off, since a
+# second detailed route does not fit the first pass.
+check_antennas -report_file $report.antenna.rpt
 write_db build/lipari_clct/routed.odb
