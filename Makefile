@@ -182,3 +182,12 @@ signoff: slice-abstract top-final handoff
 routed-pictures:
 	$(PYTHON_EXE) flow/common/gds_picture.py $(SLICE)/final.gds clct_slice doc/clct_slice_routed.png 800
 	$(PYTHON_EXE) flow/common/gds_picture.py $(TOP)/final.gds lipari_clct doc/lipari_clct_routed.png 1000
+
+# The GDS check must fail on a copy of the partition's GDS without its via1 cuts.
+.PHONY: check-gds-fault
+check-gds-fault:
+	$(PYTHON_EXE) -c 'import klayout.db as db, sys; l = db.Layout(); l.read(sys.argv[1]); \
+	  [l.clear_layer(i) for i in l.layer_indexes() if (l.get_info(i).layer, l.get_info(i).datatype) in ((68, 44), (69, 44))]; \
+	  l.write(sys.argv[2])' $(SLICE)/final.gds build/gds_fault.gds
+	! $(PYTHON_EXE) flow/common/gds_check.py build/gds_fault.gds clct_slice > build/gds_fault.log 2>&1
+	grep -q 'holds no routing vias' build/gds_fault.log

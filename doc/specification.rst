@@ -450,3 +450,26 @@ The partitions came out wider than the plan's 665 um, so the die is about 15% wi
    :width: 60%
 
    The placed partition (run ``slice-place-5``), cells coloured by unit: the input register along the south edge, the matchers and best-template units below the middle, the ghost filter toward the north and the best-two and output units in the middle.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``5b40f1c``, whose RTL the first full pass (runs ``slice-route-3`` and ``top-cts-1``) was built from. From here on an RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``. Coverage joins the tests at the freeze.
+
+The die outlines follow from these measured figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - measured
+     - outline
+     - run
+   * - partition
+     - about 247,000 um2 of cells after the scan swap, 49.95% of the core at the floorplan, 55.2% once routed
+     - core 811.90 x 609.28 um (4:3), die 821.10 x 620.16 um
+     - ``slice-route-3``
+   * - top
+     - south band 162,825 um2 of cells at 46.3% of its rows, band B at 46.1%, channels 39.56 um
+     - core 3,709.90 x 1,855.04 um (2:1), die 3,731.98 x 1,876.80 um
+     - ``top-cts-1``

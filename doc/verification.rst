@@ -334,12 +334,18 @@ Four short OpenROAD scripts measure the targets that sign-off does not, and ``ma
      - every pin of the south edge's list in the Lipari-CLCT interface (Top-level ports) on the south edge, each strictly east of the one before, and no other pin there
      - ``hits_i[0]`` and ``hits_i[1]`` swapped
 
+In the first full pass all four passed: partition 49.95% at the floorplan in an 811.90 x 609.28 um core, channels of 39.56 um, hold buffers at 1.10% of the routed partition's cell area and 1.83% of the top's after its tree, and 547 south pins in order.
+
+``flow/common/gds_check.py`` checks each streamed GDS: the layers that the DEF brought are in the platform's layer map, and the layout holds via1 and via2 cuts. It was seen to fail on a copy of the partition's GDS without those cuts (``make check-gds-fault``).
+
 Scan shift
 ==========
 
 ``make test-scan-slice`` and ``make test-scan-top`` flush every scan chain of the final netlists in Verilator. The cell models are derived by Yosys from the typical Liberty file at run time, and the project's models stand in for the scan clock gate and the SRAM. Tap and fill cells are empty modules. The top's netlist holds the partitions as black boxes, so the partition's own final netlist is read with it. The testbench holds ``scan_en`` and ``test_mode`` high and both resets inactive, and runs ``core_clk`` and ``reg_clk`` together. It drives every ``scan_in`` with a pseudo-random pattern of runs of one to eight equal bits, for the longest chain plus 1,024 cycles. After its chain is flushed, each ``scan_out`` must equal its ``scan_in`` delayed by exactly the chain length in the stitching stage's chain table (``reports/scan_chains.tsv``), so a stuck, inverting, short or long chain fails. Verilator has two states, so the run is repeated with every flop starting at 0, at 1 and at random. A missing file, an unreadable row of the chain table or a chain whose ports are not in the netlist also fails.
 
 ``make test-scan-fault`` shows the check failing on a chain table with a chain that the netlist lacks, on a partition netlist in which one scan flop takes its scan data from ``scan_in[0]``, and on the unstitched floorplan database, where every flop holds its value in shift.
+
+In the first full pass both levels passed (run ``scan-shift-1``): the partition's two chains of 1,912 flops on its routed netlist, and the top's twelve chains on its netlist after the clock tree, read with the routed partition netlist. The top's routed netlist does not exist yet.
 
 Flat timing
 ===========
@@ -365,6 +371,8 @@ Each report gives setup slack (slow corner) and hold slack (both corners), the w
      - a partition instance, the top's flops of either clock, one of the 16 SRAM clock pins or a partition boundary has no sink or path
 
 ``make flat-timing-fault`` shows the check failing on netlists and estimated parasitics written from the placed databases, which have no clock tree (every session misses insertion and skew), and on the same views with the partition's parasitics cut after 1,000 nets (annotation miss).
+
+The check has been run only on such stand-ins. It needs the sign-off runs of both levels, and the top has not been routed yet, so no flat figure exists.
 
 Unit tests
 ==========

@@ -24,3 +24,6 @@ slice-route-1b,2026-12-24,clct_slice,global route,-0.491,,0.115,0,,,,"adjustment
 top-cts-trial1,2026-12-24,lipari_clct,clock tree,-7.725,,-7.756,,,,,"three-level H trunks on the placed partition views: 11.5 ns leaf into the untreed partition pin, 2.1 ns before the taps, gated branches 0.6 to 1.4 ns late; stopped"
 slice-route-2,2026-12-24,clct_slice,detailed route (stopped),0.212,0.000,0.041,0,37589,,,"configuration inputs at 4.0 ns; global route clean at 62.8%; detailed route 47,579 / 38,753 / 37,589 violations in iterations 0 to 2, 26,844 met1 shorts; stopped"
 top-cts-1,2026-12-24,lipari_clct,clock tree,0.993,0.000,0.015,,,,,"met5 trunks, gate groups, balance with legalization: group means within 0.08 ns of plan; sinks 4.63 to 5.36 ns slow, 1.82 to 2.08 ns fast; 769 hold buffers; on the partition's views after its tree"
+slice-route-3,2026-12-25,clct_slice,GDS,0.219,0.000,0.042,0,19413,254091,36064,"density 0.55, adjustments 0.25/0.25/0.1/0.05, detailed route stopped after iterations 0 to 3; WNS and hold from global route, DRC column is the router's markers"
+slice-signoff-1,2026-12-25,clct_slice,sign-off,0.114,0.000,0.069,0,3316,273030,,"full signoff run on slice-route-3: routing, DRC, LVS (503 shorts), antenna (74 nets) and electrical fail; slack, clocks, IR, equivalence, gate-level simulation pass; with those rows in signoff/pending and --record, SIGNOFF OPEN; DRC column is m1.2 markers"
+scan-shift-1,2026-12-25,both,scan shift,,,,,,,,"make test-scan-slice on the routed partition netlist: 2 chains of 1,912 pass; make test-scan-top on the top's netlist after the tree with the routed partition: 12 chains pass"

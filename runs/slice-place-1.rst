@@ -1,6 +1,6 @@
-=====================================
+====================================
 slice-place-1 to 5: first placements
-=====================================
+====================================
 
 These runs took ``clct_slice`` through our floorplan and placement stages (scan swap, 4:3 core at 50%, pins, taps, met1 and met4 grid, timing- and routability-driven global placement, ``repair_design``, detailed placement) and timed it at the slow corner with ideal clocks, 5% derates and 0.35 ns of setup uncertainty. The RTL changed between runs, from 6 templates to 4 at run 4. Every run but the third meets the placement target of -0.62 ns.
 

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 slice-route-1: global routing overflow on met1 to met4
-=====================================================
+======================================================
 
 First global route of the partition after its clock tree (stitched scan
 chains, gate branch balanced), with layer adjustments of 0.6, 0.45, 0.2 and

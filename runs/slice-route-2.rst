@@ -1,6 +1,6 @@
-=========================================================
+========================================================
 slice-route-2: clean global route, slow detailed routing
-=========================================================
+========================================================
 
 With the configuration inputs at 4.0 ns outside and layer adjustments of
 0.25, 0.25, 0.1 and 0.1, the partition routed globally without overflow and

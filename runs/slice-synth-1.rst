@@ -1,6 +1,6 @@
-=================================
+===============================
 slice-synth-1: first cell count
-=================================
+===============================
 
 The first synthesis of ``clct_slice`` at ``N_TEMPLATES = 6`` ran through ORFS with the settings in the shared synthesis file (ABC's delay-mapping script, no adder map, no ABC pass inside ``synth``, every module kept). It took 89 s on one thread. Yosys reported::
 

@@ -1,6 +1,6 @@
-=====================================================
+==================================================
 top-crossings-1: reset crossings on the placed top
-=====================================================
+==================================================
 
 We ran the sign-off tool's ``structure`` and ``crossings`` checks alone on the placed top (run ``top-place-2``'s database, commit ``63aaf52``) to see how the two reset pins enter the design, since the specification now synchronizes each reset on assertion as well as release (review case R13)::
 

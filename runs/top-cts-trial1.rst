@@ -1,6 +1,6 @@
-==================================================================
+===================================================================
 top-cts-trial1: first clock structure on the placed partition views
-==================================================================
+===================================================================
 
 The first version of ``flow/lipari_clct/clock_structure.tcl`` built a
 two-level H along band A and along the south band (a middle buffer, two

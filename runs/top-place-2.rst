@@ -1,6 +1,6 @@
-=====================================
+====================================
 top-place-2: tie cells next to loads
-=====================================
+====================================
 
 As top-place-1, with ``repair_tie_fanout`` in the floorplan stage (244 low and 32 high tie cells added). ``make top-place THREADS=8``: 13.5 minutes. A repeat after the partition had been placed again from unchanged inputs gave the same figures, of which global placement with its two timing-driven repairs is about 10. ``scripts/check_floorplan.tcl`` passed on the placed database, and ``signoff run --early`` on it gave lock, constrained, exceptions, sdc and placement (taps) PASS.
 

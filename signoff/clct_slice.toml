@@ -78,10 +78,5 @@ reason = "the flow swaps in scan flops after synthesis and stitches the chains l
 
 [[allow]]
 what = "unread_input"
-names = ["scan_in", "test_mode"]
-reason = "scan_in is read once the chains are stitched, and the partition has no reset synchronizer for test_mode to bypass"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "scan_out is tied low until the chains are stitched"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer for test_mode to bypass, and the port keeps its test pins the same as the top's"

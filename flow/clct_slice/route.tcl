@@ -14,8 +14,8 @@ set report build/clct_slice/reports/route
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Detailed route
-# The first full pass stops after three iterations and keeps what is left, so
-# that sign-off reads real figures. A report is written every iteration.
+# The first full pass stops after iterations 0 to 3 and keeps what is left,
+# so that sign-off reads real figures. A report is written every iteration.
 detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 1 -droute_end_iter 3 -verbose 1
 # Antennas after routing are counted here and left to sign-off, since a
 # second detailed route does not fit the first pass.

@@ -18,10 +18,16 @@ technology = os.path.join(os.environ["FLOW_HOME"], "platforms/sky130hd/sky130hd.
 known = set()
 for layer, datatype in re.findall(r" : (\d+)/(\d+)'", open(technology).read()):
     known.add((int(layer), int(datatype)))
+# Only what the DEF brought is judged: the top cell's own shapes and the vias
+# that KLayout made from it. The kit's cells carry layers of their own, such
+# as 236/0, which are not in the map.
+streamed = [top] + [cell for cell in layout.each_cell() if cell.name.startswith("VIA_")]
 unknown = []
 for index in layout.layer_indexes():
     info = layout.get_info(index)
-    if (info.layer, info.datatype) not in known and not top.begin_shapes_rec(index).at_end():
+    if (info.layer, info.datatype) in known:
+        continue
+    if any(not cell.shapes(index).is_empty() for cell in streamed):
         unknown.append(f"{info.layer}/{info.datatype}")
 if unknown:
     sys.exit(f"gds: layers outside the kit's map: {' '.join(unknown)}")

@@ -2,40 +2,59 @@
 
 Lipari-CLCT is the cathode segment trigger core of a CSC chamber motherboard ASIC. Every bunch crossing it takes six layers by 160 half-strips of comparator hits from five links, stretches them, scores every key half-strip against a set of templates in four hardened partitions (`clct_slice`), fits the position of each partition's best two candidates with layer weights held in SRAM, cancels ghosts across partitions, sends the chamber's best two candidates, and buffers all candidates for 256 crossings until a Level-1 accept reads them out. It is built in sky130 with the `sky130_fd_sc_hd` cells and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, at 80.16 MHz.
 
-![placed top level, run top-place-2](doc/lipari_clct_placed.png)
+![routed partition clct_slice, run slice-route-3](doc/clct_slice_routed.png)
 
-The design is described in `doc/`: the specification (`specification.rst`), the ports and registers (`interface.rst`), the floorplan (`floorplan.rst`), the test plan (`verification.rst`) and the review table (`design_review.rst`). Runs and their records are in `runs/`.
+The design is described in `doc/`: the specification (`specification.rst`), the ports and registers (`interface.rst`), the floorplan (`floorplan.rst`), the test plan (`verification.rst`) and the review table (`design_review.rst`). Runs and their records are in `runs/`, and the sign-off items that are still open in `signoff/pending`.
 
 ## Status
 
-The RTL of both levels is complete at `N_TEMPLATES` = 4, tested against the reference model, synthesized and placed at both levels on their designed floorplans. Scan stitching, clock trees, routing, GDS and the full sign-off are not done yet, so nothing is signed off. The flow figures below come from commit 63aaf52, the bench and mutant figures from commit b9b5bf2 and the runs named in the table (records in `runs/`).
+The RTL is frozen at commit 5b40f1c (see the specification). The first full pass has taken the partition through scan stitching, its clock tree, routing, GDS and a full `signoff run`, and the top through scan stitching and its designed clock structure. Nothing is signed off: the partition's run ends with SIGNOFF OPEN, with routing, DRC, LVS, antennas and electrical open in `signoff/pending` because its detailed routing was stopped after four iterations, and the top has not been routed or run through sign-off yet. The figures below come from the runs named in the table (records in `runs/`) on commit 9db2fc2 and the commits after it that changed only documents, checks and comments.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, partition | 12.475 ns | placed setup slack +0.054 ns (slow corner, ideal clocks, 5% OCV, 0.35 ns uncertainty) | slice-place-5 |
-| core clock, top | 12.475 ns | placed setup slack +1.177 ns (same conditions) | top-place-2 |
+| core clock, partition | 12.475 ns | setup slack +0.114 ns, hold +0.069 ns, both modes and corners, extracted parasitics, 5% OCV (sign-off `slack` passes) | slice-route-3, `signoff run` |
+| core clock, top | 12.475 ns | setup slack +0.993 ns after the clock tree (placement parasitics) | top-cts-1 |
 | throughput | 2 cycles per frame | 2 | bench run workload |
 | trigger latency | at most 18 cycles | 17 | bench run workload |
-| partition cells | 16,000 planned, 32,000 ceiling | 35,172 at synthesis | slice-synth-3 |
-| top's own cells | 14,000 planned, 28,000 ceiling | 41,578 at synthesis | top-synth-2 |
-| partition outline | 4:3 at 50%, met1 to met4 | 811.90 x 609.28 um core | slice-place-5 |
-| top outline | 2:1, channels at most 40 um, met1 to met5 | 3,709.90 x 1,855.04 um core, 39.56 um channels | top-place-2 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `--only coverage` |
-| mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; partition 29 of 30 and 17 of 20 | signoff `--only mutants` |
-| clock insertion, skew | 6.0 ns, 0.7 ns | not measured, no tree yet | |
-| hold buffers | under 8% of cell area | not measured, no tree yet | |
-| static IR drop | 3% per rail | not analyzed | |
+| partition cells | 16,000 planned, 32,000 ceiling | 35,172 at synthesis, 36,064 placed | slice-route-3 |
+| top's own cells | 14,000 planned, 28,000 ceiling | 41,578 at synthesis, 47,106 placed | top-cts-1 |
+| partition outline | 4:3 at 50%, met1 to met4 | 811.90 x 609.28 um core, 49.95% at the floorplan, 55.2% routed | `make check-utilization` |
+| top outline | 2:1, channels at most 40 um, met1 to met5 | 3,709.90 x 1,855.04 um core, 39.56 um channels | `make check-channels` |
+| south pin order | link block's order | 547 of 547 pins in order | `make check-pin-order` |
+| clock insertion | at most 6.0 ns | partition alone: 2.16 ns mean at the slow corner, 0.80 ns at the fast one; top groups after the tree: 4.63 to 5.36 ns (slow), 1.82 to 2.08 ns (fast), counting the partition's own tree; flat extracted figures not yet measured | slice-route-3, top-cts-1 |
+| clock skew | at most 0.7 ns | top groups after the tree: 0.73 ns (slow), 0.26 ns (fast) on placement parasitics; flat extracted figures not yet measured | top-cts-1 |
+| hold buffers | under 8% of cell area | partition 1.10% (routed), top 1.83% (after the tree) | `make check-hold-buffers` |
+| static IR drop | 3% per rail (1% in the partition) | partition passes sign-off's `ir` | slice-route-3, `signoff run` |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
+| mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; partition 29 of 30 and 17 of 20 | `make test` |
+| scan | every chain shifts intact | partition 2 chains of 1,912 (routed netlist); top 12 chains, 8 through the partitions, 3 of 2,072 or 2,073 and one of 180 (netlist after the tree with the routed partition) | `make test-scan-slice`, `make test-scan-top` |
+
+The partition's sign-off run (`slice-signoff-1`) passes lock, design, size, structure, grid, placement, equivalence, bench, parasitics, corners, slack, crossings, RTL, exceptions, constrained, clocks, SDC, coverage, gate-level simulation, power, IR and mutants. It fails routing, DRC, LVS (503 shorts), antennas (74 nets) and electrical (219 slew and 38 capacitance misses), all listed with their figures in `signoff/pending`. Flat timing across both levels needs the top's sign-off run and has not been run.
 
 The design review table in `doc/design_review.rst` lists each finding's status, and `doc/verification.rst` lists every surviving mutant with what answers it or why no test can reach it.
 
 ## Tools
 
-The project needs the machine's `signoff` command (version 1.6), which is its sign-off: only `SIGNOFF PASS` is signed off. It also uses OpenROAD-flow-scripts in `$FLOW_HOME` for synthesis, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3 with pytest, and the sky130A PDK in `$PDK_ROOT`.
+The project needs the machine's `signoff` command (version 1.6), which is its sign-off: only `SIGNOFF PASS` is signed off. It also uses OpenROAD-flow-scripts in `$FLOW_HOME` for synthesis, OpenROAD and OpenSTA (`sta`), Yosys with `read_slang`, KLayout and its Python module (`$PYTHON_EXE`), Verilator, Icarus Verilog and Python 3 with pytest, and the sky130A PDK in `$PDK_ROOT`.
 
 ## Test command
 
     make test
 
-This runs the model's unit tests, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check, and the four-state reset simulation. CI runs it through `.ci/run` from a clean checkout.
+This runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check, and the four-state reset simulation. CI runs it through `.ci/run` from a clean checkout.
 
-Other targets: `make cases` regenerates the bench's cases from the model, `make top-place` places the top, `scripts/bench.sh` runs the testbench alone.
+The tests build the top on the placed partition's views (`SLICE_VIEWS=abstract_placed`), so they need no routing.
+
+Other targets:
+
+| target | what it does |
+| --- | --- |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (targets, scan shift, flat timing, four-state reset); takes hours |
+| `make handoff` | the hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC) |
+| `make slice-abstract`, `make top-final` | one level to its views or GDS; `SLICE_VIEWS=abstract_cts` starts the top from the partition's views after its tree |
+| `make check-targets` | partition utilization, channel widths, hold-buffer area and south pin order; each has a `-fault` target that shows it failing |
+| `make test-scan-slice`, `make test-scan-top` | scan shift through every chain of the final netlists; `make test-scan-fault` |
+| `make flat-timing` | flat timing and the clock report across both levels from their sign-off runs; `make flat-timing-fault` |
+| `make cases` | regenerates the bench's cases from the model |
+
+`scripts/bench.sh` runs the testbench alone.
