@@ -27,3 +27,4 @@ top-cts-1,2026-12-24,lipari_clct,clock tree,0.993,0.000,0.015,,,,,"met5 trunks, 
 slice-route-3,2026-12-25,clct_slice,GDS,0.219,0.000,0.042,0,19413,254091,36064,"density 0.55, adjustments 0.25/0.25/0.1/0.05, detailed route stopped after iterations 0 to 3; WNS and hold from global route, DRC column is the router's markers"
 slice-signoff-1,2026-12-25,clct_slice,sign-off,0.114,0.000,0.069,0,3316,273030,,"full signoff run on slice-route-3: routing, DRC, LVS (503 shorts), antenna (74 nets) and electrical fail; slack, clocks, IR, equivalence, gate-level simulation pass; with those rows in signoff/pending and --record, SIGNOFF OPEN; DRC column is m1.2 markers"
 scan-shift-1,2026-12-25,both,scan shift,,,,,,,,"make test-scan-slice on the routed partition netlist: 2 chains of 1,912 pass; make test-scan-top on the top's netlist after the tree with the routed partition: 12 chains pass"
+top-early-cts,2026-12-25,lipari_clct,clock tree,,,,,,,,"signoff --early on the top after its tree (partition views after its tree): lock, exceptions, constrained, sdc and placement pass"
