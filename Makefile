@@ -22,7 +22,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 SLICE := build/clct_slice
 TOP := build/lipari_clct
 
-.PHONY: all cases kit synth-slice synth-top slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
+.PHONY: all cases kit synth-slice synth-top slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final \
   slice-abstract slice-abstract-cts slice-abstract-placed
 all: slice-abstract synth-top
 
@@ -73,8 +73,12 @@ slice-route: slice-grt
 	$(STAGE) $(SLICE)/route.hash $(SLICE)/grt.hash flow/clct_slice/route.tcl -- \
 	  $(call run_stage,flow/clct_slice/route.tcl,$(SLICE)/route.log)
 
-slice-final: slice-route
-	$(STAGE) $(SLICE)/final.hash $(SLICE)/route.hash flow/clct_slice/final.tcl \
+slice-eco: slice-route
+	$(STAGE) $(SLICE)/eco.hash $(SLICE)/route.hash flow/clct_slice/eco.tcl -- \
+	  $(call run_stage,flow/clct_slice/eco.tcl,$(SLICE)/eco.log)
+
+slice-final: slice-eco
+	$(STAGE) $(SLICE)/final.hash $(SLICE)/eco.hash flow/clct_slice/final.tcl \
 	  flow/common/gds.sh flow/common/gds_check.py -- \
 	  bash -c '$(call run_stage,flow/clct_slice/final.tcl,$(SLICE)/final.log) && \
 	    flow/common/gds.sh clct_slice $(SLICE)/final.def $(SLICE)/final.gds -- > $(SLICE)/gds.log'

@@ -415,7 +415,7 @@ Port budgets count from the mean clock arrival at the registers (sign-off's ``at
 Scan
 ====
 
-Full scan at both levels, with chains kept within one clock domain, so no lockup latches are needed. The partition's scan ports (two chains) are declared in its RTL and tied off until the flow stitches them. The flow stitches the chains right after global placement (``flow/common/scan_stitch.tcl``): the flops of a clock are put in serpentine row order and cut into equal chains, and each chain then runs east along the south half of its flops and back west along the north half, so that both ends lie near the scan pins. The top has twelve chains: 0 to 7 pass through the partitions, 8 to 10 hold the top's ``core_clk`` flops and 11 its ``reg_clk`` flops. No chain ends on a synchronizer's first stage. In ``test_mode`` the reset synchronizers are bypassed so that the tester controls the resets.
+Full scan at both levels, with chains kept within one clock domain, so no lockup latches are needed. The partition's scan ports (two chains) are declared in its RTL and tied off until the flow stitches them. The flow stitches the chains right after global placement (``flow/common/scan_stitch.tcl``): the flops of a clock are put in serpentine row order and cut into equal chains. In the partition each chain then runs east along the south half of its flops and back west along the north half, so that both ends lie near the scan pins. At the top the rows are walked one region at a time (west margin, south band, band A, band B, north band, east margin), because chains that took the whole core's rows went back and forth across the partition and SRAM rows at almost every flop and overflowed global routing there (run ``top-grt-trial1``). The top has twelve chains: 0 to 7 pass through the partitions, 8 to 10 hold the top's ``core_clk`` flops and 11 its ``reg_clk`` flops. No chain ends on a synchronizer's first stage. In ``test_mode`` the reset synchronizers are bypassed so that the tester controls the resets.
 
 Floorplan
 =========

@@ -1,7 +1,7 @@
 # clct_slice fill and final views
 
 source flow/common/kit.tcl
-read_db build/clct_slice/routed.odb
+read_db build/clct_slice/eco.odb
 
 # Filler
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -14,10 +14,23 @@ set report build/clct_slice/reports/route
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Detailed route
-# The first full pass stops after iterations 0 to 3 and keeps what is left,
-# so that sign-off reads real figures. A report is written every iteration.
-detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 1 -droute_end_iter 3 -verbose 1
-# Antennas after routing are counted here and left to sign-off, since a
-# second detailed route does not fit the first pass.
+# Routed to the router's own end (no iteration cap), with a report written
+# every iteration, so that the marker count of each can be read.
+detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 1 -verbose 1
+
+# Antennas after routing
+# Diodes went in at global routing with a margin; nets that the router's
+# detours pushed over again get diodes here and are routed once more, up to
+# two rounds, as the stock flow does (repair_antennas legalizes its diodes).
+for {set round 1} {$round <= 2} {incr round} {
+  set violators [check_antennas -report_file $report.antenna.rpt]
+  puts "route: antenna round $round, $violators nets over the ratio"
+  if {$violators == 0} {
+    break
+  }
+  repair_antennas
+  detailed_route -output_drc $report.drc.rpt -verbose 1
+}
 check_antennas -report_file $report.antenna.rpt
+global_connect
 write_db build/clct_slice/routed.odb

@@ -1,6 +1,12 @@
 # Scan chains by location, one clock domain per chain
 # Set before sourcing: scan_groups, a list of {clock_port {chain ...}}, and
 # scan_report, the folder for scan_chains.tsv and scan_order.tsv.
+# Optional: scan_regions, a list of {name x0 y0 x1 y1} in um, in the order
+# that the chains visit them. Each flop belongs to the first region that holds
+# it, and the rows of one region are walked before the next, so that a chain
+# crosses a macro row only where one region ends. Without it the rows of the
+# whole core are walked, and each chain turns back so that both of its ends
+# lie near the scan pins on the west edge.
 
 set block [ord::get_db_block]
 
@@ -86,18 +92,39 @@ foreach group $scan_groups {
     error "scan stitch: no scan flops on $clock"
   }
 
-  # Serpentine order: rows from south to north, alternating direction
+  # Serpentine order: rows from south to north, alternating direction, one
+  # region after the other
   set keyed {}
   foreach flop [dict get $flops_by_clock $clock] {
     lassign [$flop getLocation] x y
-    set row [expr {$y / 2720}]
+    set region 0
+    set y0 0
+    if {[info exists scan_regions]} {
+      set region -1
+      set index 0
+      foreach box $scan_regions {
+        lassign $box name bx0 by0 bx1 by1
+        if {$x >= [ord::microns_to_dbu $bx0] && $x < [ord::microns_to_dbu $bx1] &&
+            $y >= [ord::microns_to_dbu $by0] && $y < [ord::microns_to_dbu $by1]} {
+          set region $index
+          set y0 [ord::microns_to_dbu $by0]
+          break
+        }
+        incr index
+      }
+      if {$region < 0} {
+        error "scan stitch: [$flop getName] at ($x, $y) lies in no scan region"
+      }
+    }
+    set row [expr {($y - $y0) / 2720}]
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key $flop]
+    lappend keyed [list $region $row $key $flop]
   }
   set ordered {}
-  foreach item [lsort -integer -index 1 $keyed] {
-    lappend ordered $item
+  foreach item [lsort -integer -index 2 $keyed] {
+    lappend ordered [lreplace $item 2 2]
   }
+  set ordered [lsort -integer -index 1 $ordered]
   set ordered [lsort -integer -index 0 $ordered]
   set count [llength $ordered]
   dict unset flops_by_clock $clock
@@ -113,22 +140,24 @@ foreach group $scan_groups {
     }
     set first [expr {$last + 1}]
 
-    # Each chain runs east along the south half of its flops and back west
-    # along the north half, so that both of its ends lie near the scan pins
-    # on the west edge.
-    set by_y {}
-    foreach flop $members {
-      lassign [$flop getLocation] x y
-      lappend by_y [list $y $x $flop]
-    }
-    set by_y [lsort -integer -index 0 $by_y]
-    set half [expr {[llength $by_y] / 2}]
-    set members {}
-    foreach item [lsort -integer -index 1 [lrange $by_y 0 [expr {$half - 1}]]] {
-      lappend members [lindex $item 2]
-    }
-    foreach item [lsort -integer -decreasing -index 1 [lrange $by_y $half end]] {
-      lappend members [lindex $item 2]
+    # Without regions, each chain runs east along the south half of its flops
+    # and back west along the north half, so that both of its ends lie near
+    # the scan pins on the west edge.
+    if {![info exists scan_regions]} {
+      set by_y {}
+      foreach flop $members {
+        lassign [$flop getLocation] x y
+        lappend by_y [list $y $x $flop]
+      }
+      set by_y [lsort -integer -index 0 $by_y]
+      set half [expr {[llength $by_y] / 2}]
+      set members {}
+      foreach item [lsort -integer -index 1 [lrange $by_y 0 [expr {$half - 1}]]] {
+        lappend members [lindex $item 2]
+      }
+      foreach item [lsort -integer -decreasing -index 1 [lrange $by_y $half end]] {
+        lappend members [lindex $item 2]
+      }
     }
 
     # Keep a port-sampling flop off the end

@@ -2,10 +2,13 @@
 #
 # Each clock has a root buffer at its west pin. core_clk runs on two trunks,
 # one along band A and one along the south band, each one long net from a
-# driver at the band's west end to the four column taps. A band A tap drives its partition's clock pin
-# through a single leaf buffer, so that the partition's own tree starts early,
-# and leaf nets for the column's top flops and SRAM pins. Each clock gate has
-# a leaf of its own, so that its branch can be balanced like any other group.
+# driver at the band's west end to the four column taps. A band A tap drives
+# its partition's clock pin through a single leaf buffer, so that the
+# partition's own tree starts early, and leaf nets for the column's SRAM pins
+# and its top flops, one leaf for each band (band A, band B, north band) and
+# one for each margin, whose driver stands at the centre of its flops. Each
+# clock gate has a leaf of its own, so that its branch can be balanced like
+# any other group.
 # The tree builder makes the leaf trees only. Delay buffers ahead of the
 # leaves then bring every group of sinks to the partitions' mean register
 # arrival plus its planned offset.
@@ -62,6 +65,11 @@ if {[llength $slices] != 4} { error "clock: [llength $slices] partitions, not 4"
 set slice_bottom [um [[[lindex $slices 0] getBBox] yMin]]
 set slice_top [um [[[lindex $slices 0] getBBox] yMax]]
 set sram_bottom [um [[[$block findInst u_wram0/u_macro] getBBox] yMin]]
+set buffer_bottom [um [[[$block findInst u_bram0/u_macro] getBBox] yMin]]
+set sram_west [um [[[$block findInst u_wram0/u_macro] getBBox] xMin]]
+set sram_east [um [[[$block findInst u_wram3/u_macro] getBBox] xMax]]
+set slice_west [um [[[lindex $slices 0] getBBox] xMin]]
+set slice_east [um [[[lindex $slices 3] getBBox] xMax]]
 set band_a_y [expr {$slice_top + 8.0}]
 set south_y [expr {($core_y0 + $slice_bottom) / 2}]
 for {set column 0} {$column < 4} {incr column} {
@@ -106,10 +114,19 @@ foreach iterm [clock_sinks core_clk] {
     set group wram$column
   } elseif {[string match u_bram* $name]} {
     set group bram$column
-  } elseif {$y < $slice_bottom} {
+  } elseif {$y < $slice_bottom || ($y < $slice_top && ($x < $slice_west || $x > $slice_east))} {
+    # The south band and its ends beside the partition row
     set group south$column
+  } elseif {$x < $sram_west} {
+    set group west
+  } elseif {$x > $sram_east} {
+    set group east
+  } elseif {$y < $sram_bottom} {
+    set group topa$column
+  } elseif {$y < $buffer_bottom} {
+    set group topb$column
   } else {
-    set group top$column
+    set group topn$column
   }
   dict lappend groups $group $iterm
 }
@@ -157,6 +174,9 @@ set leaf_nets {}
 set south_gates {}
 dict for {group sinks} $groups {
   regexp {^([a-z]+)(\d*)$} $group -> kind column
+  if {$kind in {west east}} {
+    set column [expr {$kind eq "west" ? 0 : 3}]
+  }
   if {$kind in {gate regate}} {
     lassign [pin_xy [lindex $sinks 0]] x y
     set column [column_of $x]
@@ -173,6 +193,19 @@ dict for {group sinks} $groups {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
   lassign [$driver getLocation] x y
+  if {$kind in {topa topb topn west east}} {
+    # The top's own flops spread over a band or a margin: their leaf driver
+    # stands at their centre, so that the leaf tree stays local.
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+      lassign [pin_xy $iterm] sink_x sink_y
+      set sum_x [expr {$sum_x + $sink_x}]
+      set sum_y [expr {$sum_y + $sink_y}]
+    }
+    set x [dbu [expr {$sum_x / [llength $sinks]}]]
+    set y [dbu [expr {$sum_y / [llength $sinks]}]]
+  }
   set leaf_net [clock_net [expr {$kind eq "reg" ? "reg_clk_leaf_$group" : "core_clk_leaf_$group"}]]
   clock_buffer clock_leaf_$group $leaf_cell [um $x] [um $y] $source_net $leaf_net
   foreach iterm $sinks {

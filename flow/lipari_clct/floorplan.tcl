@@ -66,8 +66,12 @@ puts [format "floorplan: south band %.0f um2 of cells, %.2f um high" $south_area
 # read data along the north band. Both SRAM rows have their top edges 0.8 um
 # above a multiple of 6.9 um, which is where this macro's pins were seen to
 # route, so bands A and B grow from their least height to the next such place.
+# Band B carried up to 234 nets past a cut once ghost_sort had left it
+# (run top-place-trial3), against the 76 um first
+# planned for about 156: (234 / 0.7 - 92) / 1.73 gives 140 um. The wider
+# die that follows widens the east margin, where ghost_sort is placed.
 set band_a_least 120.0
-set band_b_least 76.0
+set band_b_least 140.0
 set north_band_least 90.0
 set core_x0 [expr {24 * $site_width}]
 set core_y0 [expr {4 * $row_height}]

@@ -21,10 +21,97 @@ global_placement -density 0.65 -timing_driven -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 puts [format "place: WNS %.3f ns after global placement" [sta::worst_slack -max -corner slow]]
 
+# Macro rows and margins, in um
+set block [ord::get_db_block]
+proc um_box_of {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "place: no instance $name" }
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+set core_box [$block getCoreArea]
+lassign [list [ord::dbu_to_microns [$core_box xMin]] [ord::dbu_to_microns [$core_box yMin]] \
+  [ord::dbu_to_microns [$core_box xMax]] [ord::dbu_to_microns [$core_box yMax]]] core_x0 core_y0 core_x1 core_y1
+lassign [um_box_of u_slice0] - slice_y0 - slice_y1
+lassign [um_box_of u_wram0/u_macro] sram_x0 weight_y0 - -
+lassign [um_box_of u_wram3/u_macro] - - sram_x1 -
+lassign [um_box_of u_bram0/u_macro] - buffer_y0 - -
+
+# ghost_sort in the east margin
+# Left to its connections, ghost_sort spread along band B (49,436 um2 there,
+# run top-cts-1), and band B then carried up to 390 nets past a gap against
+# about 250 horizontal tracks: global routing overflowed there and over both
+# SRAM rows on either side. The plan puts it in the east margin, and a region
+# made global placement diverge (top-place-trial2), so its cells are moved
+# there once placed: the placer's arrangement along the band is turned a
+# quarter turn into the margin beside band A, the weight row and band B
+# (west end to the south), and legalization follows.
+# Timing-driven placement keeps the buffers that it inserted (place*), many of
+# them by ghost_sort's cells in band B, where they would stay behind and
+# string the moved nets back across the die. They are removed by name, and
+# repair below buffers the nets again. remove_buffers takes more than the
+# names given (13,719 buffers for 4,232 names in run top-place-3), and without
+# names the session crashed silently at the scan stitching that follows.
+set placer_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)place[0-9]+$} [$inst getName]] && [regexp {__buf_} [[$inst getMaster] getName]]} {
+    lappend placer_buffers [$inst getName]
+  }
+}
+puts "place: [llength $placer_buffers] buffers of the placer removed"
+remove_buffers {*}$placer_buffers
+
+# Only its cells north of the partition row and west of the margin move; the
+# output registers by the candidate pins stay where they are.
+set ghost_cells {}
+foreach inst [$block getInsts] {
+  if {![string match {u_ghost_sort/*} [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$y > [ord::microns_to_dbu $slice_y1] && $x < [ord::microns_to_dbu $sram_x1]} { lappend ghost_cells $inst }
+}
+if {[llength $ghost_cells] == 0} { error "place: no ghost_sort cells" }
+set gx0 1e9; set gy0 1e9; set gx1 -1e9; set gy1 -1e9
+foreach inst $ghost_cells {
+  lassign [$inst getLocation] x y
+  set gx0 [expr {min($gx0, $x)}]; set gx1 [expr {max($gx1, $x)}]
+  set gy0 [expr {min($gy0, $y)}]; set gy1 [expr {max($gy1, $y)}]
+}
+set east_x0 [ord::microns_to_dbu [expr {$sram_x1 + 4.0}]]
+set east_x1 [ord::microns_to_dbu [expr {$core_x1 - 8.0}]]
+set east_y0 [ord::microns_to_dbu [expr {$slice_y1 + 4.0}]]
+set east_y1 [ord::microns_to_dbu [expr {$buffer_y0 - 4.0}]]
+foreach inst $ghost_cells {
+  lassign [$inst getLocation] x y
+  set u [expr {double($x - $gx0) / max(1, $gx1 - $gx0)}]
+  set v [expr {double($y - $gy0) / max(1, $gy1 - $gy0)}]
+  $inst setLocation [expr {round($east_x0 + $v * ($east_x1 - $east_x0))}] \
+    [expr {round($east_y0 + $u * ($east_y1 - $east_y0))}]
+}
+puts [format "place: %d ghost_sort cells moved into the east margin (%.1f to %.1f um, %.1f to %.1f um)" \
+  [llength $ghost_cells] [ord::dbu_to_microns $east_x0] [ord::dbu_to_microns $east_x1] \
+  [ord::dbu_to_microns $east_y0] [ord::dbu_to_microns $east_y1]]
+estimate_parasitics -placement
+puts [format "place: WNS %.3f ns with ghost_sort in the east margin" [sta::worst_slack -max -corner slow]]
+
 # Scan chains
 # The top's own flops are stitched by location, core_clk into chains 8 to 10
 # and reg_clk into chain 11. Chains 0 to 7 run through the partitions, whose
 # lengths are taken from the partition's own chain table.
+# The chains walk one region after the other. Walked as rows of the whole
+# core, a chain went back and forth between the south band and band A (and
+# between band B and the north band) at every pair of flops, across the
+# partition and SRAM rows where no vertical track is free, and overflowed
+# there (same diagnosis as above).
+# The regions do not overlap: the margins are west and east of the SRAM rows,
+# the bands between.
+set scan_regions [list \
+  [list west $core_x0 $core_y0 $sram_x0 $core_y1] \
+  [list south $sram_x0 $core_y0 $sram_x1 $slice_y0] \
+  [list band_a $sram_x0 $slice_y0 $sram_x1 $weight_y0] \
+  [list band_b $sram_x0 $weight_y0 $sram_x1 $buffer_y0] \
+  [list north $sram_x0 $buffer_y0 $sram_x1 [expr {$core_y1 + 1.0}]] \
+  [list east $sram_x1 $core_y0 [expr {$core_x1 + 1.0}] [expr {$core_y1 + 1.0}]]]
 set scan_groups {{core_clk {8 9 10}} {reg_clk {11}}}
 set scan_report build/lipari_clct/reports
 source flow/common/scan_stitch.tcl
