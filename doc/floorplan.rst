@@ -7,9 +7,9 @@ The top level ``lipari_clct`` is a 2:1 core with its long side to the south, whe
 .. figure:: lipari_clct_placed.png
    :width: 100%
 
-   The placed top (run ``top-place-2``, drawn by ``make top-picture``). Macros are grey and keep-outs yellow. Cells have one colour per unit (south band at the bottom, ``fit_unit`` in band A, ``ghost_sort`` and ``l1_buffer`` along band B), and repair buffers are grey.
+   The placed top (run ``top-place-3``, drawn by ``make top-picture``). Macros are grey and keep-outs yellow. Cells have one colour per unit (south band at the bottom, ``fit_unit`` in band A, ``l1_buffer`` along band B, ``ghost_sort`` in the east margin), and repair buffers are grey.
 
-The floorplan is computed by ``flow/lipari_clct/floorplan.tcl`` from the partition's abstract, the SRAM's LEF and the synthesized netlist, so a change of ``N_TEMPLATES`` or of the partition's size moves every band and pin with it. The figures below are those of run ``top-place-2``.
+The floorplan is computed by ``flow/lipari_clct/floorplan.tcl`` from the partition's abstract, the SRAM's LEF and the synthesized netlist, so a change of ``N_TEMPLATES`` or of the partition's size moves every band and pin with it. The figures below are those of run ``top-place-3``.
 
 Stack from south to north
 =========================
@@ -38,21 +38,21 @@ Stack from south to north
      - ``u_wram0`` to ``u_wram3``, MX (FS)
      - the macro
    * - band B
-     - 80.26
+     - 142.36
      - ``weight_port``, buffer write addresses
-     - track budget, at least 76 um, then the SRAM row rule
+     - track budget, at least 140 um, then the SRAM row rule
    * - buffer SRAM row
      - 416.54
      - ``u_bram0`` to ``u_bram3``, R0
      - the macro
    * - north band
-     - 91.82
+     - 92.28
      - buffer read data registers of ``l1_buffer``
      - track budget, at least 90 um, then the 2:1 outline
 
-The south band of run top-place-2 holds 178,029 um2 of ``hit_capture`` and ``hit_stretcher`` cells after the scan swap. At 50% over the partition row's 3,403.08 um that needs 104.6 um, which rounds up to 39 rows (106.08 um).
+The south band of run top-place-3 holds 178,029 um2 of ``hit_capture`` and ``hit_stretcher`` cells after the scan swap. At 50% over the partition row's 3,403.08 um that needs 104.6 um, which rounds up to 39 rows (106.08 um).
 
-Both SRAM rows have their top edge 0.8 um above a multiple of 6.9 um. The sign-off tool's notes on closing (section "sky130hd at size") report that this macro routed with its top edge at that offset and overflowed at 2.5 and 3.6 um, so bands A and B grow from their least height to the next such place. For the weight row this gives a top edge at 1,277.30 um in the die (6.9 x 185 + 0.8) and band A 123.64 um, and for the buffer row a top edge at 1,774.10 um (6.9 x 257 + 0.8) and band B 80.26 um.
+Both SRAM rows have their top edge 0.8 um above a multiple of 6.9 um. The sign-off tool's notes on closing (section "sky130hd at size") report that this macro routed with its top edge at that offset and overflowed at 2.5 and 3.6 um, so bands A and B grow from their least height to the next such place. For the weight row this gives a top edge at 1,277.30 um in the die (6.9 x 185 + 0.8) and band A 123.64 um, and for the buffer row a top edge at 1,836.20 um (6.9 x 266 + 0.8) and band B 142.36 um.
 
 Columns
 =======
@@ -61,7 +61,7 @@ Each weight and buffer SRAM sits over its partition, so that a column's lookup, 
 
 The west margin is 150 um wide and holds the clock roots, the reset synchronizers, ``axi_regs`` and the scan and AXI pins. The east margin holds ``ghost_sort``, the L1A queue, the readout sequencer and the output registers next to their pins, and takes what the 2:1 outline leaves, at least 100 um.
 
-The core's height is the sum of the stack, 1,855.04 um, and its width twice that, 3,709.90 um on the site grid. The partition row takes 3,403.08 um of it (four partitions and three channels), the west margin 150 um, and the east margin the remaining 156.82 um.
+The core's height is the sum of the stack, 1,917.60 um, and its width twice that, 3,835.02 um on the site grid. The partition row takes 3,403.08 um of it (four partitions and three channels), the west margin 150 um, and the east margin the remaining 281.94 um. Beside the SRAM rows the east margin is 350.98 um wide, and ``ghost_sort`` stands there.
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +69,9 @@ The core's height is the sum of the stack, 1,855.04 um, and its width twice that
    * - figure
      - value
    * - die
-     - 3,731.98 x 1,876.80 um
+     - 3,857.10 x 1,939.36 um
    * - core
-     - 3,709.90 x 1,855.04 um (2:1)
+     - 3,835.02 x 1,917.60 um (2:1)
    * - core offset in the die
      - 11.04 um (24 sites) west and east, 10.88 um (4 rows) south and north
    * - channels between partitions
@@ -79,7 +79,7 @@ The core's height is the sum of the stack, 1,855.04 um, and its width twice that
    * - gaps between SRAMs
      - 177.56 um (three in each row)
    * - west margin, east margin
-     - 150.00 um, 156.82 um
+     - 150.00 um, 281.94 um
 
 Orientation and track budget
 ============================
@@ -104,7 +104,7 @@ The SRAM's pins, read from its LEF in R0, are listed below. Its met1 to met4 are
 
 The weight row is mirrored (MX, DEF's FS) so that the 32 ``dout1`` pins, ``addr1[1:0]`` and ``clk1`` face band A and the fit units. The cost is that ``addr1[6:2]`` and ``addr1[8:7]`` lie 320 to 416 um up on the east side, so seven lookup address bits per column climb the gap east of their SRAM. In R0 the 32 read data bits would have to make that climb instead. The buffer row stays R0: its port 0 (``din0`` from the fit word register, write address) faces band B, and ``dout1`` faces the north band and the readout.
 
-The budget counts the nets that run along a band or through a gap and sets them against the tracks there. Along a band the through tracks are met3 (0.68 um pitch) and met5 (3.4 um pitch, less the power straps, about 12%), 1.73 tracks per um of height. met1 and met2 serve the cells' own pins. Through a gap they are met2 (0.46 um) and met4 (0.92 um, less its straps, about 12%), 3.1 tracks per um of width. We plan for 70% of the tracks, and count met5 over the SRAM row beside a band at half its 92 free tracks, since two bands share it. The least heights in the floorplan script follow from that: band A needs (178 / 0.7 - 46) / 1.73 = 120 um, band B (156 / 0.7 - 92) / 1.73 = 76 um and the north band (140 / 0.7 - 46) / 1.73 = 90 um.
+The budget counts the nets that run along a band or through a gap and sets them against the tracks there. Along a band the through tracks are met3 (0.68 um pitch) and met5 (3.4 um pitch, less the power straps, about 12%), 1.73 tracks per um of height. met1 and met2 serve the cells' own pins. Through a gap they are met2 (0.46 um) and met4 (0.92 um, less its straps, about 12%), 3.1 tracks per um of width. We plan for 70% of the tracks, and count met5 over the SRAM row beside a band at half its 92 free tracks, since two bands share it. The least heights in the floorplan script follow from that: band A needs (178 / 0.7 - 46) / 1.73 = 120 um and the north band (140 / 0.7 - 46) / 1.73 = 90 um. Band B was first planned for about 156 nets (76 um), but a cut across the placed band B met up to 234 nets even with ``ghost_sort`` out of it (run ``top-place-trial3``), and its global route overflowed. Its least height is now (234 / 0.7 - 92) / 1.73 = 140 um.
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +118,9 @@ The budget counts the nets that run along a band or through a gap and sets them 
      - 214 in the band, 46 over the weight row
      - 68%
    * - band B, beside ``weight_port``
-     - 42 weight port-0 bus, 64 of the 128 weight read data, 10 buffer write address and select, 40 buffer read addresses and selects: about 156
-     - 139 in the band, 92 over both SRAM rows
-     - 68%
+     - 42 weight port-0 bus, 64 of the 128 weight read data, 10 buffer write address and select, 40 buffer read addresses and selects: about 156 planned, 234 counted on the placed top with the fit words to ``ghost_sort`` and their buffers
+     - 246 in the band, 92 over both SRAM rows
+     - 69%
    * - north band
      - 128 buffer read data, 8 ``addr1[1:0]``, 4 ``csb1``: 140
      - 159 in the band, 46 over the buffer row
@@ -160,7 +160,7 @@ Left free, the placer fills the gaps between SRAMs with logic, and global routin
 Placement results
 =================
 
-The figures come from run top-place-2 (``make top-place``), with ideal clocks at the slow corner (``ss_100C_1v60``, the partition's slow abstract, the SRAM's typical view with its 10% derate), 5% OCV and 0.35 ns of uncertainty. Timing through the SRAMs rests on their typical-only view and is an estimate. Utilization counts cells and taps over the rows that lie wholly inside a band, each cell where its centre lies.
+The figures come from run top-place-3 (``make top-place``), with ideal clocks at the slow corner (``ss_100C_1v60``, the partition's slow abstract, the SRAM's typical view with its 10% derate), 5% OCV and 0.35 ns of uncertainty. Timing through the SRAMs rests on their typical-only view and is an estimate. Utilization counts cells and taps over the rows that lie wholly inside a band, each cell where its centre lies.
 
 .. list-table::
    :header-rows: 1
@@ -171,30 +171,30 @@ The figures come from run top-place-2 (``make top-place``), with ideal clocks at
      - utilization
    * - south band
      - 3,403.08 x 106.08
-     - 161,620
-     - 45.9%
+     - 166,256
+     - 47.2%
    * - band A
      - 3,265.08 x 123.64
-     - 65,670
-     - 17.1%
+     - 69,539
+     - 18.1%
    * - band B
-     - 3,265.08 x 80.26
-     - 109,087
-     - 45.0%
+     - 3,265.08 x 142.36
+     - 75,801
+     - 17.0%
    * - north band
-     - 3,265.08 x 91.82
-     - 16,416
-     - 5.6%
+     - 3,265.08 x 92.28
+     - 16,839
+     - 5.7%
    * - west margin
-     - 218.96 x 1,855.04
-     - 26,036
-     - 7.2%
+     - 218.96 x 1,917.60
+     - 24,211
+     - 6.5%
    * - east margin
-     - 225.86 x 1,855.04
-     - 19,561
-     - 5.3%
+     - 350.98 x 1,917.60
+     - 76,032
+     - 12.1%
 
-The west and east margins here run from the core's edge to the SRAM rows, so they include the strips beside the partition row. The top holds 46,510 placed cells (372,287 um2) besides its taps, 6,397 of them scan flops and 9 clock gates from the RTL.
+The west and east margins here run from the core's edge to the SRAM rows, so they include the strips beside the partition row. The top holds 45,273 placed cells (398,480 um2) besides its taps, 6,397 of them scan flops and 9 clock gates from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -202,10 +202,10 @@ The west and east margins here run from the core's edge to the SRAM rows, so the
    * - figure
      - value
    * - worst setup slack, total negative slack
-     - 1.177 ns, 0.000 ns
+     - 0.501 ns, 0.000 ns
    * - worst path
-     - ``u_wram3/u_macro`` port 0 read data to ``u_weight_port/read_q``, 3.2 ns of wire along band B
-   * - slew violations
-     - 4, listed in the run's record
+     - ``u_wram3/u_macro`` port 0 read data to ``u_weight_port/read_q``, along band B
+   * - slew and capacitance violations
+     - none
 
-Two parts of the plan are not met yet. ``ghost_sort`` lies along band B rather than in the east margin, because a region that held it there made global placement diverge. The readout registers of ``l1_buffer`` sit in band B and the north band, away from their pins. Both paths meet timing, but ``ro_data_o[2]`` and ``ro_data_o[18]`` miss the 1.0 ns slew limit by up to 80 ps. Hold, the clock tree, global routing and the drop analysis have not been run on the top.
+``ghost_sort`` is in the east margin, where the plan puts it, but not by a region: a region that held it there made global placement diverge (run ``top-place-trial2``). The placement script moves its cells there once placed, keeping the placer's arrangement turned a quarter turn from band B into the margin, and repair then buffers the nets again. The readout registers of ``l1_buffer`` sit in band B and the north band, away from their pins.
