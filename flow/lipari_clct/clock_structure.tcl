@@ -90,6 +90,29 @@ proc column_of {x} {
   return 3
 }
 
+# Clock gates by their flops
+# The placer left the hit gates in the channels between the partitions, and
+# they ended up by their flops in the south band after the tree, so that
+# their leaves had come from the wrong taps and reached them late through
+# long wires (run top-route-1). Each gate is put at the centre of the flops
+# that it gates before its leaf is chosen.
+foreach inst [$block getInsts] {
+  if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} { error "clock: gate [$inst getName] gates nothing" }
+  $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  $inst setPlacementStatus PLACED
+}
+
 # Sinks of each clock, by where they stand
 proc clock_sinks {port} {
   set sinks {}

@@ -20,6 +20,19 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_global_routing_layer_adjustment met5 0.1
 
+# Non-default rules
+# The router dropped the tree's double-spacing rules from some clock nets to
+# relieve congestion (GRT-0273), so clock nets are routed with the default
+# rule from the start.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "route: non-default rule taken off $ndr_nets nets"
+
 # Global route
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $report.congestion.rpt -verbose
@@ -28,13 +41,16 @@ puts [format "route: after global route WNS %.3f ns, hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
 # Repair on global-route parasitics
+# Repair inside global_route -start_incremental stopped twice with GRT-0229
+# (an edge usage of 65535 at the same gcell, runs top-route-1 and
+# top-route-2). Repair runs on the first route's parasitics, and the whole
+# design is routed again after legalization.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.02
 detailed_placement
-global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
+global_route -congestion_iterations 100 -congestion_report_file $report.congestion_repair.rpt
 
 # Antennas
 # Long nets get diodes before detailed routing, with a margin on the ratio,

@@ -13,10 +13,21 @@ set report build/lipari_clct/reports/route
 set_routing_layers -signal met1-met5 -clock met3-met5
 
 # Detailed route
-# The first full pass stops after four iterations and keeps what is left, so
-# that sign-off reads real figures. A report is written every iteration.
-detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 1 -droute_end_iter 4 -verbose 1
-# Antennas after routing are counted here and left to sign-off, since a
-# second detailed route does not fit the first pass.
+# Routed to the router's own end, with a report written every iteration.
+detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 1 -verbose 1
+
+# Antennas after routing
+# Nets that the router's detours pushed over the ratio get diodes and are
+# routed once more, up to two rounds.
+for {set round 1} {$round <= 2} {incr round} {
+  set violators [check_antennas -report_file $report.antenna.rpt]
+  puts "route: antenna round $round, $violators nets over the ratio"
+  if {$violators == 0} {
+    break
+  }
+  repair_antennas
+  detailed_route -output_drc $report.drc.rpt -verbose 1
+}
 check_antennas -report_file $report.antenna.rpt
+global_connect
 write_db build/lipari_clct/routed.odb

@@ -1,0 +1,61 @@
+==============================================================
+top-route-1: first global routes of the widened top
+==============================================================
+
+Global routing of top-cts-2 (``make top-grt``), twice.
+
+The first try removed its overflow in 40 congestion iterations and then
+stopped inside repair's incremental routing::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: ...
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (147, 108) usage=65535 limit=2200
+
+The router had dropped the tree's double-spacing rule from some clock nets
+to relieve congestion, and an edge usage of 65535 is a count that went below
+zero. The global routing script now takes the non-default rule off every
+net before routing (70 nets), and the second try ran through::
+
+   Total          2297217        530646           23.10%             0 /  0 /  0
+   route: after global route WNS -1.724 ns, hold WNS -0.588 ns
+   route: after repair WNS -0.894 ns, hold WNS -0.981 ns
+
+Both misses came from the clock gates. The placer had left the hit gates in
+the channels between the partitions, where the clock structure gave each
+the band A tap of the channel's column; after the tree they stood by their
+flops in the south band, up to 970 um from their leaf driver. The worst hold
+path (-0.981 ns at the fast corner) is captured behind
+``u_hit_stretcher/g_column[2].u_bank_gate``, whose leaf net ran from band
+A's tap of column 1 down to the south band of column 2 (0.90 pF with 19
+antenna diodes, 1.32 ns through the gate). The worst setup path (-0.897 ns)
+starts at a gated configuration register clocked 1.5 ns after plan and
+ends at ``u_slice3/cfg_min_layers_i[1]``. Hold repair inserted no buffer on
+the global-route parasitics.
+
+.. list-table:: Clock gates and their leaf drivers after the tree (um)
+   :header-rows: 1
+
+   * - group
+     - leaf driver
+     - gate
+   * - gate1
+     - 1,432.9, 745.3
+     - 2,401.7, 108.8
+   * - gate2
+     - 2,293.1, 742.6
+     - 1,442.6, 108.8
+   * - gate5
+     - 3,152.4, 739.8
+     - 2,398.9, 92.5
+
+Fix for the next run: the clock structure puts every gate at the centre of
+the flops that it gates before it chooses the gate's tap.
+
+top-route-2
+===========
+
+With the gates at their flops (run top-cts-3), the same global route went
+without overflow and read -1.876 ns of setup and -0.317 ns of hold before
+repair, but repair stopped again with GRT-0229 at the same gcell (147, 108),
+with the non-default rules already off. Repair now runs on the first
+route's parasitics outside incremental routing, and the design is routed
+globally once more after legalization.
