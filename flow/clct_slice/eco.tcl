@@ -72,7 +72,10 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $report.congestion.rpt
 global_connect
-detailed_route -output_drc $report.drc.rpt -verbose 1
+# The first route ended with 8 markers in one spot of the ghost filter that
+# iterations 35 to 63 did not move (run slice-route-4), so this route stops
+# after iteration 16 instead of repeating them.
+detailed_route -output_drc $report.drc.rpt -droute_end_iter 16 -verbose 1
 
 # Antennas as after the first route
 for {set round 1} {$round <= 2} {incr round} {
@@ -82,7 +85,7 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   repair_antennas
-  detailed_route -output_drc $report.drc.rpt -verbose 1
+  detailed_route -output_drc $report.drc.rpt -droute_end_iter 16 -verbose 1
 }
 check_antennas -report_file $report.antenna.rpt
 global_connect

@@ -13,8 +13,10 @@ set report build/lipari_clct/reports/route
 set_routing_layers -signal met1-met5 -clock met3-met5
 
 # Detailed route
-# Routed to the router's own end, with a report written every iteration.
-detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 1 -verbose 1
+# The partition's route settled at 8 markers by iteration 35 and then ran to
+# iteration 63 without moving them (run slice-route-4), so the top stops
+# after iteration 40, and the antenna rounds' routes after iteration 8.
+detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 1 -droute_end_iter 40 -verbose 1
 
 # Antennas after routing
 # Nets that the router's detours pushed over the ratio get diodes and are
@@ -26,7 +28,7 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   repair_antennas
-  detailed_route -output_drc $report.drc.rpt -verbose 1
+  detailed_route -output_drc $report.drc.rpt -droute_end_iter 8 -verbose 1
 }
 check_antennas -report_file $report.antenna.rpt
 global_connect
