@@ -59,3 +59,35 @@ repair, but repair stopped again with GRT-0229 at the same gcell (147, 108),
 with the non-default rules already off. Repair now runs on the first
 route's parasitics outside incremental routing, and the design is routed
 globally once more after legalization.
+
+top-route-3
+===========
+
+Repair outside incremental routing worked: after the second global route
+and antenna repair the top read -0.137 ns of setup and -0.002 ns of hold on
+global-route parasitics, with no overflow (23% of the tracks used). Its
+detailed route was stopped after two iterations::
+
+   [INFO DRT-0199]   Number of violations = 52040.
+   [INFO DRT-0199]   Number of violations = 34847.
+   Short                0  24077      0    996   1341     33      0     34
+
+.. list-table:: Markers of iteration 1 by place (met1)
+   :header-rows: 1
+
+   * - place
+     - markers
+   * - south band
+     - 6,755
+   * - band A
+     - 2,652
+   * - band B
+     - 2,496
+   * - east margin beside the weight row (``ghost_sort``)
+     - 2,426
+
+At 5 minutes an iteration and with the partition's route as a guide (30 to
+35 iterations to reach a few markers), this route would not have ended in
+the session. The global route now adjusts met1 to met4 by 0.6, 0.45, 0.2
+and 0.15, which the top's free tracks allow, to keep the guides off the
+cells' pin layers.

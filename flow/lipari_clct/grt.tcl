@@ -10,14 +10,16 @@ source $platform_dir/setRC.tcl
 set report build/lipari_clct/reports/grt
 
 # Layers
-# met1 and met2 lose a quarter of their capacity to pins and rails. With
-# 0.6 and 0.45 there the partition overflowed by 19,209 edges, with 0.3,
-# 0.25, 0.15 and 0.1 by 58 single edges on met3 and met1.
+# The top's global route used 23% of its tracks, but the first detailed
+# route of it began with 24,077 met1 shorts after two iterations, most of
+# them at cell pins in the south band and bands A and B (run top-route-3).
+# Larger adjustments on met1 and met2 keep the guides off the cells' own
+# layers where the upper layers have room.
 set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met1 0.6
+set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
 set_global_routing_layer_adjustment met5 0.1
 
 # Non-default rules
