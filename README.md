@@ -8,26 +8,26 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 ## Status
 
-The RTL is frozen at commit 5b40f1c (see the specification). The first full pass has taken the partition through scan stitching, its clock tree, routing, GDS and a full `signoff run`, and the top through scan stitching and its designed clock structure. Nothing is signed off: the partition's run ends with SIGNOFF OPEN, with routing, DRC, LVS, antennas and electrical open in `signoff/pending` because its detailed routing was stopped after four iterations, and the top has not been routed or run through sign-off yet. The figures below come from the runs named in the table (records in `runs/`) on commit 9db2fc2 and the commits after it that changed only documents, checks and comments.
+The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed off. The partition has been through scan stitching, its clock tree, routing, GDS and a full `signoff run` once (`slice-signoff-1`, SIGNOFF OPEN), on a detailed route that was stopped after four iterations; its second route (`slice-route-4`) runs the router to its end. The top has been placed on a widened floorplan, built its designed clock structure and routed globally without overflow (runs `top-place-3`, `top-cts-3`, `top-route-3`); it has no detailed route, GDS or full sign-off yet. The figures below come from the runs named in the table (records in `runs/`).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock, partition | 12.475 ns | setup slack +0.114 ns, hold +0.069 ns, both modes and corners, extracted parasitics, 5% OCV (sign-off `slack` passes) | slice-route-3, `signoff run` |
-| core clock, top | 12.475 ns | setup slack +0.993 ns after the clock tree (placement parasitics) | top-cts-1 |
+| core clock, top | 12.475 ns | setup slack +0.469 ns, hold +0.024 ns after the clock tree (placement parasitics); -0.137 ns and -0.002 ns after repair on global-route parasitics | top-cts-3, top-route-3 |
 | throughput | 2 cycles per frame | 2 | bench run workload |
 | trigger latency | at most 18 cycles | 17 | bench run workload |
 | partition cells | 16,000 planned, 32,000 ceiling | 35,172 at synthesis, 36,064 placed | slice-route-3 |
-| top's own cells | 14,000 planned, 28,000 ceiling | 41,578 at synthesis, 47,106 placed | top-cts-1 |
+| top's own cells | 14,000 planned, 28,000 ceiling | 41,578 at synthesis, 45,273 placed | top-place-3 |
 | partition outline | 4:3 at 50%, met1 to met4 | 811.90 x 609.28 um core, 49.95% at the floorplan, 55.2% routed | `make check-utilization` |
-| top outline | 2:1, channels at most 40 um, met1 to met5 | 3,709.90 x 1,855.04 um core, 39.56 um channels | `make check-channels` |
+| top outline | 2:1, channels at most 40 um, met1 to met5 | 3,835.02 x 1,917.60 um core, 39.56 um channels | `make check-channels` |
 | south pin order | link block's order | 547 of 547 pins in order | `make check-pin-order` |
-| clock insertion | at most 6.0 ns | partition alone: 2.16 ns mean at the slow corner, 0.80 ns at the fast one; top groups after the tree: 4.63 to 5.36 ns (slow), 1.82 to 2.08 ns (fast), counting the partition's own tree; flat extracted figures not yet measured | slice-route-3, top-cts-1 |
-| clock skew | at most 0.7 ns | top groups after the tree: 0.73 ns (slow), 0.26 ns (fast) on placement parasitics; flat extracted figures not yet measured | top-cts-1 |
-| hold buffers | under 8% of cell area | partition 1.10% (routed), top 1.83% (after the tree) | `make check-hold-buffers` |
+| clock insertion | at most 6.0 ns | partition alone: 2.16 ns mean at the slow corner, 0.80 ns at the fast one; top groups after the tree: 4.74 to 5.22 ns (slow), 1.80 to 2.02 ns (fast), counting the partition's own tree; flat extracted figures not yet measured | slice-route-3, top-cts-3 |
+| clock skew | at most 0.7 ns | top groups after the tree: 0.48 ns (slow), 0.23 ns (fast) on placement parasitics, planned offsets included; flat extracted figures not yet measured | top-cts-3 |
+| hold buffers | under 8% of cell area | partition 1.10% (routed), top 1.74% (after global-route repair) | `make check-hold-buffers` |
 | static IR drop | 3% per rail (1% in the partition) | partition passes sign-off's `ir` | slice-route-3, `signoff run` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; partition 29 of 30 and 17 of 20 | `make test` |
-| scan | every chain shifts intact | partition 2 chains of 1,912 (routed netlist); top 12 chains, 8 through the partitions, 3 of 2,072 or 2,073 and one of 180 (netlist after the tree with the routed partition) | `make test-scan-slice`, `make test-scan-top` |
+| scan | every chain shifts intact | partition 2 chains of 1,912 (routed netlist of slice-route-3); top 12 chains on the first pass's netlist after its tree | `make test-scan-slice`, `make test-scan-top` |
 
 The partition's sign-off run (`slice-signoff-1`) passes lock, design, size, structure, grid, placement, equivalence, bench, parasitics, corners, slack, crossings, RTL, exceptions, constrained, clocks, SDC, coverage, gate-level simulation, power, IR and mutants. It fails routing, DRC, LVS (503 shorts), antennas (74 nets) and electrical (219 slew and 38 capacitance misses), all listed with their figures in `signoff/pending`. Flat timing across both levels needs the top's sign-off run and has not been run.
 
