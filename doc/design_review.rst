@@ -70,19 +70,19 @@ Findings on the plan
      - medium
      - The south band is sized from the trial's cell area at about 50%, and the die from the trial.
      - placed utilization per band from the trial placement, cell count at the first synthesis
-     - south band at 46.3% of its rows with scan chains stitched (``top-cts-1``), 45.9% before (``top-place-2``)
+     - south band at 47.2% of its rows with scan chains stitched (``top-place-3``), 46.3% in the first pass (``top-cts-1``)
    * - R10
      - At a 705 um column pitch the gap between SRAMs is 22 um (about 70 tracks) against about 66 nets, and in FS the lookup address pins lie 320 to 416 um from band A.
      - medium
      - Gaps of at least 60 um, corrected pin facts, a track budget for each gap and band before the orientation is final.
      - global route of the top with no overflow; floorplan check of gap widths and macro orientation in CI
-     - gaps of 177.6 um and orientations held by the floorplan check and ``make check-channels``; the top's global route was not finished in the first pass
+     - gaps of 177.6 um and orientations held by the floorplan check and ``make check-channels``; the top's global route has no overflow once band B was widened to 142.36 um and ``ghost_sort`` moved to the east margin (``top-route-3``)
    * - R11
      - With the top's flops at the partitions' mean arrival, a partition input register late by 0.24 ns at the fast corner needs about two delay cells on each of 1,200 nets, about 21,000 um2 against the 8% limit.
      - medium
      - Planned arrival offsets: south band flops about 0.1 ns after the partition input registers, SRAM clock pins about 0.1 ns before the partition output registers, within the 0.7 ns skew.
      - flat clock report and hold-buffer area after the first full pass
-     - tree built with the offsets (``top-cts-1``): group means within 0.08 ns of plan, hold buffers 1.83% of the top's cell area (``make check-hold-buffers``); flat report not run, the top is not routed
+     - tree built with the offsets (``top-cts-3``): group means within 0.08 ns of plan, hold buffers 1.74% of the top's cell area after global-route repair (``make check-hold-buffers``); flat report not run, the top is not routed
 
 Checked by the review and found sound: the link bit mapping and the 300-bit windows, one frame per crossing through every unit, the weight address width at 8 templates, the SRAM read path into a flop (about 4.9 ns spare), clock insertion (about 4 to 4.5 ns), the IR budget on a met5 grid fed from the edge, and pin counts on each edge. No finding eased a requirement.
 
@@ -118,4 +118,4 @@ A second reading of the plan found three more cases. Each is given with what the
      - medium
      - Port budgets count from the mean clock arrival at the registers, not from the port, so the tree's insertion does not appear in the hold requirement. Only a capture flop's offset from the mean does, which the clock plan keeps to about 0.1 ns, so the hold need is about one small buffer per pin. Falling-edge capture was not needed.
      - hold slack at ``hits_i`` at the fast corner and hold-buffer area after the clock tree is built
-     - after the tree the top has no hold miss at the fast corner on placement parasitics (+0.015 ns worst) with 1.83% hold buffers (``top-cts-1``); the extracted check waits for the routed top
+     - after the tree the top has no hold miss at the fast corner on placement parasitics (+0.024 ns worst, ``top-cts-3``) and -0.002 ns on global-route parasitics with 1.74% hold buffers (``top-route-3``); the extracted check waits for the routed top
