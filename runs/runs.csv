@@ -28,3 +28,12 @@ slice-route-3,2026-12-25,clct_slice,GDS,0.219,0.000,0.042,0,19413,254091,36064,"
 slice-signoff-1,2026-12-25,clct_slice,sign-off,0.114,0.000,0.069,0,3316,273030,,"full signoff run on slice-route-3: routing, DRC, LVS (503 shorts), antenna (74 nets) and electrical fail; slack, clocks, IR, equivalence, gate-level simulation pass; with those rows in signoff/pending and --record, SIGNOFF OPEN; DRC column is m1.2 markers"
 scan-shift-1,2026-12-25,both,scan shift,,,,,,,,"make test-scan-slice on the routed partition netlist: 2 chains of 1,912 pass; make test-scan-top on the top's netlist after the tree with the routed partition: 12 chains pass"
 top-early-cts,2026-12-25,lipari_clct,clock tree,,,,,,,,"signoff --early on the top after its tree (partition views after its tree): lock, exceptions, constrained, sdc and placement pass"
+top-grt-trial1,2026-12-25,lipari_clct,global route,,,,77085,,,,"quick global route (3 congestion iterations, no pin access) of top-cts-1's database: overflow over the SRAM rows from band B and over the partitions from scan chains"
+top-place-trial3,2026-12-25,lipari_clct,placement,-0.433,-0.751,-0.897,41817,,,,"scan chains by region and ghost_sort moved to the east margin on the first pass's floorplan; overflow from the same quick global route, now in the 226 um east margin and band B"
+top-place-3,2026-12-25,lipari_clct,placement,0.501,0.000,-1.052,3436,,398480,45273,"band B 142.36 um, die 3857.10 x 1939.36 um, east margin 351 um beside the SRAM rows; overflow from the quick global route of a scratch copy of the same placement"
+top-cts-2,2026-12-25,lipari_clct,clock tree,0.465,0.000,0.016,,,,,"leaves by band and margin, each at its flops' centre: sinks 4.74 to 5.30 ns slow, 1.80 to 2.05 ns fast; 650 hold buffers"
+top-route-1,2026-12-25,lipari_clct,global route,-0.894,,-0.981,0,,,,"global route of top-cts-2 without overflow; first try stopped with GRT-0229 in repair, second with non-default rules off; misses from clock gates whose leaves came from the wrong taps"
+top-cts-3,2026-12-25,lipari_clct,clock tree,0.469,0.000,0.024,,,,,"clock gates at the centre of their flops before their taps are chosen: sinks 4.74 to 5.22 ns slow, 1.80 to 2.02 ns fast; 600 hold buffers"
+top-route-2,2026-12-25,lipari_clct,global route,-1.876,,-0.317,0,,,,"global route of top-cts-3 without overflow; repair stopped with GRT-0229 inside incremental routing again; figures before repair"
+top-route-3,2026-12-25,lipari_clct,global route,-0.137,,-0.002,0,,441540,,"repair outside incremental routing and a second full global route: no overflow, 23% of tracks; 770 hold buffers (1.74%); detailed route stopped after iterations 0 and 1 (52,040 and 34,847 markers, 24,077 met1 shorts)"
+scan-shift-2,2026-12-25,lipari_clct,scan shift,,,,,,,,"make test-scan-top on the netlist of top-cts-3 (chains walked by region) with the partition netlist of slice-route-3: 12 chains pass"
