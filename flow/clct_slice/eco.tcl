@@ -72,9 +72,9 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $report.congestion.rpt
 global_connect
-# The first route ended with 8 markers in one spot of the ghost filter that
-# iterations 35 to 63 did not move (run slice-route-4), so this route stops
-# after iteration 16 instead of repeating them.
+# The partition's first route kept 8 markers in one spot of the ghost filter
+# from iteration 35 on (run slice-route-4), so this route stops after
+# iteration 16 rather than repeat them.
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 16 -verbose 1
 
 # Antennas as after the first route

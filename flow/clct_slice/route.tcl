@@ -14,9 +14,12 @@ set report build/clct_slice/reports/route
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Detailed route
-# Routed to the router's own end (no iteration cap), with a report written
-# every iteration, so that the marker count of each can be read.
-detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 1 -verbose 1
+# Run to the router's own end (slice-route-4), the markers fell from 47,482
+# to 8 by iteration 35 in about three and a half hours, and iterations 36 to
+# 52 left those 8 (one spot of the ghost filter) while some took 18 to over
+# 45 minutes each. The route stops after iteration 36, and the antenna
+# rounds' routes after iteration 8.
+detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 1 -droute_end_iter 36 -verbose 1
 
 # Antennas after routing
 # Diodes went in at global routing with a margin; nets that the router's
@@ -29,7 +32,7 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   repair_antennas
-  detailed_route -output_drc $report.drc.rpt -verbose 1
+  detailed_route -output_drc $report.drc.rpt -droute_end_iter 8 -verbose 1
 }
 check_antennas -report_file $report.antenna.rpt
 global_connect

@@ -13,8 +13,8 @@ set report build/lipari_clct/reports/route
 set_routing_layers -signal met1-met5 -clock met3-met5
 
 # Detailed route
-# The partition's route settled at 8 markers by iteration 35 and then ran to
-# iteration 63 without moving them (run slice-route-4), so the top stops
+# The partition's route settled at 8 markers by iteration 35 and did not
+# move them in the 18 iterations after (run slice-route-4), so the top stops
 # after iteration 40, and the antenna rounds' routes after iteration 8.
 detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 1 -droute_end_iter 40 -verbose 1
 
