@@ -37,3 +37,5 @@ top-cts-3,2026-12-25,lipari_clct,clock tree,0.469,0.000,0.024,,,,,"clock gates a
 top-route-2,2026-12-25,lipari_clct,global route,-1.876,,-0.317,0,,,,"global route of top-cts-3 without overflow; repair stopped with GRT-0229 inside incremental routing again; figures before repair"
 top-route-3,2026-12-25,lipari_clct,global route,-0.137,,-0.002,0,,441540,,"repair outside incremental routing and a second full global route: no overflow, 23% of tracks; 770 hold buffers (1.74%); detailed route stopped after iterations 0 and 1 (52,040 and 34,847 markers, 24,077 met1 shorts)"
 scan-shift-2,2026-12-25,lipari_clct,scan shift,,,,,,,,"make test-scan-top on the netlist of top-cts-3 (chains walked by region) with the partition netlist of slice-route-3: 12 chains pass"
+top-route-4,2026-12-25,lipari_clct,global route,,,,9258,,,,"adjustments 0.6/0.45/0.2/0.15 on met1 to met4: stopped after an hour of congestion iterations; quick routes with ten iterations: 9,258 overflow, 1,148 with 0.4/0.35/0.15/0.1, 59 with 0.25/0.25/0.1/0.1"
+slice-route-4,2026-12-25,clct_slice,detailed route,,,,0,8,,,"detailed route of slice-route-3's global route to the router's end: 8 markers from iteration 35, stopped in iteration 53 at the session's end without a database"

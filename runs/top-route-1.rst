@@ -91,3 +91,32 @@ At 5 minutes an iteration and with the partition's route as a guide (30 to
 the session. The global route now adjusts met1 to met4 by 0.6, 0.45, 0.2
 and 0.15, which the top's free tracks allow, to keep the guides off the
 cells' pin layers.
+
+top-route-4
+===========
+
+The global route of top-route-3 with adjustments of 0.6, 0.45, 0.2 and 0.15
+on met1 to met4 was still removing overflow after an hour and was stopped.
+Quick global routes of the same database (no pin access, ten congestion
+iterations, overflow summed over the congestion report) compare the
+settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - met1, met2, met3, met4
+     - overflow
+     - where most of it lies
+   * - 0.6, 0.45, 0.2, 0.15
+     - 9,258
+     - band B of columns 1 and 2, south band of columns 2 and 3
+   * - 0.4, 0.35, 0.15, 0.1
+     - 1,148
+     - band B of columns 1 and 2
+   * - 0.25, 0.25, 0.1, 0.1
+     - 59
+     - spread
+
+The flow keeps 0.25, 0.25, 0.1 and 0.1, which route without overflow. The
+detailed route's met1 shorts at cell pins in the south band and bands A and
+B remain the open problem of the top's routing.

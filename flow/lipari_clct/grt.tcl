@@ -10,16 +10,16 @@ source $platform_dir/setRC.tcl
 set report build/lipari_clct/reports/grt
 
 # Layers
-# The top's global route used 23% of its tracks, but the first detailed
-# route of it began with 24,077 met1 shorts after two iterations, most of
-# them at cell pins in the south band and bands A and B (run top-route-3).
-# Larger adjustments on met1 and met2 keep the guides off the cells' own
-# layers where the upper layers have room.
+# These route globally without overflow (run top-route-3), but the detailed
+# route then began with 24,077 met1 shorts at cell pins. Larger adjustments
+# overflowed in band B and the south band: after ten congestion iterations
+# 9,258 with 0.6, 0.45, 0.2 and 0.15 on met1 to met4, 1,148 with 0.4, 0.35,
+# 0.15 and 0.1, and 59 with these (run top-route-4).
 set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1 0.6
-set_global_routing_layer_adjustment met2 0.45
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.15
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
 set_global_routing_layer_adjustment met5 0.1
 
 # Non-default rules
