@@ -390,7 +390,7 @@ The structure is built by ``flow/lipari_clct/clock_structure.tcl``, which finds 
 
 * A ``clkbuf_16`` root at each clock's west pin.
 * For ``core_clk``, two trunk drivers at the west end of band A and of the south band. Each drives one net along its band to the four column taps. A three-level H of buffers took 2.1 ns before the taps and was dropped (run ``top-cts-trial1``). The taps' different distances from the driver are taken up by the delay buffers below. Clock nets route on met3 to met5. With met4 and met5 alone, global routing of the top was still removing overflow after 39 extra iterations and was stopped.
-* A leaf buffer at the tap for each group of sinks: the partition's clock pin, the column's top flops in the south band and above it, the weight SRAM's two clock pins, the buffer SRAM's two clock pins, and each clock gate by itself. ``reg_clk`` has one leaf for its flops and one for the register file's gate.
+* A leaf buffer for each group of sinks: the partition's clock pin, the column's flops in the south band (with the margin flops beside the partition row), the column's flops in band A, in band B and in the north band, the weight SRAM's two clock pins, the buffer SRAM's two clock pins, and each clock gate by itself, which is first put at the centre of the flops that it gates. The flops of the west and east margins north of the partition row have a leaf each. A leaf of top flops stands at their centre and the others at their tap, so that no leaf tree spans more than one band (in run ``top-cts-1`` one leaf per column spread from 4.63 to 5.17 ns). ``reg_clk`` has one leaf for its flops and one for the register file's gate.
 * Leaf trees by ``clock_tree_synthesis -clk_nets`` below the leaves and the gates, and nothing above them.
 * Delay buffers (``clkbuf_2``) ahead of each leaf, added or taken out until the group's mean arrival at the slow corner is within 0.04 ns of the partitions' mean register arrival plus the group's planned offset below. A group that would need more than 40 stops the flow.
 
