@@ -8,7 +8,7 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 ## Status
 
-The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed off. The partition has been through scan stitching, its clock tree, routing, GDS and a full `signoff run` once (`slice-signoff-1`, SIGNOFF OPEN), on a detailed route that was stopped after four iterations; its second route (`slice-route-4`) runs the router to its end. The top has been placed on a widened floorplan, built its designed clock structure and routed globally without overflow (runs `top-place-3`, `top-cts-3`, `top-route-3`); it has no detailed route, GDS or full sign-off yet. The figures below come from the runs named in the table (records in `runs/`).
+The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed off. The partition has been through scan stitching, its clock tree, routing, GDS and a full `signoff run` once (`slice-signoff-1`, SIGNOFF OPEN), on a detailed route that was stopped after four iterations. Its second detailed route (`slice-route-4`) came down to 8 router markers by iteration 35 but had not ended when the session stopped, so it left no database, and the flow now stops it after iteration 36. The top has been placed on a widened floorplan, built its designed clock structure and routed globally without overflow (runs `top-place-3`, `top-cts-3`, `top-route-3`); its detailed route was tried for two iterations only, and it has no GDS or full sign-off yet. The figures below come from the runs named in the table (records in `runs/`).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -27,7 +27,7 @@ The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed o
 | static IR drop | 3% per rail (1% in the partition) | partition passes sign-off's `ir` | slice-route-3, `signoff run` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; partition 29 of 30 and 17 of 20 | `make test` |
-| scan | every chain shifts intact | partition 2 chains of 1,912 (routed netlist of slice-route-3); top 12 chains on the first pass's netlist after its tree | `make test-scan-slice`, `make test-scan-top` |
+| scan | every chain shifts intact | partition 2 chains of 1,912 (routed netlist of slice-route-3); top 12 chains on the netlist of top-cts-3, chains walked by region | `make test-scan-slice`, `make test-scan-top` |
 
 The partition's sign-off run (`slice-signoff-1`) passes lock, design, size, structure, grid, placement, equivalence, bench, parasitics, corners, slack, crossings, RTL, exceptions, constrained, clocks, SDC, coverage, gate-level simulation, power, IR and mutants. It fails routing, DRC, LVS (503 shorts), antennas (74 nets) and electrical (219 slew and 38 capacitance misses), all listed with their figures in `signoff/pending`. Flat timing across both levels needs the top's sign-off run and has not been run.
 
