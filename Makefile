@@ -74,7 +74,7 @@ slice-route: slice-grt
 	  $(call run_stage,flow/clct_slice/route.tcl,$(SLICE)/route.log)
 
 slice-eco: slice-route
-	$(STAGE) $(SLICE)/eco.hash $(SLICE)/route.hash flow/clct_slice/eco.tcl -- \
+	$(STAGE) $(SLICE)/eco.hash $(SLICE)/route.hash flow/common/route_markers.tcl flow/clct_slice/eco.tcl -- \
 	  $(call run_stage,flow/clct_slice/eco.tcl,$(SLICE)/eco.log)
 
 slice-final: slice-eco

@@ -1,7 +1,7 @@
 # lipari_clct fill and final views
 
 source flow/lipari_clct/views.tcl
-read_db build/lipari_clct/routed.odb
+read_db build/lipari_clct/eco.odb
 
 # Filler
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -45,7 +45,7 @@ check-floorplan-fault: top-pdn
 	grep -q 'MISS u_wram1/u_macro is R0, not MX' $(TOP)/fault_flipped.log
 
 # Clock structure, routing and final views of the top
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
 top-cts: top-place
@@ -61,8 +61,12 @@ top-route: top-grt
 	$(STAGE) $(TOP)/route.hash $(TOP)/grt.hash flow/lipari_clct/route.tcl -- \
 	  $(call run_stage,flow/lipari_clct/route.tcl,$(TOP)/route.log)
 
-top-final: top-route slice-final
-	$(STAGE) $(TOP)/final.hash $(TOP)/route.hash $(SLICE)/final.hash flow/lipari_clct/final.tcl \
+top-eco: top-route
+	$(STAGE) $(TOP)/eco.hash $(TOP)/route.hash flow/common/route_markers.tcl flow/lipari_clct/eco.tcl -- \
+	  $(call run_stage,flow/lipari_clct/eco.tcl,$(TOP)/eco.log)
+
+top-final: top-eco slice-final
+	$(STAGE) $(TOP)/final.hash $(TOP)/eco.hash $(SLICE)/final.hash flow/lipari_clct/final.tcl \
 	  flow/common/gds.sh flow/common/gds_check.py -- \
 	  bash -c '$(call run_stage,flow/lipari_clct/final.tcl,$(TOP)/final.log) && \
 	    flow/common/gds.sh lipari_clct $(TOP)/final.def $(TOP)/final.gds \

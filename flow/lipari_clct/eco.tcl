@@ -1,0 +1,113 @@
+# lipari_clct repair after detailed routing, on extracted parasitics
+
+source flow/lipari_clct/views.tcl
+read_db build/lipari_clct/routed.odb
+set_dont_use [get_lib_cells $dont_use_cells]
+set ::clock_tree_built 1
+source flow/common/read_constraints.tcl
+set_max_fanout 24 [current_design]
+source $platform_dir/setRC.tcl
+set report build/lipari_clct/reports/eco
+set block [ord::get_db_block]
+set_routing_layers -signal met1-met5 -clock met3-met5
+
+# Extracted parasitics
+# The maximum RC rules serve both corners here. Hold is repaired with a
+# margin, since the minimum rules would give the fast corner less delay.
+define_process_corner -ext_model_index 0 max
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+write_spef $report.spef
+read_spef $report.spef
+report_check_types -max_slew -max_capacitance -violators > $report.before.rpt
+puts [format "eco: before repair WNS %.3f ns, hold WNS %.3f ns" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
+# Repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.02
+repair_timing -hold -hold_margin 0.05
+
+# Markers left by the route
+set drc_file build/lipari_clct/reports/route.drc.rpt
+source flow/common/route_markers.tcl
+
+# Legalization
+# Unchanged cells are locked, so that only new and resized cells and the
+# cells beside a marker move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $marker_cells $name]} {
+    continue
+  }
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net at a new, resized or moved cell are routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name unused} $marker_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: marker net $name not found"
+  }
+  dict set touched $name $net
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $report.congestion.rpt
+global_connect
+detailed_route -output_drc $report.drc.rpt -droute_end_iter 16 -verbose 1
+
+# Antennas as after the first route
+for {set round 1} {$round <= 2} {incr round} {
+  set violators [check_antennas -report_file $report.antenna.rpt]
+  puts "eco: antenna round $round, $violators nets over the ratio"
+  if {$violators == 0} {
+    break
+  }
+  repair_antennas
+  detailed_route -output_drc $report.drc.rpt -droute_end_iter 16 -verbose 1
+}
+check_antennas -report_file $report.antenna.rpt
+global_connect
+write_db build/lipari_clct/eco.odb
+
+# After repair, on the maximum RC rules again
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+write_spef $report.spef
+read_spef $report.spef
+report_check_types -max_slew -max_capacitance -violators > $report.after.rpt
+puts [format "eco: after repair WNS %.3f ns, hold WNS %.3f ns" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
