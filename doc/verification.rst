@@ -125,7 +125,7 @@ The AXI master follows the protocol but not more than it must. Address, data and
 Runs
 ====
 
-The bench runs each case with ``+test=NAME``. The figures below are from the generator at ``N_TEMPLATES`` = 4. Together the runs take about 61,500 core cycles (about 4 s of simulation), and the files take 8.8 MB.
+The bench runs each case with ``+test=NAME``. The figures below are from the generator at ``N_TEMPLATES`` = 4. Together the runs take about 62,300 core cycles (about 4 s of simulation), and the files take 8.9 MB.
 
 .. list-table::
    :header-rows: 1
@@ -141,9 +141,9 @@ The bench runs each case with ``+test=NAME``. The figures below are from the gen
      - 2,000 consecutive crossings with one to three random tracks each and noise hits, L1As at random in about one crossing of 16, register and weight reads in between. The bench measures ``cycles_per_frame`` and ``latency_cycles`` here.
      - R7
    * - ``boundaries``
-     - 4,750
-     - 100
-     - tracks at keys 38 to 42 of every partition boundary and at half-strips 0, 1, 158 and 159, two tracks in one partition, track pairs across a boundary whose positions differ by exactly ``GHOST.distance`` and by one more, and tracks at both chamber ends whose weights of 31 push the position below 0 and above 1279, then crowded partitions read back by L1A (see below)
+     - 5,400
+     - 113
+     - tracks at keys 38 to 42 of every partition boundary and at half-strips 0, 1, 158 and 159, two tracks in one partition, track pairs across a boundary whose positions differ by exactly ``GHOST.distance`` and by one more, and tracks at both chamber ends whose weights of 31 push the position below 0 and above 1279, then crowded partitions read back by L1A and words two partitions apart that cancel (see below)
      - R6
    * - ``back_to_back``
      - 3,246
@@ -176,9 +176,9 @@ The bench runs each case with ``+test=NAME``. The figures below are from the gen
      - a full-word weight write while the same word is looked up in every frame, partial-strobe weight writes refused, same-cycle write and read of a register and of a weight word, byte strobes, the ends of the weight windows, read-only registers and unmapped addresses, then in each partition a weight word rewritten with its own value and read back while the partition's best and second look it up in every cycle
      - R5
    * - ``resets``
-     - 5,438
+     - 5,496
      - 11
-     - each reset alone in mid-traffic, both together at their minimum lengths and staggered, an access in the first ``reg_clk`` cycle after each reset, a core reset in each of the 12 cycles of a weight write and of a weight read, all weights read back afterwards, and a part in test mode with a core reset and a register reset in mid-traffic
+     - each reset alone in mid-traffic, both together at their minimum lengths and staggered, an access in the first ``reg_clk`` cycle after each reset, a weight write that starts 10 cycles into a core reset of 24 cycles and must wait for its end, a core reset in each of the 12 cycles of a weight write and of a weight read, all weights read back afterwards, and a part in test mode with a core reset and a register reset in mid-traffic
      - R3
    * - ``run_toggle``
      - 1,946
@@ -218,7 +218,12 @@ The weights of these tracks add up to about 16 over six hit layers, and almost e
 Crowded partitions
 ------------------
 
-``cand_o`` shows only the chamber's best two, so a wrong partition second is often hidden behind a better word of another partition. The last part of ``boundaries`` therefore reads every crossing back with an L1A, whose readout carries all eight fitted words. It has 90 crossings with two to four tracks in each partition, bunched near keys 12, 19 to 23 and 36 to 39 and mostly on the high edge of their windows, so that the key below a track scores fewer layers and chains of valid keys of differing quality form. Two fixed hit sets in partition 3 give two surviving keys three apart in the upper half, with a third key beaten by exactly these two. With ``min_layers`` at 2 and then 1, a straight track at key 17 of each partition leaves key 12 a two-layer displaced candidate.
+``cand_o`` shows only the chamber's best two, so a wrong partition second is often hidden behind a better word of another partition. The last part of ``boundaries`` therefore reads every crossing back with an L1A, whose readout carries all eight fitted words. It has 90 crossings with two to four tracks in each partition, bunched near keys 12, 19 to 23 and 36 to 39 and mostly on the high edge of their windows, so that the key below a track scores fewer layers and chains of valid keys of differing quality form. Two fixed hit sets in partition 3 give two surviving keys three apart in the upper half, with a third key beaten by exactly these two. A third puts key 13 of partition 3 in the lead with template 3 at five layers over template 0 at four, where the layer 0 hit at +2 lies in the window of template 0 but outside that of template 3, so the two masks differ. With ``min_layers`` at 2 and then 1, a straight track at key 17 of each partition leaves key 12 a two-layer displaced candidate.
+
+Distant ghosts
+--------------
+
+Words of partitions two apart are normally more than 255 eighths apart, so they never cancel. The last part of ``boundaries`` brings them together with ``GHOST.distance`` at 255 and weights of 31 on the layers whose offset leans the right way (0 on the others). For a track at keys 34 to 39 of partition 0 on the high edges of template 1 or 3, the fit puts the word up to about 20 half-strips above its key. A track at keys 80 to 90 of partition 2 on the low edges moves down by a similar amount, so the two words come within the distance. Three pairs are tested, each in two crossings: word 4 (partition 2 best) on word 1 (partition 0 second), word 3 on word 7, and word 5 on word 0. For each, the generator draws seeded random tracks at stated keys until the model's ``cand_o`` changes when that one pair is taken out of the cancellation. The pair is then the only cancellation that keeps the weaker word off ``cand_o``, which needs the other better words to cancel each other or to lie beyond the distance. Each layout loads its own weight words just before its crossing.
 
 Mutants
 =======
@@ -241,7 +246,7 @@ The sign-off mutant check found six survivors in its first draw against the earl
    * - ``template_match``, window bit stuck at 1 in the displaced code (partition 2 key 14, layer 3 at -2, and partition 1 key 9, layer 1 at +5)
      - None, because no input reaches them. The first gives the code -2 only when no hit lies within two half-strips of the displaced centre (+1), and the second gives +5 only when the layer has no hit at all. Both codes lie outside the displaced windows of their layer at ``N_TEMPLATES`` = 4, so neither the mask nor the offset changes. A check of the model's nearest-hit search over all 2,048 hit patterns of the layer found no difference. The first becomes reachable at ``N_TEMPLATES`` = 8, where template 7 covers -2 to +4 in layer 3.
 
-With these answers the first draw caught 29 of 30 mutants over all modules and 19 of 20 in control logic, the two left being the unreachable pair above. A second draw (``--seed 2``) caught 25 of 30 and 17 of 20, one short of the bar over all modules. Its survivors are not answered yet.
+With these answers the first draw caught 29 of 30 mutants over all modules and 19 of 20 in control logic, the two left being the unreachable pair above. A second draw (``--seed 2``) caught 25 of 30 and 17 of 20 against the earlier cases, one short of the bar over all modules. Its survivors are answered as follows.
 
 .. list-table::
    :header-rows: 1
@@ -249,15 +254,17 @@ With these answers the first draw caught 29 of 30 mutants over all modules and 1
    * - mutant
      - status
    * - ``ghost_sort``, cancel threat of word 4 on word 1, of word 3 on word 7 and of word 5 on word 0
-     - Open. These pairs lie two partitions apart, so they can only be near with weights far above 16 and a large ``GHOST.distance``, which no run uses yet.
+     - Caught by the distant ghosts of ``boundaries``. In each layout the pair is the only cancellation that keeps the weaker word off ``cand_o``, so the mutant sends it.
    * - ``best_template``, bit 0 of the template 0 count stuck at 1 in the ranking (partition 3, key 13)
-     - Open. It needs template 0 with an even count beaten by a higher template by exactly one layer at that key.
+     - Caught by the key 13 hit set of ``boundaries`` (see Crowded partitions). The mutated comparator is the one of template 3 against template 0, so a template 0 at four layers also wins against template 3 at five. The winners' fields are ORed, which changes only the mask, and only where template 0 has a layer that template 3 lacks.
    * - ``axi_regs``, weight window decode stuck at 0 in the write ready
-     - Open. It needs a weight write that starts while a long core reset is in effect and must end with OKAY after it.
+     - Caught by ``resets``. The mutant takes the weight write that starts inside the long core reset at once and refuses it with SLVERR, where OKAY is expected after the reset, and the read that follows does not return the written word.
    * - ``template_match``, window bit stuck at 0 in the displaced code (partition 3 key 8, layer 2 at +2)
      - Unreachable. Every window of layer 2 is -1 to +1, so a hit at +2 never sets a mask bit.
    * - ``weight_port``, reset of ``read_issue_q`` removed, and ``acknowledge_q`` reset to 1
      - Unreachable within the specification's minimum reset lengths. The first settles to zero before the reset ends. The second makes the port repeat its last request after the reset, which writes a word with the data that it already holds or repeats a read.
+
+With these cases the second draw caught 29 of 30 mutants over all modules and 18 of 20 in control logic. This is the top's mutant check with ``--seed 2``, run on the partition views of the trial placement (``slice_views=abstract_placed``). The three left are the unreachable ones in the table: the reset of ``read_issue_q`` over all modules, and the other two in control logic.
 
 The partition's own draw (the mutant check of ``clct_slice``, default seed) applies each mutant to every copy of the partition and judges it in the top's bench. Against the earlier cases it caught 23 of 30 over all modules and 17 of 20 in control logic, below the bar of 26 over all modules. Each survivor was run again against the new ``boundaries`` case with the mutant binary of that check.
 
@@ -285,7 +292,7 @@ Most of these survivors sit in one bit of the ghost filter's pair-order register
 
 With these cases the partition's draw caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The one left over all modules is the first ``template_match`` window bit above, and the three left in control logic are the other three.
 
-The second draw's ``best_template`` survivor (bit 0 of the template 0 count stuck at 1 in one comparator of its ranking, key 13 of partition 3) is still open. The crowded part now also has key 13 of partition 3 leading with template 2 or 3 at five layers over template 0 at four, and, with template 3 disabled, template 1 at five over template 0 at four. Run against the second draw's mutant binary, the mutant survives all three. Template 1 can beat template 0 by a single layer only while template 3 is disabled, because the windows of template 3 contain those of template 1.
+The crowded part also has key 13 of partition 3 leading with template 2 or 3 at five layers over template 0 at four, and, with template 3 disabled, template 1 at five over template 0 at four. These were laid out for the second draw's ``best_template`` survivor but do not catch it, because template 0's mask lies inside the winner's in each. Template 1 can beat template 0 by a single layer only while template 3 is disabled, because the windows of template 3 contain those of template 1.
 
 Checks after the clock tree
 ===========================

@@ -252,6 +252,7 @@ def boundaries(s):
             crossing += spacing
 
     crossing = crowded(s, crossing, spacing)
+    crossing = far_cancellations(s, crossing, spacing)
     s.end(crossing + 20)
 
 
@@ -263,6 +264,25 @@ TWO_LEADERS = (
     ((0, 138), (1, 138), (4, 138), (0, 141), (2, 141), (2, 142), (3, 142), (3, 143), (1, 144),
      (5, 144), (4, 145), (5, 145), (5, 146)),
 )
+
+
+# Hits of partition 3 in which key 13 leads with template 3 at five layers over template 0 at
+# four, and the layer 0 hit at +2 lies in the window of template 0 only
+WINNER_MISSES_LAYER_0 = ((0, 135), (1, 132), (2, 132), (3, 132), (4, 138), (5, 138))
+
+
+def mask_beyond_winner(window, n_templates):
+    """Key 13 is in the partition's best two, its template beats template 0 by one layer, template 0
+    has an even count and a mask bit that the winner lacks."""
+    full = (1 << n_templates) - 1
+    keys = [best_template(window, key, 4, full, n_templates) for key in range(40)]
+    winner = keys[13]
+    if winner is None or winner not in best_two(ghost_filter(keys)):
+        return False
+    mask, _ = match(window, 13, 0)
+    count = bin(mask).count("1")
+    return (winner.template != 0 and count % 2 == 0 and winner.layers == count + 1
+            and mask & ~winner.mask != 0)
 
 
 def clustered_tracks(s, partition):
@@ -301,6 +321,11 @@ def crowded(s, crossing, spacing):
         s.hits(crossing, list(hits))
         frames.append(crossing)
         crossing += spacing
+    window = partition_window(layers_from_hits(WINNER_MISSES_LAYER_0), 3)
+    assert mask_beyond_winner(window, s.case.n_templates)
+    s.hits(crossing, list(WINNER_MISSES_LAYER_0))
+    frames.append(crossing)
+    crossing += spacing
     for layout in PAIR_ORDER_LAYOUTS:
         s.hits(crossing, chosen_layout(s, 1, *layout))
         frames.append(crossing)
@@ -447,6 +472,120 @@ def fitted(s, hits):
                 return None
             words.append(fit(partition, candidate, weight, True))
     return words
+
+
+def chamber_best_two(values, distance, ignored=None):
+    """ghost.cancel with the threat of one (weaker, stronger) word pair left out."""
+    words = [decode_word(value) for value in values]
+    kept = []
+    for index, word in enumerate(words):
+        if not word.valid:
+            continue
+        cancelled = any(
+            other.valid and other.rank() < word.rank()
+            and abs(other.position - word.position) <= distance
+            and (index, number) != ignored
+            for number, other in enumerate(words))
+        if not cancelled:
+            kept.append(index)
+    kept.sort(key=lambda index: words[index].rank())
+    chosen = [values[index] for index in kept[:2]] + [0, 0]
+    return chosen[0], chosen[1]
+
+
+def leaning_track(rng, key, offsets):
+    """Hits of a track at a chamber key, each offset moved inwards by one in about one layer of four,
+    and one layer left out in half of the tracks."""
+    skip = rng.sample(range(LAYERS), rng.choice((0, 1)))
+    hits = []
+    for layer, offset in enumerate(offsets):
+        if layer in skip:
+            continue
+        if rng.random() < 0.25:
+            offset -= (offset > 0) - (offset < 0)
+        if 0 <= key + offset < HALF_STRIPS:
+            hits.append((layer, key + offset))
+    return hits
+
+
+def window_offsets(template, side):
+    """Offsets at the low (-1) or high (+1) end of a template's windows, or random ones (0)."""
+    def offsets(rng):
+        edges = [template_window(template, layer)[:2] for layer in range(LAYERS)]
+        if side:
+            return [high if side > 0 else low for low, high in edges]
+        return [rng.randint(low, high) for low, high in edges]
+    return offsets
+
+
+# Track draws for word pairs two partitions apart, as (weaker word, stronger word, tracks) with
+# each track as (chamber keys, offset draws, lean). Word 2i is the best of partition i and word
+# 2i + 1 its second. Layers whose offset has the sign of the lean get a weight of 31 and the
+# others 0, and a lean of 0 gives random weights.
+FAR_PAIRS = (
+    (1, 4, ((range(34, 40), (window_offsets(3, 1), window_offsets(1, 1)), 1),
+            (range(26, 36), tuple(window_offsets(t, 0) for t in range(4)), 0),
+            (range(80, 86), (window_offsets(1, -1), window_offsets(3, -1)), -1))),
+    (7, 3, ((range(66, 77), (window_offsets(0, 0),), 0),
+            # template 3 at its high edges, layer 5 low in some tracks to keep template 1 off the key above
+            (range(76, 80), (lambda rng: [1, 1, 1, 3, 5, rng.choice((0, 1, 4, 5))],), 1),
+            # template 3 at its low edges, layer 2 high so that the key below misses it
+            (range(119, 123), (lambda rng: [-5, -3, 1, -1, -1, -1],), -1),
+            (range(124, 140), tuple(window_offsets(t, 0) for t in range(4)), 0))),
+    (0, 5, ((range(34, 40), (window_offsets(1, 1), window_offsets(3, 1)), 1),
+            (range(80, 85), tuple(window_offsets(t, 1) for t in range(4)), 1),
+            (range(84, 91), (window_offsets(3, -1), window_offsets(1, -1)), -1))),
+)
+
+
+def far_layout(s, weaker, stronger, tracks, distance, tries=50000):
+    """Tracks and full-scale weights that pull two words of partitions two apart within the ghost
+    distance, such that cand_o changes when the stronger word does not cancel the weaker one."""
+    rng = s.rng
+    full = (1 << s.case.n_templates) - 1
+    for _ in range(tries):
+        hits = []
+        leans = []
+        for keys, makers, lean in tracks:
+            key = rng.choice(keys)
+            hits += leaning_track(rng, key, rng.choice(makers)(rng))
+            leans.append((key, lean))
+        pairs = process_slices(layers_from_hits(hits), 4, full, s.case.n_templates)
+        weights = {}
+        values = []
+        for partition, pair in enumerate(pairs):
+            for candidate in pair:
+                if candidate is None:
+                    values.append(0)
+                    continue
+                address = weight_address(candidate.template, candidate.mask)
+                if (partition, address) not in weights:
+                    here = 40 * partition + candidate.key
+                    lean = min(leans, key=lambda item: abs(item[0] - here))[1]
+                    weights[(partition, address)] = weight_word(
+                        [31 if offset * lean > 0 else (rng.randrange(32) if lean == 0 else 0)
+                         for offset in candidate.offsets])
+                values.append(fit(partition, candidate, weights[(partition, address)], True))
+        if chamber_best_two(values, distance) != chamber_best_two(values, distance, (weaker, stronger)):
+            return hits, weights
+    raise ValueError(f"no layout in which word {stronger} alone cancels word {weaker}")
+
+
+def far_cancellations(s, crossing, spacing):
+    """Words two partitions apart that cancel at the largest ghost distance."""
+    distance = 255
+    crossing = s.setting(regs.GHOST, distance, crossing)
+    for weaker, stronger, tracks in FAR_PAIRS:
+        for _ in range(2):
+            hits, weights = far_layout(s, weaker, stronger, tracks, distance)
+            at = s.cycle(crossing)
+            for (partition, address), word in sorted(weights.items()):
+                last = s.case.load_weight(partition, address, word, at)
+                at = None
+            crossing = s.crossing_at(last.start + last.length) + 2
+            s.hits(crossing, hits)
+            crossing += spacing
+    return crossing
 
 
 # Consecutive crossings and stretch windows
@@ -894,6 +1033,14 @@ def resets(s):
     spare = [(1, 500 + k) for k in range(12)]
     for partition, address in spare:
         s.case.write(regs.weight_address(partition, address), 0x0101_0101 * (address & 0xF))
+
+    # weight write held off by a long core reset
+    target = regs.weight_address(1, 499)
+    begin = s.case.bus + 4
+    s.core_reset(begin, 24)
+    s.case.write(target, 0x4B1D_0F00, at=begin + 10)
+    s.read(target)
+
     for kind in ("W", "R"):
         for k, (partition, address) in enumerate(spare):
             target = regs.weight_address(partition, address)
@@ -974,7 +1121,7 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     stretch_one = [(regs.STRETCH, 0)]
     build("workload", 9000, 1, [], workload)
-    build("boundaries", 5000, 2, [], boundaries)
+    build("boundaries", 5500, 2, [], boundaries)
     build("back_to_back", 4500, 3, stretch_one, back_to_back)
     build("templates", 14000, 4, [], templates)
     build("l1a_limits", 2500, 5, [(regs.LATENCY, 212)], l1a_limits)
