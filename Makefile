@@ -74,8 +74,11 @@ slice-route: slice-grt
 	  $(call run_stage,flow/clct_slice/route.tcl,$(SLICE)/route.log)
 
 slice-eco: slice-route
-	$(STAGE) $(SLICE)/eco.hash $(SLICE)/route.hash flow/common/route_markers.tcl flow/clct_slice/eco.tcl -- \
-	  $(call run_stage,flow/clct_slice/eco.tcl,$(SLICE)/eco.log)
+	$(STAGE) $(SLICE)/eco.hash $(SLICE)/route.hash flow/common/extract.tcl flow/common/route_markers.tcl \
+	  flow/clct_slice/eco.tcl -- \
+	  bash -c 'EXTRACT_DB=$(SLICE)/routed.odb EXTRACT_SPEF=$(SLICE)/reports/eco.route.spef \
+	      $(call run_stage,flow/common/extract.tcl,$(SLICE)/extract.log) && \
+	    $(call run_stage,flow/clct_slice/eco.tcl,$(SLICE)/eco.log)'
 
 slice-final: slice-eco
 	$(STAGE) $(SLICE)/final.hash $(SLICE)/eco.hash flow/clct_slice/final.tcl \

@@ -13,12 +13,10 @@ set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Extracted parasitics
-# The maximum RC rules serve both corners here, since this round repairs
-# slew and capacitance at the slow corner only.
-define_process_corner -ext_model_index 0 max
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-write_spef $report.spef
-read_spef $report.spef
+# The route's parasitics come from their own session at the maximum RC rules,
+# which serve both corners here, since this round repairs slew and
+# capacitance at the slow corner only.
+read_spef $report.route.spef
 report_check_types -max_slew -max_capacitance -violators > $report.before.rpt
 puts [format "eco: before repair WNS %.3f ns, hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
@@ -110,6 +108,7 @@ global_connect
 write_db build/clct_slice/eco.odb
 
 # After repair, on the maximum RC rules again
+define_process_corner -ext_model_index 0 max
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 write_spef $report.spef
 read_spef $report.spef

@@ -62,8 +62,11 @@ top-route: top-grt
 	  $(call run_stage,flow/lipari_clct/route.tcl,$(TOP)/route.log)
 
 top-eco: top-route
-	$(STAGE) $(TOP)/eco.hash $(TOP)/route.hash flow/common/route_markers.tcl flow/lipari_clct/eco.tcl -- \
-	  $(call run_stage,flow/lipari_clct/eco.tcl,$(TOP)/eco.log)
+	$(STAGE) $(TOP)/eco.hash $(TOP)/route.hash flow/common/extract.tcl flow/common/route_markers.tcl \
+	  flow/lipari_clct/eco.tcl -- \
+	  bash -c 'EXTRACT_DB=$(TOP)/routed.odb EXTRACT_SPEF=$(TOP)/reports/eco.route.spef \
+	      $(call run_stage,flow/common/extract.tcl,$(TOP)/extract.log) && \
+	    $(call run_stage,flow/lipari_clct/eco.tcl,$(TOP)/eco.log)'
 
 top-final: top-eco slice-final
 	$(STAGE) $(TOP)/final.hash $(TOP)/eco.hash $(SLICE)/final.hash flow/lipari_clct/final.tcl \
