@@ -154,27 +154,11 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by the two-flop reset_sync of its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses reset_sync, so the tester drives every flop's reset from the pin and holds it steady while shifting"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after synthesis and stitches the chains later"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]"]
-reason = "the RTL leaves the top's own chain inputs unread, and the flow stitches the chains after placement"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]"]
-reason = "the RTL ties the top's own chain outputs low, and the flow stitches the chains after placement"
 
 [[allow]]
 what = "constant_output"
