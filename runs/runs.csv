@@ -39,3 +39,7 @@ top-route-3,2026-12-25,lipari_clct,global route,-0.137,,-0.002,0,,441540,,"repai
 scan-shift-2,2026-12-25,lipari_clct,scan shift,,,,,,,,"make test-scan-top on the netlist of top-cts-3 (chains walked by region) with the partition netlist of slice-route-3: 12 chains pass"
 top-route-4,2026-12-25,lipari_clct,global route,,,,9258,,,,"adjustments 0.6/0.45/0.2/0.15 on met1 to met4: stopped after an hour of congestion iterations; quick routes with ten iterations: 9,258 overflow, 1,148 with 0.4/0.35/0.15/0.1, 59 with 0.25/0.25/0.1/0.1"
 slice-route-4,2026-12-25,clct_slice,detailed route,,,,0,8,,,"detailed route of slice-route-3's global route to the router's end: 8 markers from iteration 35, stopped in iteration 53 at the session's end without a database"
+top-route-5,2026-12-25,lipari_clct,detailed route and repair,-0.310,,0.011,0,0,,,"detailed route to zero markers at iteration 11 (61 min with two antenna rounds); post-route repair on extracted parasitics: setup -0.275 to -0.310 ns, hold -0.106 to +0.011 ns, 182 hold buffers, 2 antenna nets left; GDS passes its check; on the partition views of slice-route-3"
+top-signoff-1,2026-12-25,lipari_clct,sign-off,-0.316,,-0.040,0,,446334,,"full signoff run on top-route-5 with the partition of slice-route-3: SIGNOFF FAIL on structure, crossings, antenna, DRC (all inside the partition), LVS (partition not signed off), slack, clocks, electrical; levels open"
+flat-timing-1,2026-12-25,both,flat timing,-0.875,-127.011,-0.035,,,,,"make flat-timing on top-signoff-1 and slice-signoff-1: insertion 6.322 ns at the top's own registers, skew 1.312 ns over all sinks; partitions within 0.2 ns"
+mutants-seed2-1,2026-12-25,lipari_clct,mutants,,,,,,,,"signoff --only mutants --seed 2 on the trial placement's partition views after the new cases: 29 of 30 and 18 of 20, the three left unreachable"
