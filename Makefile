@@ -42,7 +42,7 @@ synth-slice:
 
 synth-top: kit
 	$(STAGE) $(TOP)/synth.hash designs/lipari_clct.json $(call design_files,lipari_clct) build/kit/kit.hash \
-	  flow/common/synth.sh flow/common/synth.mk flow/common/synth_lipari_clct.mk -- \
+	  flow/common/synth.sh flow/common/synth.mk flow/common/synth_lipari_clct.mk flow/lipari_clct/synth_keep.tcl -- \
 	  flow/common/synth.sh lipari_clct flow/common/synth_lipari_clct.mk
 
 # Partition flow

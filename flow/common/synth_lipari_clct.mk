@@ -17,3 +17,6 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/lipari_clct.sdc
 export SYNTH_BLACKBOXES = clct_slice
 export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+# Kept flops
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/lipari_clct/synth_keep.tcl

@@ -13,6 +13,11 @@ file mkdir build/lipari_clct/reports
 # it as a tree instead.
 set_max_fanout 24 [current_design]
 
+# Port buffers
+# Sign-off asks for a buffer at every port that switches (26 ports met logic
+# directly in run top-signoff-1).
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
+
 # Global placement
 # The bands were sized for half their area in cells. Taps and repair buffers
 # come on top, so the local target density leaves them room: at 0.50 the
@@ -93,6 +98,39 @@ puts [format "place: %d ghost_sort cells moved into the east margin (%.1f to %.1
   [ord::dbu_to_microns $east_y0] [ord::dbu_to_microns $east_y1]]
 estimate_parasitics -placement
 puts [format "place: WNS %.3f ns with ghost_sort in the east margin" [sta::worst_slack -max -corner slow]]
+
+# Partition configuration copies
+# Each copy of a configuration field drives one partition's pins only, and
+# the placer left the copies by their common source, up to 2 mm from their
+# pins (run top-route-5). Each is moved just outside its partition's edge,
+# beside its pins.
+set copies 0
+set copy_gap [ord::microns_to_dbu 6.0]
+foreach inst [$block getInsts] {
+  if {![regexp {^slice_(min_layers|tmpl_en)_q} [$inst getName]]} continue
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[regexp {^u_slice[0-3]$} [[$load getInst] getName]]} { lappend pins $load }
+    }
+  }
+  if {[llength $pins] == 0} { error "place: [$inst getName] drives no partition pin" }
+  set pin_box [[lindex $pins 0] getBBox]
+  set slice_box [[[lindex $pins 0] getInst] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {[$pin_box yMin] <= [$slice_box yMin]} {
+    set y [expr {[$slice_box yMin] - $copy_gap}]
+  } else {
+    set y [expr {[$slice_box yMax] + $copy_gap}]
+  }
+  $inst setLocation $x $y
+  incr copies
+}
+if {$copies == 0} { error "place: no partition configuration copies" }
+puts "place: $copies configuration flops moved beside their partition pins"
+estimate_parasitics -placement
+puts [format "place: WNS %.3f ns with the configuration copies at their partitions" [sta::worst_slack -max -corner slow]]
 
 # Scan chains
 # The top's own flops are stitched by location, core_clk into chains 8 to 10
