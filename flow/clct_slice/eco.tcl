@@ -93,16 +93,10 @@ global_connect
 # iteration 16 rather than repeat them.
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 16 -verbose 1
 
-# Antennas as after the first route
-for {set round 1} {$round <= 2} {incr round} {
-  set violators [check_antennas -report_file $report.antenna.rpt]
-  puts "eco: antenna round $round, $violators nets over the ratio"
-  if {$violators == 0} {
-    break
-  }
-  repair_antennas
-  detailed_route -output_drc $report.drc.rpt -droute_end_iter 16 -verbose 1
-}
+# Antennas
+# The route's own antenna round (106 diodes on 79 nets) started its route
+# again at 11,787 markers, at about five minutes an iteration (run
+# slice-route-5), so this stage reports the antenna ratios but repairs none.
 check_antennas -report_file $report.antenna.rpt
 global_connect
 write_db build/clct_slice/eco.odb
