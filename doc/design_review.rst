@@ -76,13 +76,13 @@ Findings on the plan
      - medium
      - Gaps of at least 60 um, corrected pin facts, a track budget for each gap and band before the orientation is final.
      - global route of the top with no overflow; floorplan check of gap widths and macro orientation in CI
-     - gaps of 177.6 um and orientations held by the floorplan check and ``make check-channels``; the top's global route has no overflow once band B was widened to 142.36 um and ``ghost_sort`` moved to the east margin (``top-route-3``)
+     - gaps of 177.6 um and orientations held by the floorplan check and ``make check-channels``; the top's global route has no overflow once band B was widened to 142.36 um and ``ghost_sort`` moved to the east margin (``top-route-3``), and its detailed route ends with no marker (``top-route-5``)
    * - R11
      - With the top's flops at the partitions' mean arrival, a partition input register late by 0.24 ns at the fast corner needs about two delay cells on each of 1,200 nets, about 21,000 um2 against the 8% limit.
      - medium
      - Planned arrival offsets: south band flops about 0.1 ns after the partition input registers, SRAM clock pins about 0.1 ns before the partition output registers, within the 0.7 ns skew.
      - flat clock report and hold-buffer area after the first full pass
-     - tree built with the offsets (``top-cts-3``): group means within 0.08 ns of plan, hold buffers 1.74% of the top's cell area after global-route repair (``make check-hold-buffers``); flat report not run, the top is not routed
+     - tree built with the offsets (``top-cts-3``): group means within 0.08 ns of plan; hold buffers 2.12% of the top's cell area after post-route repair (``make check-hold-buffers`` on ``top-route-5``); the flat clock report misses (``flat-timing-1``): 1.312 ns of skew over all sinks and 6.322 ns of insertion at the top's own registers, the partitions within 0.2 ns
 
 Checked by the review and found sound: the link bit mapping and the 300-bit windows, one frame per crossing through every unit, the weight address width at 8 templates, the SRAM read path into a flop (about 4.9 ns spare), clock insertion (about 4 to 4.5 ns), the IR budget on a met5 grid fed from the edge, and pin counts on each edge. No finding eased a requirement.
 
@@ -112,10 +112,10 @@ A second reading of the plan found three more cases. Each is given with what the
      - high
      - Each domain's reset is synchronized on assertion as well as release, and every flop takes it synchronously, so a reset takes effect at a clock edge. The minimum reset lengths include the two synchronizer cycles.
      - sign-off check ``crossings`` (each reset pin reaches only its synchronizer's first stage), reset-to-flop paths timed as synchronous paths in ``slack``
-     - each reset pin reaches only its synchronizer (``top-crossings-1``); the partition's full sign-off passes ``crossings`` and ``slack`` (``slice-route-3``), the top's is not run yet
+     - each reset pin reaches only its synchronizer (``top-crossings-1``); the partition's full sign-off passes ``crossings`` and ``slack`` (``slice-route-3``); the top's first full sign-off (``top-signoff-1``) failed ``crossings`` only on a shift-mode entry that matched nothing, and passes once it was removed
    * - R14
      - With a minimum input delay of 0.0 ns counted from the clock at the port, hit capture flops clocked about 4 ns later need about 4 ns of delay on each of 480 paths, about 30,000 um2 of delay cells against the 8% limit.
      - medium
      - Port budgets count from the mean clock arrival at the registers, not from the port, so the tree's insertion does not appear in the hold requirement. Only a capture flop's offset from the mean does, which the clock plan keeps to about 0.1 ns, so the hold need is about one small buffer per pin. Falling-edge capture was not needed.
      - hold slack at ``hits_i`` at the fast corner and hold-buffer area after the clock tree is built
-     - after the tree the top has no hold miss at the fast corner on placement parasitics (+0.024 ns worst, ``top-cts-3``) and -0.002 ns on global-route parasitics with 1.74% hold buffers (``top-route-3``); the extracted check waits for the routed top
+     - after the tree the top has no hold miss at the fast corner on placement parasitics (+0.024 ns worst, ``top-cts-3``); on the routed top's extracted parasitics no ``hits_i`` path misses hold, and the only hold miss is ``s_axi_arvalid`` (-0.035 ns at the fast corner, ``top-signoff-1``), with 2.12% hold buffers

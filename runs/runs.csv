@@ -43,3 +43,4 @@ top-route-5,2026-12-25,lipari_clct,detailed route and repair,-0.310,,0.011,0,0,,
 top-signoff-1,2026-12-25,lipari_clct,sign-off,-0.316,,-0.040,0,,446334,,"full signoff run on top-route-5 with the partition of slice-route-3: SIGNOFF FAIL on structure, crossings, antenna, DRC (all inside the partition), LVS (partition not signed off), slack, clocks, electrical; levels open"
 flat-timing-1,2026-12-25,both,flat timing,-0.875,-127.011,-0.035,,,,,"make flat-timing on top-signoff-1 and slice-signoff-1: insertion 6.322 ns at the top's own registers, skew 1.312 ns over all sinks; partitions within 0.2 ns"
 mutants-seed2-1,2026-12-25,lipari_clct,mutants,,,,,,,,"signoff --only mutants --seed 2 on the trial placement's partition views after the new cases: 29 of 30 and 18 of 20, the three left unreachable"
+scan-shift-3,2026-12-25,lipari_clct,scan shift,,,,,,,,"make test-scan-top on the final netlist of top-route-5 with the partition netlist of slice-route-3: 12 chains pass"

@@ -8,12 +8,12 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 ## Status
 
-The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed off. The partition has been through scan stitching, its clock tree, routing, GDS and a full `signoff run` once (`slice-signoff-1`, SIGNOFF OPEN), on a detailed route that was stopped after four iterations. Its second detailed route (`slice-route-4`) came down to 8 router markers by iteration 35 but had not ended when the session stopped, so it left no database, and the flow now stops it after iteration 36. The top has been placed on a widened floorplan, built its designed clock structure and routed globally without overflow (runs `top-place-3`, `top-cts-3`, `top-route-3`); its detailed route was tried for two iterations only, and it has no GDS or full sign-off yet. The figures below come from the runs named in the table (records in `runs/`).
+The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed off. Both levels have been routed to GDS and through a full `signoff run` once: the partition on a detailed route stopped after four iterations (`slice-signoff-1`, SIGNOFF OPEN), and the top, routed to zero router markers and repaired after routing, on those partition views (`top-signoff-1`, SIGNOFF FAIL, each miss listed in `signoff/pending`). Flat timing and the clock report across both levels have first figures (`flat-timing-1`), which miss setup, hold, insertion and skew. The partition's second route (`slice-route-5`) reached 8 router markers at iteration 36 and was in its antenna round when these figures were written. A rebuild of the top with the fixes that `top-signoff-1` called for (configuration copies kept apart and placed at their partitions, port buffers, bounded clock clusters) has placed and built its tree (+0.577 ns placed, +0.658 ns after the tree) but has not been routed. The figures below come from the runs named in the table (records in `runs/`).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock, partition | 12.475 ns | setup slack +0.114 ns, hold +0.069 ns, both modes and corners, extracted parasitics, 5% OCV (sign-off `slack` passes) | slice-route-3, `signoff run` |
-| core clock, top | 12.475 ns | setup slack +0.469 ns, hold +0.024 ns after the clock tree (placement parasitics); -0.137 ns and -0.002 ns after repair on global-route parasitics | top-cts-3, top-route-3 |
+| core clock, top | 12.475 ns | routed and extracted: setup -0.316 ns (8 endpoints at the partition configuration pins), hold -0.040 ns (one endpoint, `s_axi_arvalid`); flat across both levels -0.875 ns setup, -0.035 ns hold | top-signoff-1, flat-timing-1 |
 | throughput | 2 cycles per frame | 2 | bench run workload |
 | trigger latency | at most 18 cycles | 17 | bench run workload |
 | partition cells | 16,000 planned, 32,000 ceiling | 35,172 at synthesis, 36,064 placed | slice-route-3 |
@@ -21,15 +21,17 @@ The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed o
 | partition outline | 4:3 at 50%, met1 to met4 | 811.90 x 609.28 um core, 49.95% at the floorplan, 55.2% routed | `make check-utilization` |
 | top outline | 2:1, channels at most 40 um, met1 to met5 | 3,835.02 x 1,917.60 um core, 39.56 um channels | `make check-channels` |
 | south pin order | link block's order | 547 of 547 pins in order | `make check-pin-order` |
-| clock insertion | at most 6.0 ns | partition alone: 2.16 ns mean at the slow corner, 0.80 ns at the fast one; top groups after the tree: 4.74 to 5.22 ns (slow), 1.80 to 2.02 ns (fast), counting the partition's own tree; flat extracted figures not yet measured | slice-route-3, top-cts-3 |
-| clock skew | at most 0.7 ns | top groups after the tree: 0.48 ns (slow), 0.23 ns (fast) on placement parasitics, planned offsets included; flat extracted figures not yet measured | top-cts-3 |
-| hold buffers | under 8% of cell area | partition 1.10% (routed), top 1.74% (after global-route repair) | `make check-hold-buffers` |
-| static IR drop | 3% per rail (1% in the partition) | partition passes sign-off's `ir` | slice-route-3, `signoff run` |
+| clock insertion | at most 6.0 ns | flat, extracted, slow corner: partitions' registers 5.49 to 5.83 ns, SRAM clock pins 5.01 to 5.66 ns, top's own registers 5.44 to 6.32 ns (miss) | flat-timing-1 |
+| clock skew | at most 0.7 ns | flat, extracted, slow corner: 1.312 ns over all sinks of both clocks (miss), 0.887 ns over the top's own core_clk registers, 0.199 ns in each partition | flat-timing-1 |
+| hold buffers | under 8% of cell area | partition 1.10% (slice-route-3), top 2.12% after post-route repair (top-route-5) | `make check-hold-buffers` |
+| static IR drop | 3% per rail (1% in the partition) | partition passes sign-off's `ir`; top 0.92% on VDD and VSS, fed at the met5 straps' pins on the die edge | slice-signoff-1, top-signoff-1 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; partition 29 of 30 and 17 of 20 | `make test` |
-| scan | every chain shifts intact | partition 2 chains of 1,912 (routed netlist of slice-route-3); top 12 chains on the netlist of top-cts-3, chains walked by region | `make test-scan-slice`, `make test-scan-top` |
+| scan | every chain shifts intact | partition 2 chains of 1,912 (routed netlist of slice-route-3); top 12 chains on the final netlist of top-route-5 with that partition netlist (chains 8 to 10 of 2,072 to 2,073, 11 of 180) | `make test-scan-slice`, `make test-scan-top` |
 
-The partition's sign-off run (`slice-signoff-1`) passes lock, design, size, structure, grid, placement, equivalence, bench, parasitics, corners, slack, crossings, RTL, exceptions, constrained, clocks, SDC, coverage, gate-level simulation, power, IR and mutants. It fails routing, DRC, LVS (503 shorts), antennas (74 nets) and electrical (219 slew and 38 capacitance misses), all listed with their figures in `signoff/pending`. Flat timing across both levels needs the top's sign-off run and has not been run.
+The partition's sign-off run (`slice-signoff-1`) passes lock, design, size, structure, grid, placement, equivalence, bench, parasitics, corners, slack, crossings, RTL, exceptions, constrained, clocks, SDC, coverage, gate-level simulation, power, IR and mutants. It fails routing, DRC, LVS (503 shorts), antennas (74 nets) and electrical (219 slew and 38 capacitance misses), all listed with their figures in `signoff/pending`.
+
+The top's sign-off run (`top-signoff-1`) passes lock, design, size, equivalence, bench, coverage, grid, placement, parasitics, corners, power, routing, gate-level simulation, macros, exceptions, constrained, SDC, IR, RTL and mutants. It fails slack (setup -0.316 ns, hold -0.040 ns), clocks (clock-pin slew of 271.7 ps at the typical corner against 150 ps), electrical (slew, capacitance and 26 ports without a buffer), antennas (2 nets) and DRC, whose markers all lie inside the partition's GDS. LVS stops because the partition has no passing run, and levels stays open for the same reason. Its structure and crossings misses were two stale entries of the sign-off configuration, since removed. Flat timing (`make flat-timing` on both runs) misses setup by 0.875 ns on the same configuration paths, hold by 0.035 ns on `s_axi_arvalid`, insertion (6.32 ns) and skew (1.31 ns); the records give the paths and the causes.
 
 The design review table in `doc/design_review.rst` lists each finding's status, and `doc/verification.rst` lists every surviving mutant with what answers it or why no test can reach it.
 
