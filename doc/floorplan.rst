@@ -61,6 +61,8 @@ Each weight and buffer SRAM sits over its partition, so that a column's lookup, 
 
 The west margin is 150 um wide and holds the clock roots, the reset synchronizers, ``axi_regs`` and the scan and AXI pins. The east margin holds ``ghost_sort``, the L1A queue, the readout sequencer and the output registers next to their pins, and takes what the 2:1 outline leaves, at least 100 um.
 
+Each partition's copy of the configuration registers (``slice_min_layers_q`` and ``slice_tmpl_en_q``) stands in the south band just below the partition's configuration pins, which lie at the east end of its south edge. Synthesis keeps the four copies apart, and placement moves each copy there after global placement. In the first routed top the copies had been merged into one set near the middle of the die, 2 mm from the far partition's pins, and eight paths missed setup by up to 0.32 ns (run ``top-signoff-1``).
+
 The core's height is the sum of the stack, 1,917.60 um, and its width twice that, 3,835.02 um on the site grid. The partition row takes 3,403.08 um of it (four partitions and three channels), the west margin 150 um, and the east margin the remaining 281.94 um. Beside the SRAM rows the east margin is 350.98 um wide, and ``ghost_sort`` stands there.
 
 .. list-table::
