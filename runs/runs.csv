@@ -44,3 +44,4 @@ top-signoff-1,2026-12-25,lipari_clct,sign-off,-0.316,,-0.040,0,,446334,,"full si
 flat-timing-1,2026-12-25,both,flat timing,-0.875,-127.011,-0.035,,,,,"make flat-timing on top-signoff-1 and slice-signoff-1: insertion 6.322 ns at the top's own registers, skew 1.312 ns over all sinks; partitions within 0.2 ns"
 mutants-seed2-1,2026-12-25,lipari_clct,mutants,,,,,,,,"signoff --only mutants --seed 2 on the trial placement's partition views after the new cases: 29 of 30 and 18 of 20, the three left unreachable"
 scan-shift-3,2026-12-25,lipari_clct,scan shift,,,,,,,,"make test-scan-top on the final netlist of top-route-5 with the partition netlist of slice-route-3: 12 chains pass"
+handoff-1,2026-12-25,both,hand-off views,,,,,,,,"make handoff on top-route-5 (partition views of slice-route-3): GDS, LEF, Liberty and SPEF per corner, netlist and SDC of both levels under build/handoff; top LEF 3857.1 x 1939.36 um with 693 pins"

@@ -265,13 +265,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The names go as one plain string, since a Tcl list would brace the
 # escaped brackets in the gated nets' names and the tree builder would not
 # find them.
-# Clustered by the buffers' maximum capacitance, most groups got no leaf
-# buffers, and leaf wires of up to 600 um gave 134 clock pins over the 150 ps
-# slew limit at the typical corner (run top-signoff-1). Clusters are bounded
-# in size and diameter instead.
 clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf $leaf_cell \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets
 detailed_placement
 
 # Balance
