@@ -89,9 +89,10 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $report.congestion.rpt
 global_connect
 # The partition's first route kept 8 markers in one spot of the ghost filter
-# from iteration 35 on (run slice-route-4), so this route stops after
-# iteration 16 rather than repeat them.
-detailed_route -output_drc $report.drc.rpt -droute_end_iter 16 -verbose 1
+# from iteration 35 on (run slice-route-4), and its antenna rounds left
+# 2,241 markers at about five minutes an iteration (run slice-route-5), so
+# this route stops after iteration 8.
+detailed_route -output_drc $report.drc.rpt -droute_end_iter 8 -verbose 1
 
 # Antennas
 # The route's own antenna round (106 diodes on 79 nets) started its route

@@ -58,6 +58,14 @@ foreach {all srcs x1 y1 x2 y2} [regexp -all -inline \
 if {$markers != [regexp -all {violation type:} $drc_text]} {
   error "eco: $markers of [regexp -all {violation type:} $drc_text] markers parsed in $drc_file"
 }
+# The padding is meant for a few markers that the router no longer moves.
+# With many left, the moved cells would only break more routes, and the
+# router's own iterations are left to them.
+if {$markers > 100} {
+  puts "eco: $markers route markers, too many to move cells for; none padded"
+  set marker_cells [dict create]
+  set marker_nets [dict create]
+}
 puts "eco: $markers route markers, [dict size $marker_cells] cells beside them padded, [dict size $marker_nets] nets named"
 dict for {name inst} $marker_cells {
   set_placement_padding -instances [sta::find_instance $name] -left 1 -right 1
