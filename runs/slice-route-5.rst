@@ -22,5 +22,13 @@ with a few workers left to route.
 
 The first antenna round found 79 nets over the ratio and inserted 106
 diodes. Its route began again at 11,787 markers and fell slowly (6,711,
-6,232, 5,210 in the next iterations, about five minutes each). The repair
-stage after the route therefore repairs no antennas, and reports them only.
+6,232, 5,210, 4,212, 3,376, 2,975, 2,488, 2,241), about five minutes an
+iteration, and stopped at its cap of 8 iterations. The second round found
+15 nets over the ratio and was routing when this record was written. The
+repair stage after the route therefore repairs no antennas and reports them
+only, moves cells beside markers only when at most 100 are left, and stops
+its own route after iteration 8.
+
+Why the antenna round's route starts again from thousands of markers, when
+the route before it had 8, was not found out. Only one cell moved when the
+diodes were legalized.
