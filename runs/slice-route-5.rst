@@ -24,11 +24,17 @@ The first antenna round found 79 nets over the ratio and inserted 106
 diodes. Its route began again at 11,787 markers and fell slowly (6,711,
 6,232, 5,210, 4,212, 3,376, 2,975, 2,488, 2,241), about five minutes an
 iteration, and stopped at its cap of 8 iterations. The second round found
-15 nets over the ratio and was routing when this record was written. The
-repair stage after the route therefore repairs no antennas and reports them
-only, moves cells beside markers only when at most 100 are left, and stops
-its own route after iteration 8.
+15 nets over the ratio, and its route again began from thousands of markers
+(6,491 at iteration 0) and ended at 4,062 (2,045 met1 and 564 met2 shorts,
+1,017 met1 and 329 met2 spacing, the rest on met3). Five nets were still
+over the antenna ratio. The stage took 5 h 40 min.
 
-Why the antenna round's route starts again from thousands of markers, when
-the route before it had 8, was not found out. Only one cell moved when the
-diodes were legalized.
+Each call of the detailed router after the first began again from thousands
+of markers, although the route before it had 8 and only one cell moved when
+the diodes were legalized. Why was not found out. On the top the same
+rounds went back to zero markers within six iterations (top-route-5). The
+antenna rounds cost the partition its clean route, so the next route should
+take the first call's result and repair the few antenna nets in another way.
+The repair stage after the route repairs no antennas and reports them only,
+moves cells beside markers only when at most 100 are left, and stops its own
+route after iteration 8.
