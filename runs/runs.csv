@@ -46,3 +46,4 @@ mutants-seed2-1,2026-12-25,lipari_clct,mutants,,,,,,,,"signoff --only mutants --
 scan-shift-3,2026-12-25,lipari_clct,scan shift,,,,,,,,"make test-scan-top on the final netlist of top-route-5 with the partition netlist of slice-route-3: 12 chains pass"
 handoff-1,2026-12-25,both,hand-off views,,,,,,,,"make handoff on top-route-5 (partition views of slice-route-3): GDS, LEF, Liberty and SPEF per corner, netlist and SDC of both levels under build/handoff; top LEF 3857.1 x 1939.36 um with 693 pins"
 slice-route-5,2026-12-25,clct_slice,detailed route,,,,0,4062,,,"same database as slice-route-4; 8 markers at iteration 36 (4 h 27 min under load), then two antenna rounds (79 and 15 nets) whose routes restarted from thousands of markers and ended at 4,062; 5 antenna nets left; 5 h 40 min"
+slice-eco-1,2026-12-25,clct_slice,post-route repair (stopped),0.095,,0.098,,39911,,,"repair stage on slice-route-5: 289 nets routed again, but the detailed route restarted at 64,769 markers (39,911 after iteration 1); stopped without a database"

@@ -38,3 +38,14 @@ take the first call's result and repair the few antenna nets in another way.
 The repair stage after the route repairs no antennas and reports them only,
 moves cells beside markers only when at most 100 are left, and stops its own
 route after iteration 8.
+
+Repair stage
+============
+
+``make slice-abstract`` then ran the repair stage on this route. With 4,062
+markers it moved no cells, repaired on extracted parasitics (+0.095 ns setup
+and +0.098 ns hold before repair) and routed 289 nets again. Its detailed
+route began at 64,769 markers and had 39,911 after iteration 1, worse than
+the partition's first route from scratch (47,482), at about ten minutes an
+iteration. It was stopped there, at the end of the session, without a
+database, so no final views or second partition sign-off were made.

@@ -8,7 +8,7 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 ## Status
 
-The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed off. Both levels have been routed to GDS and through a full `signoff run` once: the partition on a detailed route stopped after four iterations (`slice-signoff-1`, SIGNOFF OPEN), and the top, routed to zero router markers and repaired after routing, on those partition views (`top-signoff-1`, SIGNOFF FAIL, each miss listed in `signoff/pending`). Flat timing and the clock report across both levels have first figures (`flat-timing-1`), which miss setup, hold, insertion and skew. The partition's second route (`slice-route-5`) reached 8 router markers at iteration 36, but the routes of its two antenna rounds began again from thousands of markers and left 4,062. A rebuild of the top with the fixes that `top-signoff-1` called for (`top-route-6`: configuration copies kept apart and placed at their partitions, port buffers) placed at +0.577 ns and built its tree at +0.658 ns, but its global route had not ended after two hours and was stopped; the flow keeps those fixes. The figures below come from the runs named in the table (records in `runs/`).
+The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed off. Both levels have been routed to GDS and through a full `signoff run` once: the partition on a detailed route stopped after four iterations (`slice-signoff-1`, SIGNOFF OPEN), and the top, routed to zero router markers and repaired after routing, on those partition views (`top-signoff-1`, SIGNOFF FAIL, each miss listed in `signoff/pending`). Flat timing and the clock report across both levels have first figures (`flat-timing-1`), which miss setup, hold, insertion and skew. The partition's second route (`slice-route-5`) reached 8 router markers at iteration 36, but the routes of its two antenna rounds began again from thousands of markers and left 4,062, and the repair stage's route after it began at 64,769 markers and was stopped (`slice-eco-1`). A rebuild of the top with the fixes that `top-signoff-1` called for (`top-route-6`: configuration copies kept apart and placed at their partitions, port buffers) placed at +0.577 ns and built its tree at +0.658 ns, but its global route had not ended after two hours and was stopped; the flow keeps those fixes. The figures below come from the runs named in the table (records in `runs/`).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
