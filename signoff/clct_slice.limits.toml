@@ -24,3 +24,10 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.35]
+
+# outline at RTL freeze: a 4:3 core at 50% utilization of the frozen netlist
+# (821.10 x 620.16 um die, 811.90 x 609.28 um core); within 3% either way
+[[goal]]
+figure = "die_area_um2"
+min = 495000
+max = 525000

@@ -96,3 +96,10 @@ max = 2
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# outline at RTL freeze: a 2:1 core stacked from the partition row, both SRAM
+# rows and the bands, channels of at most 40 um (3,857.10 x 1,939.36 um die);
+# at most 2% larger
+[[goal]]
+figure = "die_area_um2"
+max = 7630000
