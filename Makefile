@@ -13,8 +13,14 @@ export NUM_CORES := $(THREADS)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STAGE := flow/common/stage.sh
 
-# An OpenROAD stage with its log in build/: run_stage SCRIPT LOG
-run_stage = $(OPENROAD) -log $(2) $(1) > /dev/null || { tail -n 40 $(2); exit 1; }
+# An OpenROAD stage with its log in build/: run_stage SCRIPT LOG [SECONDS]
+# Every stage has a time limit, so that a run that does not converge stops
+# with a message instead of holding the machine (run top-route-6's global
+# route gave no sign for over two hours).
+STAGE_LIMIT := 3600
+run_stage = timeout --kill-after=60 $(or $(3),$(STAGE_LIMIT)) $(OPENROAD) -log $(2) $(1) > /dev/null || { \
+  status=$$?; [ $$status -ne 124 ] || echo "$(1) stopped after $(or $(3),$(STAGE_LIMIT)) s without finishing" >&2; \
+  tail -n 40 $(2); exit 1; }
 
 # Sources as a design description lists them
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -71,7 +77,7 @@ slice-grt: slice-cts
 
 slice-route: slice-grt
 	$(STAGE) $(SLICE)/route.hash $(SLICE)/grt.hash flow/clct_slice/route.tcl -- \
-	  $(call run_stage,flow/clct_slice/route.tcl,$(SLICE)/route.log)
+	  $(call run_stage,flow/clct_slice/route.tcl,$(SLICE)/route.log,10800)
 
 slice-eco: slice-route
 	$(STAGE) $(SLICE)/eco.hash $(SLICE)/route.hash flow/common/extract.tcl flow/common/route_markers.tcl \

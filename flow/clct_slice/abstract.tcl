@@ -44,6 +44,37 @@ write_timing_model -library_name clct_slice_$corner -cell_name clct_slice \
   $views/clct_slice_$corner.lib
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/clct_slice.lef
+
+  # Obstructions over the whole die
+  # The tool bloats each layer only as far as its shapes reach, which moves
+  # with every route (819.65 um wide after slice-route-3, 816.5 um after the
+  # tree). The partition owns met1 to met4 everywhere, so every obstruction
+  # is widened to the die, and the top's stages see the same outline from any
+  # of the partition's views.
+  set die [[ord::get_db_block] getDieArea]
+  set die_rect [format "RECT  0 0 %g %g ;" [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  set file [open $views/clct_slice.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set in_obs 0
+  set widened 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+    if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+    if {$in_obs && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "$indent$die_rect"
+      incr widened
+    }
+    lappend out $line
+  }
+  if {$widened == 0} {
+    error "abstract: no obstruction found in $views/clct_slice.lef"
+  }
+  set file [open $views/clct_slice.lef w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+  puts "abstract: $widened obstructions widened to the die"
 }
 
 # Clock insertion of the partition's registers, for the top's clock tree

@@ -11,15 +11,19 @@ source $platform_dir/setRC.tcl
 set report build/clct_slice/reports/grt
 
 # Layers
-# With 0.6, 0.45, 0.2 and 0.15 global routing overflowed by 19,209 edges, and
-# with 0.5, 0.35, 0.1 and 0.05 it still had not converged after 240 extra
-# iterations. These settings route globally without overflow, and met4 takes
-# what met1 cannot (runs slice-route-1 to slice-route-3).
+# met1 is held to half its tracks, since cell pins need it for access, and
+# met3 and met4 are offered whole. With 0.25, 0.25, 0.1 and 0.05 the route
+# put 72,393 of its demand on met1 and half filled met3 and met4, and the
+# detailed router began at 47,482 markers, mostly met1 shorts, and needed
+# 36 iterations and over four hours (slice-route-4, slice-route-5). These
+# settings route without overflow in 2.20 m of wire, 54,107 on met1, and the
+# router's first iterations on the like (0.5, 0.25, 0.1, 0.05) gave 32,930,
+# 21,992, 21,097, 8,943 and 4,265 markers (slice-route-6).
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.05
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 
 # Global route
 pin_access
@@ -39,8 +43,9 @@ global_route -end_incremental -congestion_report_file $report.congestion_repair.
 
 # Antennas
 # Long nets get diodes before detailed routing, with a margin on the ratio,
-# so that the router's detours do not push them back over.
-repair_antennas -iterations 5 -ratio_margin 30
+# so that the router's detours do not push them back over. With a margin of
+# 30% the detailed route still left 79 nets over the ratio (slice-route-5).
+repair_antennas -iterations 5 -ratio_margin 50
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

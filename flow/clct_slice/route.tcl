@@ -14,26 +14,33 @@ set report build/clct_slice/reports/route
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Detailed route
-# Run to the router's own end (slice-route-4), the markers fell from 47,482
-# to 8 by iteration 35 in about three and a half hours, and iterations 36 to
-# 52 left those 8 (one spot of the ghost filter) while some took 18 to over
-# 45 minutes each. The route stops after iteration 36, and the antenna
-# rounds' routes after iteration 8.
-detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 1 -droute_end_iter 36 -verbose 1
+# One call to the router's own end. The stage's time limit stops a route
+# that does not converge.
+detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 1 -verbose 1
+set markers [detailed_route_num_drvs]
+global_connect
+write_db build/clct_slice/routed_first.odb
 
 # Antennas after routing
-# Diodes went in at global routing with a margin; nets that the router's
-# detours pushed over again get diodes here and are routed once more, up to
-# two rounds, as the stock flow does (repair_antennas legalizes its diodes).
-for {set round 1} {$round <= 2} {incr round} {
-  set violators [check_antennas -report_file $report.antenna.rpt]
-  puts "route: antenna round $round, $violators nets over the ratio"
-  if {$violators == 0} {
-    break
-  }
+# Nets that the router's detours pushed over the ratio get diodes and are
+# routed once more. A later router call does not keep the first call's
+# routes: in slice-route-5 it began again from 11,787 markers. So the round's
+# result is kept only when it has no more markers than the first call.
+set violators [check_antennas -report_file $report.antenna.rpt]
+puts "route: $markers markers, $violators nets over the antenna ratio after the first call"
+if {$violators > 0} {
   repair_antennas
-  detailed_route -output_drc $report.drc.rpt -droute_end_iter 8 -verbose 1
+  detailed_route -output_drc $report.antenna_drc.rpt -droute_end_iter 20 -verbose 1
+  set round_markers [detailed_route_num_drvs]
+  set round_violators [check_antennas -report_file $report.antenna_round.rpt]
+  puts "route: antenna round, $round_markers markers, $round_violators nets over the ratio"
+  if {$round_markers <= $markers} {
+    global_connect
+    write_db build/clct_slice/routed.odb
+  } else {
+    puts "route: the antenna round is dropped"
+    file copy -force build/clct_slice/routed_first.odb build/clct_slice/routed.odb
+  }
+} else {
+  file copy -force build/clct_slice/routed_first.odb build/clct_slice/routed.odb
 }
-check_antennas -report_file $report.antenna.rpt
-global_connect
-write_db build/clct_slice/routed.odb

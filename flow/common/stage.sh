@@ -27,7 +27,12 @@ for input in "${inputs[@]}"; do
   fi
 done
 
-digest=$( { printf '%s\n' "$*"; sha256sum "${inputs[@]}"; } | sha256sum | cut -d' ' -f1)
+# A time limit in front of the command is not part of what the stage makes.
+identity=("$@")
+if [ "${identity[0]}" = timeout ]; then
+  identity=("${identity[@]:3}")
+fi
+digest=$( { printf '%s\n' "${identity[*]}"; sha256sum "${inputs[@]}"; } | sha256sum | cut -d' ' -f1)
 
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
   echo "$(basename "$stamp" .hash): up to date" >&2

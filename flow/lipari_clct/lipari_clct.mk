@@ -8,25 +8,34 @@ SLICE_VIEWS ?= abstract
 export SLICE_VIEWS_DIR := $(SLICE)/$(SLICE_VIEWS)
 SLICE_VIEWS_TARGET := slice-$(subst _,-,$(SLICE_VIEWS))
 TOP_VIEWS := flow/common/kit.tcl flow/lipari_clct/views.tcl build/kit/kit.hash $(SLICE)/$(SLICE_VIEWS).hash
+
+# The top's stages up to detailed routing may take earlier partition views
+# (SLICE_PLAN_VIEWS), since every view has the same outline, pins and
+# obstructions. Repair after routing, the final views and the hand-off use
+# SLICE_VIEWS.
+SLICE_PLAN_VIEWS ?= $(SLICE_VIEWS)
+SLICE_PLAN_TARGET := slice-$(subst _,-,$(SLICE_PLAN_VIEWS))
+TOP_PLAN_VIEWS := flow/common/kit.tcl flow/lipari_clct/views.tcl build/kit/kit.hash $(SLICE)/$(SLICE_PLAN_VIEWS).hash
+PLAN_ENV := env SLICE_VIEWS_DIR=$(SLICE)/$(SLICE_PLAN_VIEWS)
 TOP_SDC := constraints/lipari_clct_flow.sdc constraints/lipari_clct.sdc constraints/lipari_clct_scan.sdc \
   flow/common/read_constraints.tcl
 
 .PHONY: top-floorplan top-pdn top-place top-picture check-floorplan-fault
 
-top-floorplan: synth-top $(SLICE_VIEWS_TARGET)
-	$(STAGE) $(TOP)/floorplan.hash $(TOP)/synth.hash $(TOP_VIEWS) $(TOP_SDC) flow/common/scan_swap.tcl \
+top-floorplan: synth-top $(SLICE_PLAN_TARGET)
+	$(STAGE) $(TOP)/floorplan.hash $(TOP)/synth.hash $(TOP_PLAN_VIEWS) $(TOP_SDC) flow/common/scan_swap.tcl \
 	  flow/lipari_clct/floorplan.tcl -- \
-	  $(call run_stage,flow/lipari_clct/floorplan.tcl,$(TOP)/floorplan.log)
+	  $(PLAN_ENV) $(call run_stage,flow/lipari_clct/floorplan.tcl,$(TOP)/floorplan.log)
 
 top-pdn: top-floorplan
-	$(STAGE) $(TOP)/pdn.hash $(TOP)/floorplan.hash $(TOP_VIEWS) flow/lipari_clct/pdn.tcl -- \
-	  $(call run_stage,flow/lipari_clct/pdn.tcl,$(TOP)/pdn.log)
+	$(STAGE) $(TOP)/pdn.hash $(TOP)/floorplan.hash $(TOP_PLAN_VIEWS) flow/lipari_clct/pdn.tcl -- \
+	  $(PLAN_ENV) $(call run_stage,flow/lipari_clct/pdn.tcl,$(TOP)/pdn.log)
 
 top-place: top-pdn
-	$(STAGE) $(TOP)/place.hash $(TOP)/pdn.hash $(TOP_VIEWS) $(TOP_SDC) flow/common/scan_stitch.tcl \
+	$(STAGE) $(TOP)/place.hash $(TOP)/pdn.hash $(TOP_PLAN_VIEWS) $(TOP_SDC) flow/common/scan_stitch.tcl \
 	  flow/lipari_clct/place.tcl flow/lipari_clct/bands.tcl -- \
-	  $(call run_stage,flow/lipari_clct/place.tcl,$(TOP)/place.log)
-	FLOORPLAN_TOP=$(TOP)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
+	  $(PLAN_ENV) $(call run_stage,flow/lipari_clct/place.tcl,$(TOP)/place.log)
+	FLOORPLAN_TOP=$(TOP)/placed.odb $(PLAN_ENV) $(OPENROAD) scripts/check_floorplan.tcl
 
 # Picture of the placed top for the documents, drawn by KLayout's Python module
 PYTHON_EXE ?= python3
@@ -49,20 +58,20 @@ check-floorplan-fault: top-pdn
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
 top-cts: top-place
-	$(STAGE) $(TOP)/cts.hash $(TOP)/place.hash $(TOP_VIEWS) $(TOP_SDC) flow/common/sweep.tcl flow/lipari_clct/clock_structure.tcl \
+	$(STAGE) $(TOP)/cts.hash $(TOP)/place.hash $(TOP_PLAN_VIEWS) $(TOP_SDC) flow/common/sweep.tcl flow/lipari_clct/clock_structure.tcl \
 	  flow/lipari_clct/cts.tcl -- \
-	  $(call run_stage,flow/lipari_clct/cts.tcl,$(TOP)/cts.log)
+	  $(PLAN_ENV) $(call run_stage,flow/lipari_clct/cts.tcl,$(TOP)/cts.log)
 
 top-grt: top-cts
 	$(STAGE) $(TOP)/grt.hash $(TOP)/cts.hash flow/lipari_clct/grt.tcl -- \
-	  $(call run_stage,flow/lipari_clct/grt.tcl,$(TOP)/grt.log)
+	  $(PLAN_ENV) $(call run_stage,flow/lipari_clct/grt.tcl,$(TOP)/grt.log)
 
 top-route: top-grt
 	$(STAGE) $(TOP)/route.hash $(TOP)/grt.hash flow/lipari_clct/route.tcl -- \
-	  $(call run_stage,flow/lipari_clct/route.tcl,$(TOP)/route.log)
+	  $(PLAN_ENV) $(call run_stage,flow/lipari_clct/route.tcl,$(TOP)/route.log,7200)
 
-top-eco: top-route
-	$(STAGE) $(TOP)/eco.hash $(TOP)/route.hash flow/common/extract.tcl flow/common/route_markers.tcl \
+top-eco: top-route $(SLICE_VIEWS_TARGET)
+	$(STAGE) $(TOP)/eco.hash $(TOP)/route.hash $(TOP_VIEWS) flow/common/extract.tcl flow/common/route_markers.tcl \
 	  flow/lipari_clct/eco.tcl -- \
 	  bash -c 'EXTRACT_DB=$(TOP)/routed.odb EXTRACT_SPEF=$(TOP)/reports/eco.route.spef \
 	      $(call run_stage,flow/common/extract.tcl,$(TOP)/extract.log) && \
@@ -92,3 +101,4 @@ handoff: slice-abstract top-handoff
 	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/handoff/lipari_clct.lef $(TOP)/handoff/*.lib \
 	  $(TOP)/handoff/*.spef constraints/lipari_clct_func.sdc constraints/lipari_clct_shift.sdc \
 	  constraints/lipari_clct.sdc constraints/lipari_clct_scan.sdc build/handoff/lipari_clct/
+	scripts/handoff_check.sh build/handoff $(TOP)/handoff_readback
