@@ -125,6 +125,7 @@ slice-picture: slice-place
 -include scripts/targets.mk
 -include scripts/scan.mk
 -include scripts/flat.mk
+-include scripts/handoff.mk
 
 # Tests
 .PHONY: test test-steps test-model test-bench-slice test-bench-top test-coverage-slice test-coverage-top \

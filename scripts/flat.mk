@@ -5,7 +5,7 @@ FLAT_TOP ?= build/signoff/lipari_clct
 FLAT := build/flat
 FLAT_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: flat-timing flat-timing-fault
+.PHONY: flat-timing flat-timing-fault flat-budgets-fault
 
 # Both modes at the slow and fast corners, from the sign-off runs of both levels
 flat-timing:
@@ -38,3 +38,25 @@ flat-timing-fault: $(FLAT_SLICE_ODB) $(FLAT_TOP_ODB)
 	! scripts/flat_timing.sh $(FLAT_FAULT)/cut/clct_slice $(FLAT_FAULT)/placed/lipari_clct $(FLAT_FAULT)/cut func:slow
 	grep -q '^MISS parasitics: [0-9]* unannotated drivers, loaded ones' $(FLAT_FAULT)/cut/func_slow.rpt
 	@echo "flat-timing-fault: both faulty inputs failed as expected"
+
+# The budget table must fail on partition constraints whose configuration
+# inputs lost their input delays, and on a session's figures that lost their
+# last row. The second reads the figures of the last make flat-timing.
+FLAT_BUDGET_FAULT := $(FLAT)/budget_fault
+
+flat-budgets-fault:
+	rm -rf $(FLAT_BUDGET_FAULT)
+	mkdir -p $(FLAT_BUDGET_FAULT)
+	sed '/\$$config_inputs$$/d' constraints/clct_slice.sdc > $(FLAT_BUDGET_FAULT)/clct_slice.sdc
+	! cmp -s constraints/clct_slice.sdc $(FLAT_BUDGET_FAULT)/clct_slice.sdc
+	! BUDGET_NETLIST=$(FLAT_SLICE)/layout/final.v BUDGET_MODE=func BUDGET_TABLE=$(FLAT_BUDGET_FAULT)/budgets_func.tsv \
+	  BUDGET_SDC="constraints/clct_slice_func.sdc $(FLAT_BUDGET_FAULT)/clct_slice.sdc" \
+	  sta -no_init -no_splash -threads 4 -exit scripts/slice_budgets.tcl > $(FLAT_BUDGET_FAULT)/no_delay.log 2>&1
+	grep -q 'slice_budgets: cfg_[a-z_]*\[[0-9]\] has no max input delay in mode func' $(FLAT_BUDGET_FAULT)/no_delay.log
+
+	cp $(FLAT)/budgets_func.tsv $(FLAT)/func_slow_budgets.tsv $(FLAT_BUDGET_FAULT)/
+	sed '$$d' $(FLAT)/func_fast_budgets.tsv > $(FLAT_BUDGET_FAULT)/func_fast_budgets.tsv
+	! python3 scripts/flat_budgets.py $(FLAT_BUDGET_FAULT) $(FLAT_SLICE) $(FLAT_TOP) func:slow func:fast \
+	  > $(FLAT_BUDGET_FAULT)/short.log 2>&1
+	grep -q 'func_fast_budgets.tsv: no row for u_slice3' $(FLAT_BUDGET_FAULT)/short.log
+	@echo "flat-budgets-fault: both faulty inputs failed as expected"

@@ -14,28 +14,41 @@ shift 3
 sessions=${*:-func:slow func:fast shift:slow shift:fast}
 mkdir -p "$out"
 
-# SDC files of a mode, as the top's sign-off configuration lists them
+# SDC files of a mode, as a level's sign-off configuration lists them:
+# mode_sdc MODE [LEVEL]
 mode_sdc() {
-  python3 - "$1" <<'EOF'
+  python3 - "$1" "${2:-lipari_clct}" <<'EOF'
 import sys, tomllib
-with open("signoff/lipari_clct.toml", "rb") as handle:
-    modes = {mode["name"]: mode["sdc"] for mode in tomllib.load(handle).get("mode", [])}
-if sys.argv[1] not in modes:
-    sys.exit(f"flat_timing: no mode {sys.argv[1]} in signoff/lipari_clct.toml")
-print(" ".join(modes[sys.argv[1]]))
+mode, level = sys.argv[1:]
+with open(f"signoff/{level}.toml", "rb") as handle:
+    modes = {entry["name"]: entry["sdc"] for entry in tomllib.load(handle).get("mode", [])}
+if mode not in modes:
+    sys.exit(f"flat_timing: no mode {mode} in signoff/{level}.toml")
+print(" ".join(modes[mode]))
 EOF
 }
+
+# Partition budgets, one short session a mode
+failed=()
+for mode in $(printf '%s\n' $sessions | sed 's/:.*//' | sort -u); do
+  if ! BUDGET_NETLIST=$slice/layout/final.v BUDGET_SDC=$(mode_sdc "$mode" clct_slice) BUDGET_MODE=$mode \
+      BUDGET_TABLE=$out/budgets_$mode.tsv \
+      sta -no_init -no_splash -threads 4 -exit scripts/slice_budgets.tcl > "$out/budgets_$mode.log" 2>&1; then
+    grep 'slice_budgets:\|^Error' "$out/budgets_$mode.log" | head -n 5 || true
+    rm -f "$out/budgets_$mode.tsv"
+    failed+=("budgets:$mode")
+  fi
+done
 
 # Sessions
 # Each session has its own log, and every session runs even when an earlier
 # one misses, so that the clock report covers all of them.
-failed=()
 for session in $sessions; do
   mode=${session%:*}
   corner=${session#*:}
   sdc=$(mode_sdc "$mode")
   if FLAT_SLICE=$slice FLAT_TOP=$top FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=$sdc \
-      FLAT_REPORT=$out/${mode}_$corner \
+      FLAT_REPORT=$out/${mode}_$corner FLAT_BUDGETS=$out/budgets_$mode.tsv \
       sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1; then
     tail -n 1 "$out/${mode}_$corner.log"
   else
@@ -56,8 +69,13 @@ else
   rm -f "$out/clock_report.tsv"
 fi
 
+# Budget table
+if ! python3 scripts/flat_budgets.py "$out" "$slice" "$top" $sessions; then
+  failed+=("budget table")
+fi
+
 if [ ${#failed[@]} -gt 0 ]; then
   echo "flat_timing: FAIL in ${failed[*]}" >&2
   exit 1
 fi
-echo "flat_timing: PASS in $sessions, clock report in $out/clock_report.tsv"
+echo "flat_timing: PASS in $sessions, clock report in $out/clock_report.tsv, budgets in $out/budgets.rst"

@@ -17,6 +17,12 @@ proc need {path} {
 
 proc ns {seconds} { expr {$seconds * 1e9} }
 
+# A figure with three decimals, or the placeholder where there is none
+proc fixed {value {none ""}} {
+  if {$value eq ""} { return $none }
+  return [format %.3f $value]
+}
+
 # Settings
 foreach name {FLAT_SLICE FLAT_TOP FLAT_MODE FLAT_SDC FLAT_CORNER FLAT_REPORT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { error "flat_timing: $name is not set" }
@@ -29,8 +35,9 @@ set corner_name [dict get $corner_names $corner]
 set kit [expr {[info exists ::env(FLAT_KIT)] ? $::env(FLAT_KIT) : "build/kit"}]
 set report_file $::env(FLAT_REPORT).rpt
 set clock_file $::env(FLAT_REPORT)_clock.tsv
+set budget_file $::env(FLAT_REPORT)_budgets.tsv
 file mkdir [file dirname $report_file]
-file delete -force $report_file $clock_file
+file delete -force $report_file $clock_file $budget_file
 
 # Liberty
 # The SRAM has only a typical view. It stands in at both corners, and the
@@ -243,6 +250,164 @@ if {[llength $everything]} {
   lappend clock_rows [list both all $count $low $mean $high $skew $status]
 }
 
+# Partition port budgets
+# The partition's constraints put each port's outside delay against the mean
+# clock arrival at its registers, so every instance is measured against its
+# own mean from the table above. The wire across the boundary counts to the
+# top both ways: an input is taken at its first pin inside the partition and
+# an output at its driver inside.
+proc inside_pins {slice pin direction} {
+  set found {}
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_hierarchical]} continue
+    set name [get_full_name $other]
+    if {[string first $slice/ $name] != 0} continue
+    if {[get_property $other direction] eq $direction} { lappend found $other }
+  }
+  $connected finish
+  return $found
+}
+
+# Latest (max) or earliest (min) arrival at a pin, or for an output the
+# earliest required time on the max side and the latest on the min side, in
+# ns after the launching edge. Unclocked arrivals are left out, and so are
+# required times of zero, which a pin keeps when it reaches no endpoint.
+proc boundary_time {pin side what} {
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) clk_src} [$path tag] -> clock mark]} continue
+      set time [expr {$what eq "arrival" ? [$path arrival] : [$path required]}]
+      if {$what eq "required" && $time == 0.0} continue
+      set edge [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+      set time [ns [expr {$time - $edge}]]
+      set later [expr {($side eq "max") == ($what eq "arrival")}]
+      if {$found eq "" || ($later ? $time > $found : $time < $found)} { set found $time }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# Required times at pins are only found on demand.
+sta::find_requireds
+set budget_rows {}
+set budget_table [expr {[info exists ::env(FLAT_BUDGETS)] ? $::env(FLAT_BUDGETS) : ""}]
+if {$budget_table eq "" || ![file isfile $budget_table]} {
+  miss "budgets: no partition budget table for mode $mode ('$budget_table')"
+  set budget_table ""
+}
+set budgets {}
+if {$budget_table ne ""} {
+  set handle [open $budget_table]
+  set header [split [gets $handle] \t]
+  while {[gets $handle line] >= 0} {
+    set values [split $line \t]
+    if {[llength $values] != [llength $header]} { error "flat_timing: line of $budget_table does not parse: $line" }
+    set row {}
+    foreach key $header value $values { dict set row $key $value }
+    if {[dict get $row mode] ne $mode} { error "flat_timing: $budget_table holds mode [dict get $row mode], not $mode" }
+    dict set budgets [dict get $row group] $row
+  }
+  close $handle
+  if {![dict size $budgets]} { miss "budgets: $budget_table holds no port group" }
+}
+
+foreach slice $slices {
+  if {![dict exists $sinks [list core_clk $slice]]} continue
+  set times [dict get $sinks [list core_clk $slice]]
+  set reference [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set slice_pins {}
+  foreach pin [get_pins -quiet $slice/*] {
+    set name [get_full_name $pin]
+    dict lappend slice_pins [regsub {\[[0-9]+\]$} [string range $name [string length $slice/] end] {}] $name
+  }
+
+  dict for {group budget} $budgets {
+    if {![dict exists $slice_pins $group]} {
+      miss "budgets: $slice has no $group pins"
+      continue
+    }
+    set direction [dict get $budget direction]
+    set pins [dict get $slice_pins $group]
+    set inside [concat {*}[lmap pin $pins { inside_pins $slice [get_pins $pin] $direction }]]
+    if {![llength $inside]} {
+      # A port that the partition leaves unread has no budget to keep.
+      foreach side $checks {
+        set kind [dict get {max setup min hold} $side]
+        set status untimed
+        if {[dict get $budget timed_$kind] eq "yes"} {
+          set status MISS
+          miss "budgets: $group of $slice has a $kind budget but reaches no $direction pin inside the partition"
+        }
+        lappend budget_rows [list $slice $group $direction $kind [dict get $budget budget_${side}_ns] $reference "" "" "" $status "" ""]
+      }
+      continue
+    }
+    set period [dict get $budget period_ns]
+
+    foreach side $checks {
+      set kind [dict get {max setup min hold} $side]
+      set budget_ns [dict get $budget budget_${side}_ns]
+
+      # Flat slack through the group
+      set ends [find_timing_paths -through [get_pins $pins] -path_delay $side -group_path_count 1]
+      if {![llength $ends]} {
+        if {[dict get $budget timed_$kind] eq "yes"} {
+          set status MISS
+          miss "budgets: $group of $slice has a $kind budget but no flat $kind path"
+        } else {
+          set status untimed
+        }
+        lappend budget_rows [list $slice $group $direction $kind $budget_ns $reference "" "" "" $status "" ""]
+        continue
+      }
+      set end [lindex $ends 0]
+      set slack [get_property $end slack]
+      set path "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
+
+      # Outside delay
+      # An input's outside delay is its arrival at the boundary after the
+      # mean. An output's is the equivalent output delay: what the top
+      # leaves of the period before the boundary's required time.
+      set outside ""
+      set worst_pin ""
+      foreach pin $inside {
+        if {$direction eq "input"} {
+          set time [boundary_time $pin $side arrival]
+          if {$time eq ""} continue
+          set value [expr {$time - $reference}]
+        } else {
+          set time [boundary_time $pin $side required]
+          if {$time eq ""} continue
+          if {$side eq "max"} {
+            set value [expr {$reference + $period - [dict get $budget setup_uncertainty_ns] - $time}]
+          } else {
+            set value [expr {$reference + [dict get $budget hold_uncertainty_ns] - $time}]
+          }
+        }
+        if {$outside eq "" || ($side eq "max" ? $value > $outside : $value < $outside)} {
+          set outside $value
+          set worst_pin [get_full_name $pin]
+        }
+      }
+      if {$outside eq ""} {
+        miss "budgets: $group of $slice has a flat $kind path but no clocked time at its boundary"
+        lappend budget_rows [list $slice $group $direction $kind $budget_ns $reference "" "" $slack MISS "" $path]
+        continue
+      }
+      set margin [expr {$side eq "max" ? $budget_ns - $outside : $outside - $budget_ns}]
+      set status [expr {$margin < 0 ? "over" : "within"}]
+      lappend budget_rows [list $slice $group $direction $kind $budget_ns $reference $outside $margin $slack $status $worst_pin $path]
+    }
+  }
+}
+
 # Report
 set report [open $report_file w]
 puts $report "Flat timing of lipari_clct, mode $mode, corner $corner_name"
@@ -277,6 +442,15 @@ puts $report ""
 puts $report [format "Targets: insertion at most %.1f ns to any sink, skew at most %.1f ns over all sinks of both clocks" \
   $insertion_target $skew_target]
 puts $report ""
+puts $report "Partition port budgets (ns, outside delay after the instance's mean register arrival)"
+puts $report [format "%-9s %-17s %-6s %-6s %7s %8s %8s %8s  %-7s %s" partition group dir check budget outside margin slack status "boundary pin"]
+foreach row $budget_rows {
+  lassign $row slice group direction kind budget_ns reference outside margin slack status pin
+  set numbers [lmap value [list $outside $margin $slack] { fixed $value - }]
+  puts $report [format "%-9s %-17s %-6s %-6s %7.3f %8s %8s %8s  %-7s %s" $slice $group [string range $direction 0 2] $kind \
+    $budget_ns {*}$numbers $status $pin]
+}
+puts $report ""
 close $report
 
 # Worst paths, full
@@ -302,6 +476,16 @@ puts $table [join {mode corner clock sinks count min_ns mean_ns max_ns skew_ns s
 foreach row $clock_rows {
   lassign $row clock group count low mean high skew status
   puts $table [join [list $mode $corner_name $clock $group $count {*}[lmap value [list $low $mean $high $skew] { format %.3f $value }] $status] \t]
+}
+close $table
+
+# Budget table
+set table [open $budget_file w]
+puts $table [join {mode corner partition group direction check budget_ns reference_ns outside_ns margin_ns flat_slack_ns status boundary_pin flat_path} \t]
+foreach row $budget_rows {
+  lassign $row slice group direction kind budget_ns reference outside margin slack status pin path
+  set numbers [lmap value [list $budget_ns $reference $outside $margin $slack] { fixed $value }]
+  puts $table [join [list $mode $corner_name $slice $group $direction $kind {*}$numbers $status $pin $path] \t]
 }
 close $table
 

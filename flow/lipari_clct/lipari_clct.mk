@@ -102,3 +102,5 @@ handoff: slice-abstract top-handoff
 	  $(TOP)/handoff/*.spef constraints/lipari_clct_func.sdc constraints/lipari_clct_shift.sdc \
 	  constraints/lipari_clct.sdc constraints/lipari_clct_scan.sdc build/handoff/lipari_clct/
 	scripts/handoff_check.sh build/handoff $(TOP)/handoff_readback
+	python3 scripts/pin_listing.py build/handoff/lipari_clct/lipari_clct.lef build/handoff/lipari_clct/final.v \
+	  build/handoff/clct_slice/clct_slice.lef build/handoff/clct_slice/final.v build/handoff/pins.rst
