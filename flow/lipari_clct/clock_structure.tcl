@@ -111,6 +111,9 @@ foreach inst [$block getInsts] {
   if {$count == 0} { error "clock: gate [$inst getName] gates nothing" }
   $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
   $inst setPlacementStatus PLACED
+  # Synthesis leaves the weakest gate, which drives its branch's tree
+  # slowly, so every gate takes the strongest drive.
+  $inst swapMaster [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 }
 
 # Sinks of each clock, by where they stand
@@ -173,26 +176,63 @@ foreach port {core_clk reg_clk} {
 }
 
 # Trunks
-# Each trunk driver stands at the west end of its band and drives one net
-# to the four column taps.
-proc trunk {name y input} {
-  global trunk_cell column_x core_x0
-  set spine_net [clock_net ${name}_spine]
-  clock_buffer clock_${name}_driver $trunk_cell [expr {$core_x0 + 20.0}] $y $input $spine_net
+# The root drives a spine buffer in the channel between the middle
+# partitions, through repeaters every 1,200 um at most, and the spine drives
+# one hub at the centre of band A and one at the centre of the south band.
+# From each hub the trunk is balanced: one buffer halfway to each pair of
+# columns, then the column taps, so that every tap sees the same stages and
+# wire. A partition's clock pin has a tap of its own beside the band A column
+# tap, so that all four partitions see the same small load. A single net from
+# the band's west end to the four taps gave the taps different arrivals
+# (top-route-5), and a chain of repeaters along each band made the
+# partitions' pins late (3.8 to 4.1 ns at the slow corner).
+set centre_x [expr {($column_x(1) + $column_x(2)) / 2}]
+set spine_y [expr {($band_a_y + $south_y) / 2}]
+lassign [bterm_xy core_clk] root_x root_y
+set root_x [expr {$core_x0 + 2.0}]
+set distance [expr {abs($centre_x - $root_x) + abs($spine_y - $root_y)}]
+set repeaters [expr {int(ceil($distance / 1200.0)) - 1}]
+set net $root_net(core_clk)
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set fraction [expr {double($index) / ($repeaters + 1)}]
+  set next [clock_net core_clk_repeat$index]
+  clock_buffer clock_core_clk_repeat$index $trunk_cell [expr {$root_x + $fraction * ($centre_x - $root_x)}] \
+    [expr {$root_y + $fraction * ($spine_y - $root_y)}] $net $next
+  set net $next
+}
+set spine_net [clock_net core_clk_spine]
+clock_buffer clock_core_clk_spine $trunk_cell $centre_x $spine_y $net $spine_net
+
+proc trunk {name y input with_slices} {
+  global trunk_cell column_x centre_x slice_leaf_net
+  set hub_net [clock_net ${name}_hub]
+  clock_buffer clock_${name}_hub $trunk_cell $centre_x $y $input $hub_net
   set taps {}
-  for {set column 0} {$column < 4} {incr column} {
-    set tap_net [clock_net ${name}_tap$column]
-    clock_buffer clock_${name}_tap$column $trunk_cell $column_x($column) $y $spine_net $tap_net
-    lappend taps $tap_net
+  foreach half {0 1} {
+    set first [expr {2 * $half}]
+    set second [expr {$first + 1}]
+    set half_net [clock_net ${name}_half$half]
+    clock_buffer clock_${name}_half$half $trunk_cell [expr {($column_x($first) + $column_x($second)) / 2}] $y \
+      $hub_net $half_net
+    foreach column [list $first $second] {
+      set tap_net [clock_net ${name}_tap$column]
+      clock_buffer clock_${name}_tap$column $trunk_cell $column_x($column) $y $half_net $tap_net
+      lappend taps $tap_net
+      if {$with_slices} {
+        set slice_leaf_net($column) [clock_net core_clk_leaf_slice$column]
+        clock_buffer clock_leaf_slice$column $trunk_cell [expr {$column_x($column) + 12.0}] $y \
+          $half_net $slice_leaf_net($column)
+      }
+    }
   }
   return $taps
 }
-set band_a_taps [trunk core_clk_a $band_a_y $root_net(core_clk)]
-set south_taps [trunk core_clk_s $south_y $root_net(core_clk)]
+set band_a_taps [trunk core_clk_a $band_a_y $spine_net 1]
+set south_taps [trunk core_clk_s $south_y $spine_net 0]
 
 # Leaves
 # Each group of sinks hangs on a leaf net of its own, whose driver stands by
-# its tap. A partition's clock pin is its own leaf, driven by the tap itself.
+# its tap. A partition's clock pin hangs on its own tap.
 set leaf_nets {}
 set south_gates {}
 dict for {group sinks} $groups {
@@ -211,14 +251,23 @@ dict for {group sinks} $groups {
     reg { set source_net $root_net(reg_clk) }
     default { set source_net [lindex $band_a_taps $column] }
   }
+  if {$kind eq "slice"} {
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $slice_leaf_net($column)
+    }
+    set leaf_of($group) $slice_leaf_net($column)
+    continue
+  }
   set driver [[lindex [$source_net getITerms] 0] getInst]
   foreach iterm [$source_net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
   lassign [$driver getLocation] x y
-  if {$kind in {topa topb topn west east}} {
-    # The top's own flops spread over a band or a margin: their leaf driver
-    # stands at their centre, so that the leaf tree stays local.
+  if {$kind in {topa topb topn west east} || [string match *gate* $group]} {
+    # The top's own flops spread over a band or a margin, and a clock gate
+    # stands at the centre of its flops: their leaf driver stands at their
+    # centre, so that the leaf tree stays local.
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $sinks {
@@ -261,13 +310,112 @@ foreach inst [$block getInsts] {
 }
 
 # Leaf trees
+# Sinks are split at the median of their longer side until each cluster has
+# at most 16 sinks within 80 um, and each cluster gets a buffer at its
+# centre. The cluster buffers are grouped again, at most 8 within 400 um,
+# until the leaf driver has at most 8 loads, so that every sink of a leaf
+# sees the same number of stages. The tree builder had clustered by the
+# buffers' load only and left 29 of 35 leaf nets unbuffered, some of them
+# 600 um long, which missed the clock-pin slew (top-signoff-1).
+proc split_points {points limit diameter} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $limit && $width + $height <= $diameter} {
+    return [list $points]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set middle [expr {[llength $sorted] / 2}]
+  return [concat [split_points [lrange $sorted 0 [expr {$middle - 1}]] $limit $diameter] \
+    [split_points [lrange $sorted $middle end] $limit $diameter]]
+}
+proc centre_of {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+set cluster_count 0
+proc leaf_tree {net} {
+  global cluster_count
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [concat [pin_xy $iterm] [list $iterm]]
+    }
+  }
+  if {[llength $points] <= 1} { return 0 }
+  set level 0
+  set limit 16
+  set diameter 80.0
+  set buffers 0
+  while {1} {
+    set clusters [split_points $points $limit $diameter]
+    if {[llength $clusters] == 1 && ($level > 0 || [llength $points] <= 4)} { break }
+    while {$level > 0 && [llength $clusters] == [llength $points]} {
+      set diameter [expr {2 * $diameter}]
+      set clusters [split_points $points $limit $diameter]
+    }
+    if {$level > 4} { error "clock: leaf [$net getName] needs more than five levels" }
+    set next {}
+    foreach cluster $clusters {
+      lassign [centre_of $cluster] x y
+      set cell [expr {[llength $cluster] > 8 || $level > 0 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
+      set cluster_net [clock_net clock_cluster_${cluster_count}_net]
+      set buffer [clock_buffer clock_cluster_$cluster_count $cell $x $y $net $cluster_net]
+      incr cluster_count
+      incr buffers
+      foreach point $cluster {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $cluster_net
+      }
+      lappend next [list $x $y [$buffer findITerm A]]
+    }
+    set points $next
+    if {[llength $points] <= 8} { break }
+    incr level
+    set limit 8
+    set diameter 400.0
+  }
+
+  # A clock gate drives its tree through a strong buffer beside it, since
+  # even the strongest gate gave slews of 0.7 to 1.5 ns on the stretcher
+  # banks' trees.
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver ne "NULL" && [string match *sdlclkp* [[$driver getMaster] getName]] && [llength $points] > 1} {
+    lassign [$driver getLocation] x y
+    set gate_net [clock_net clock_cluster_${cluster_count}_net]
+    clock_buffer clock_cluster_$cluster_count sky130_fd_sc_hd__clkbuf_16 [um $x] [um $y] $net $gate_net
+    incr cluster_count
+    incr buffers
+    foreach point $points {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $gate_net
+    }
+  }
+  return $buffers
+}
+set leaf_buffers 0
+foreach name $leaf_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "clock: leaf net $name not found" }
+  incr leaf_buffers [leaf_tree $net]
+}
+puts "clock: $leaf_buffers cluster buffers on [llength $leaf_nets] leaf nets"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# The names go as one plain string, since a Tcl list would brace the
-# escaped brackets in the gated nets' names and the tree builder would not
-# find them.
-clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf $leaf_cell \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -repair_clock_nets
 detailed_placement
 
 # Balance
