@@ -21,83 +21,96 @@ report_check_types -max_slew -max_capacitance -violators > $report.before.rpt
 puts [format "eco: before repair WNS %.3f ns, hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
-# Repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-
-# Markers left by the route
-# The first route's last markers sat in one spot of the ghost filter, where
-# no iteration moved them (slice-route-4), so the cells beside them move and
-# their nets are routed again.
-set drc_file build/clct_slice/reports/route.drc.rpt
-source flow/common/route_markers.tcl
-
-# Legalization
-# Unchanged cells are locked, so that only new and resized cells and the
-# cells beside a marker move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $marker_cells $name]} {
-    continue
+# Repair only when needed
+# A later router call does not keep the first call's routes on this dense
+# partition: the repair stage's route began again at 64,769 markers
+# (slice-eco-1). A routed partition that already meets its limits is kept
+# as it is.
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+set setup_wns [sta::worst_slack -max -corner slow]
+set hold_wns [sta::worst_slack -min -corner fast]
+set repair [expr {$slew_violations > 0 || $cap_violations > 0 || $setup_wns < 0 || $hold_wns < 0}]
+puts "eco: $slew_violations slew and $cap_violations capacitance violations, repair $repair"
+if {$repair} {
+  # Repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
 
-# Wires of every net at a new, resized or moved cell are routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  # Markers left by the route
+  # The first route's last markers sat in one spot of the ghost filter, where
+  # no iteration moved them (slice-route-4), so the cells beside them move and
+  # their nets are routed again.
+  set drc_file build/clct_slice/reports/route.drc.rpt
+  source flow/common/route_markers.tcl
+
+  # Legalization
+  # Unchanged cells are locked, so that only new and resized cells and the
+  # cells beside a marker move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $marker_cells $name]} {
+      continue
+    }
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-dict for {name unused} $marker_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco: marker net $name not found"
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  dict set touched $name $net
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  check_placement -verbose
+
+  # Wires of every net at a new, resized or moved cell are routed again.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
+  dict for {name unused} $marker_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: marker net $name not found"
+    }
+    dict set touched $name $net
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $report.congestion.rpt
+  global_connect
+  # The partition's first route kept 8 markers in one spot of the ghost filter
+  # from iteration 35 on (run slice-route-4), and its antenna rounds left
+  # 2,241 markers at about five minutes an iteration (run slice-route-5), so
+  # this route stops after iteration 8.
+  detailed_route -output_drc $report.drc.rpt -droute_end_iter 8 -verbose 1
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $report.congestion.rpt
-global_connect
-# The partition's first route kept 8 markers in one spot of the ghost filter
-# from iteration 35 on (run slice-route-4), and its antenna rounds left
-# 2,241 markers at about five minutes an iteration (run slice-route-5), so
-# this route stops after iteration 8.
-detailed_route -output_drc $report.drc.rpt -droute_end_iter 8 -verbose 1
 
 # Antennas
-# The route's own antenna round (106 diodes on 79 nets) started its route
-# again at 11,787 markers, at about five minutes an iteration (run
-# slice-route-5), so this stage reports the antenna ratios but repairs none.
+# A router call after an antenna round started its route again at 11,787
+# markers, at about five minutes an iteration (run slice-route-5), so this
+# stage reports the antenna ratios but repairs none.
 check_antennas -report_file $report.antenna.rpt
 global_connect
 write_db build/clct_slice/eco.odb

@@ -176,37 +176,32 @@ foreach port {core_clk reg_clk} {
 }
 
 # Trunks
-# The root drives a spine buffer in the channel between the middle
-# partitions, through repeaters every 1,200 um at most, and the spine drives
-# one hub at the centre of band A and one at the centre of the south band.
-# From each hub the trunk is balanced: one buffer halfway to each pair of
+# Each band's trunk starts at a driver in the west margin, runs along its
+# band through repeaters every 1,200 um at most to a hub at the band's
+# centre, and from there is balanced: one buffer halfway to each pair of
 # columns, then the column taps, so that every tap sees the same stages and
 # wire. A partition's clock pin has a tap of its own beside the band A column
 # tap, so that all four partitions see the same small load. A single net from
 # the band's west end to the four taps gave the taps different arrivals
-# (top-route-5), and a chain of repeaters along each band made the
-# partitions' pins late (3.8 to 4.1 ns at the slow corner).
+# (top-route-5). A spine in the channel between the middle partitions had to
+# cross a partition, where only met5 is free, and its global routes came out
+# three to four times as long as the distance (top-route-7).
 set centre_x [expr {($column_x(1) + $column_x(2)) / 2}]
-set spine_y [expr {($band_a_y + $south_y) / 2}]
-lassign [bterm_xy core_clk] root_x root_y
-set root_x [expr {$core_x0 + 2.0}]
-set distance [expr {abs($centre_x - $root_x) + abs($spine_y - $root_y)}]
-set repeaters [expr {int(ceil($distance / 1200.0)) - 1}]
-set net $root_net(core_clk)
-for {set index 1} {$index <= $repeaters} {incr index} {
-  set fraction [expr {double($index) / ($repeaters + 1)}]
-  set next [clock_net core_clk_repeat$index]
-  clock_buffer clock_core_clk_repeat$index $trunk_cell [expr {$root_x + $fraction * ($centre_x - $root_x)}] \
-    [expr {$root_y + $fraction * ($spine_y - $root_y)}] $net $next
-  set net $next
-}
-set spine_net [clock_net core_clk_spine]
-clock_buffer clock_core_clk_spine $trunk_cell $centre_x $spine_y $net $spine_net
 
 proc trunk {name y input with_slices} {
-  global trunk_cell column_x centre_x slice_leaf_net
+  global trunk_cell column_x centre_x core_x0 slice_leaf_net
+  set start [expr {$core_x0 + 20.0}]
+  set net [clock_net ${name}_west]
+  clock_buffer clock_${name}_driver $trunk_cell $start $y $input $net
+  set repeaters [expr {int(ceil(($centre_x - $start) / 1200.0)) - 1}]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set next [clock_net ${name}_repeat$index]
+    clock_buffer clock_${name}_repeat$index $trunk_cell \
+      [expr {$start + $index * ($centre_x - $start) / ($repeaters + 1)}] $y $net $next
+    set net $next
+  }
   set hub_net [clock_net ${name}_hub]
-  clock_buffer clock_${name}_hub $trunk_cell $centre_x $y $input $hub_net
+  clock_buffer clock_${name}_hub $trunk_cell $centre_x $y $net $hub_net
   set taps {}
   foreach half {0 1} {
     set first [expr {2 * $half}]
@@ -227,8 +222,8 @@ proc trunk {name y input with_slices} {
   }
   return $taps
 }
-set band_a_taps [trunk core_clk_a $band_a_y $spine_net 1]
-set south_taps [trunk core_clk_s $south_y $spine_net 0]
+set band_a_taps [trunk core_clk_a $band_a_y $root_net(core_clk) 1]
+set south_taps [trunk core_clk_s $south_y $root_net(core_clk) 0]
 
 # Leaves
 # Each group of sinks hangs on a leaf net of its own, whose driver stands by

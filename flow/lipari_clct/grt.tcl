@@ -36,11 +36,18 @@ foreach net [[ord::get_db_block] getNets] {
 puts "route: non-default rule taken off $ndr_nets nets"
 
 # Global route
+# With the port buffers and the new clock tree, 205 edges stayed over
+# capacity after 100 congestion iterations, all in one spot of the south
+# band at x 3,443 um on met3 (top-route-7), and the second route after repair
+# ran for over two hours without ending (top-route-6). Both routes stop
+# after 30 iterations and leave such spots to the detailed router.
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $report.congestion.rpt -verbose
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report.congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "route: after global route WNS %.3f ns, hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+  -format full_clock_expanded > $report.first_setup.rpt
 
 # Repair on global-route parasitics
 # Repair inside global_route -start_incremental stopped twice with GRT-0229
@@ -52,12 +59,13 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.02
 detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $report.congestion_repair.rpt
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report.congestion_repair.rpt
 
 # Antennas
 # Long nets get diodes before detailed routing, with a margin on the ratio,
 # so that the router's detours do not push them back over.
-repair_antennas -iterations 5 -ratio_margin 30
+# The route after the diodes may meet the same congested spot as above.
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
