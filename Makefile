@@ -77,7 +77,7 @@ slice-grt: slice-cts
 
 slice-route: slice-grt
 	$(STAGE) $(SLICE)/route.hash $(SLICE)/grt.hash flow/clct_slice/route.tcl -- \
-	  $(call run_stage,flow/clct_slice/route.tcl,$(SLICE)/route.log,10800)
+	  $(call run_stage,flow/clct_slice/route.tcl,$(SLICE)/route.log,18000)
 
 slice-eco: slice-route
 	$(STAGE) $(SLICE)/eco.hash $(SLICE)/route.hash flow/common/extract.tcl flow/common/route_markers.tcl \

@@ -119,3 +119,55 @@ A second reading of the plan found three more cases. Each is given with what the
      - Port budgets count from the mean clock arrival at the registers, not from the port, so the tree's insertion does not appear in the hold requirement. Only a capture flop's offset from the mean does, which the clock plan keeps to about 0.1 ns, so the hold need is about one small buffer per pin. Falling-edge capture was not needed.
      - hold slack at ``hits_i`` at the fast corner and hold-buffer area after the clock tree is built
      - after the tree the top has no hold miss at the fast corner on placement parasitics (+0.024 ns worst, ``top-cts-3``); on the routed top's extracted parasitics no ``hits_i`` path misses hold, and the only hold miss is ``s_axi_arvalid`` (-0.035 ns at the fast corner, ``top-signoff-1``), with 2.12% hold buffers
+
+Findings from the first full pass
+=================================
+
+Reading the first full pass (RTL frozen at 5b40f1c) gave six more findings. Each is covered by a run recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 22 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - The partition's detailed route began at 47,482 markers, mostly met1 shorts at cell pins, and took 36 iterations and over four hours, and every later router call began again from thousands of markers. The global route had put 72,393 of its demand on met1 and left met3 and met4 half empty.
+     - high
+     - The global route holds met1 to half its tracks and offers met3 and met4 whole (0.5, 0.2, 0.0, 0.0), diodes go in before the detailed route with a 50% margin, the router is called once, and the repair stage leaves a partition that meets its limits as it is.
+     - layer probes and the partition's route (``slice-route-6``)
+     - FIGURE_F1
+   * - F2
+     - The top's clock missed skew (1.312 ns), insertion (6.322 ns) and clock-pin slew (271.7 ps): single-net trunks, 29 of 35 leaf nets without leaf buffers, groups matched by delay-buffer chains.
+     - high
+     - Balanced trunks along each band (hub, halves, taps), a tap of its own for each partition pin, leaf trees built by median splits with a buffer per cluster, gates at the strongest drive with a strong buffer after them.
+     - clock groups at the tree stage and the flat clock report (``top-route-7``)
+     - FIGURE_F2
+   * - F3
+     - Flat setup missed by 0.875 ns on the configuration paths: synthesis had merged the four copies of the configuration registers, 2 mm from the far partition. Hold missed by 0.035 ns at ``s_axi_arvalid``.
+     - high
+     - The copies are kept by a synthesis attribute and placed beside each partition's pins; every port has a buffer.
+     - routed flat timing (``top-route-7``)
+     - FIGURE_F3
+   * - F4
+     - The top's repair after routing rerouted ``u_slice3/hits_i[78]`` from 517 to 2,965 um (4.31 ns slew), and the top had 209 slew and 11 capacitance misses.
+     - medium
+     - FIX_F4
+     - the top's electrical check after repair (``top-route-7``)
+     - FIGURE_F4
+   * - F5
+     - The top's second global route ran for over two hours without a log line (``top-route-6``).
+     - medium
+     - Both global routes stop after 30 congestion iterations and leave the last spot to the detailed router, and every stage has a time limit that stops it with a message.
+     - the top's global route stage (``top-route-7``)
+     - FIGURE_F5
+   * - F6
+     - The README's partition timing came from a route stopped at 19,413 markers, and its size rows gave the ceilings rather than the sign-off bar.
+     - low
+     - The README names the run of every figure, states the bar (1.5 times the ceilings: 48,000 and 42,000 cells) and the top's synthesized count (41,611 at the synthesis of ``top-route-7``, 389 under its bar).
+     - README
+     - closed

@@ -14,33 +14,13 @@ set report build/clct_slice/reports/route
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Detailed route
-# One call to the router's own end. The stage's time limit stops a route
-# that does not converge.
+# One call to the router's own end. Any later router call on this partition
+# starts again from thousands of markers (11,787 after the antenna round of
+# slice-route-5, 64,769 in the repair stage of slice-eco-1), so there is no
+# antenna round: the diodes go in before this route, and nets that its
+# detours push over the ratio are reported.
 detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 1 -verbose 1
-set markers [detailed_route_num_drvs]
+puts "route: [detailed_route_num_drvs] markers after the router's last iteration"
+check_antennas -report_file $report.antenna.rpt
 global_connect
-write_db build/clct_slice/routed_first.odb
-
-# Antennas after routing
-# Nets that the router's detours pushed over the ratio get diodes and are
-# routed once more. A later router call does not keep the first call's
-# routes: in slice-route-5 it began again from 11,787 markers. So the round's
-# result is kept only when it has no more markers than the first call.
-set violators [check_antennas -report_file $report.antenna.rpt]
-puts "route: $markers markers, $violators nets over the antenna ratio after the first call"
-if {$violators > 0} {
-  repair_antennas
-  detailed_route -output_drc $report.antenna_drc.rpt -droute_end_iter 20 -verbose 1
-  set round_markers [detailed_route_num_drvs]
-  set round_violators [check_antennas -report_file $report.antenna_round.rpt]
-  puts "route: antenna round, $round_markers markers, $round_violators nets over the ratio"
-  if {$round_markers <= $markers} {
-    global_connect
-    write_db build/clct_slice/routed.odb
-  } else {
-    puts "route: the antenna round is dropped"
-    file copy -force build/clct_slice/routed_first.odb build/clct_slice/routed.odb
-  }
-} else {
-  file copy -force build/clct_slice/routed_first.odb build/clct_slice/routed.odb
-}
+write_db build/clct_slice/routed.odb
