@@ -105,6 +105,27 @@ if {$repair} {
   # 2,241 markers at about five minutes an iteration (run slice-route-5), so
   # this route stops after iteration 8.
   detailed_route -output_drc $report.drc.rpt -droute_end_iter 8 -verbose 1
+
+  # A repair whose route leaves more markers than the partition's route is
+  # dropped, and the routed partition is kept with its misses.
+  set eco_markers [detailed_route_num_drvs]
+  set route_report build/clct_slice/reports/route.drc.rpt
+  if {![file exists $route_report]} {
+    error "eco: no marker report $route_report from the route"
+  }
+  set route_markers 0
+  set handle [open $route_report]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} { incr route_markers }
+  }
+  close $handle
+  if {$eco_markers > $route_markers} {
+    puts "eco: the repair's route left $eco_markers markers against the route's $route_markers, so the routed partition is kept"
+    file copy -force build/clct_slice/routed.odb build/clct_slice/eco.odb
+    file copy -force $report.route.spef $report.spef
+    file copy -force $report.before.rpt $report.after.rpt
+    exit
+  }
 }
 
 # Antennas

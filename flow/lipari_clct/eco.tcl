@@ -26,9 +26,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 
 # Fanout buffers
-# Repair before routing took the delay cell clkdlybuf4s15_1 for 26 fanout
+# The repair above took the delay cell clkdlybuf4s15_1 for 26 fanout
 # buffers, and one of them drove 0.302 pF with a slew of 4.46 ns on the
 # enable of a hit capture clock gate, which setup repair does not treat as
 # an endpoint (-0.550 ns in top-route-7). They become real buffers here.
@@ -41,7 +42,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $swapped delay cells used as fanout buffers swapped for buf_8"
 
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05
 
