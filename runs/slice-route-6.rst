@@ -79,8 +79,59 @@ The route
 =========
 
 The flow now routes globally with 0.5, 0.2, 0.0 and 0.0, puts diodes in
-with a margin of 50% on the antenna ratio (2,703 diodes and 268 jumpers,
+with a margin of 50% on the antenna ratio (2,705 diodes and 268 jumpers,
 against 1,192 diodes at 30%), and calls the detailed router once, to its
 own end. An antenna round after it is kept only if it leaves no more
 markers than the first call, since any later router call starts again from
 thousands of markers on this partition.
+
+.. list-table:: Router markers by iteration, eight threads
+   :header-rows: 1
+
+   * - iteration
+     - slice-route-4
+     - slice-route-6
+   * - 0 / 1 / 2
+     - 47,482 / 42,791 / 40,362
+     - 40,702 / 30,231 / 29,680
+   * - 3 / 4 / 5
+     - 19,413 / 11,035 / 7,522
+     - 16,079 / 8,969 / 4,999
+   * - 6 / 7 / 8
+     - 5,705 / 4,418 / 3,396
+     - 4,032 / 3,049 / 2,309
+   * - 9 / 10 / 11
+     - 2,852 / 1,130 / 732
+     - 1,013 / 725 / 568
+   * - 12 / 13 / 14 / 15
+     - 522 / 367 / 329 / 286
+     - 533 / 469 / 433 / (running)
+
+The diodes cost part of the probe's gain (40,702 at iteration 0 against the
+probe's 32,930 without them), and the route ran about two iterations ahead
+of slice-route-4 up to iteration 11. From iteration 12 on it fell behind:
+each iteration took 11 to 29 minutes, most of it on one thread while the
+other seven waited for the last worker, and the markers stopped falling
+quickly. At iteration 15 all 433 markers lay in one region (x 300 to
+650 um, y 250 to 550 um), 85% of them met1 shorts and spacing, and their
+nets belong to the ghost filter (315), the best-two sort (284) and its
+survivors (56). The placed database has its densest pin bins there: the
+ghost filter's 20 um bins hold a median of 270 cell pins against 211 over
+the partition, and the densest bin (421) is one of them.
+
+The route stage's time limit had been set at three hours, and the router
+would have been stopped before its end, so that limit's ``timeout`` was
+ended by hand at 1 h 55 min and the router left to run on. The limit is now
+five hours. The router was still running at the end of the session (its log
+is buffered, and the per-iteration reports ``route.drc.rpt-N.rpt`` show its
+progress), so there is no routed database from this run, no repair stage,
+no new partition views and no second partition sign-off. The top of
+top-route-7 stands on the views of slice-route-3.
+
+A placement probe with one site of padding on the ghost filter's 9,012
+cells (density 0.60) gave 1.4% more wire, lowered the densest bin from 421
+to 372 pins but left the ghost filter's median at 277, and routed globally
+without overflow (2.147 m). Whether it shortens the route's tail was not
+tried. The next partition route should act on that region before routing:
+spread the ghost filter and the best-two sort, and judge the result by
+the markers in that region at iterations 10 to 15.

@@ -84,3 +84,53 @@ does the antenna repair, which leaves it to the detailed router.
    * - trunks along the bands
      - +0.410 ns, -0.276 ns
      - +0.355 ns, -0.167 ns
+
+Detailed route and repair
+=========================
+
+The detailed route took 40 minutes at eight threads: its first call ended at
+2 markers after 36 iterations (50,908 at iteration 0), and two antenna
+rounds (276, then 56 nets) left 13 antenna nets and 7 markers.
+
+The repair stage (extraction at the maximum RC rules in a session of its
+own) found setup at -1.123 ns and hold at -0.140 ns. The worst setup path
+was ``ro_data_o[5]``: one wire buffer of the electrical repair before
+routing drove 0.825 pF and took 3.78 ns. A first repair left -0.550 ns at
+the enable of a hit capture clock gate, through a fanout buffer for which
+the electrical repair had taken the delay cell ``clkdlybuf4s15_1`` (0.302 pF
+at 4.46 ns slew); setup repair does not treat a gating check as an endpoint.
+The stage now swaps such fanout buffers for ``buf_8`` (26 of them). After
+repair (85 cells resized, 47 buffers, 105 hold buffers, 621 nets routed
+again, two antenna rounds of 36 and 4 nets):
+
+.. list-table:: Repair after routing, on the partition views of slice-route-3
+   :header-rows: 1
+
+   * - figure
+     - before repair
+     - after repair
+   * - setup WNS (slow corner, maximum RC)
+     - -1.123 ns
+     - +0.183 ns
+   * - hold WNS (fast corner, maximum RC)
+     - -0.140 ns
+     - +0.050 ns
+   * - pins over the slew limit
+     - 415
+     - 296
+   * - pins over the capacitance limit
+     - 7
+     - 14
+
+The slew misses after repair are long routed wires between repair buffers
+(up to 4.75 ns at the scan inputs of stretcher flops, 3.5 ns in
+``u_axi_regs``). Their cause, routes that leave the placement's estimate
+far behind, was not worked out in this run.
+
+On the extracted parasitics the clock trunks are much slower than the
+tree stage's estimate: the band A hub, halves and column taps took 0.73 to
+0.78 ns each at the slow corner, against about 0.5 ns estimated, and the
+leaf driver of ``topa1`` (``clkbuf_8``) drove 0.400 pF at 0.96 ns. The
+registers of the top sat at about 6.5 ns at the slow corner, so insertion
+misses its 6.0 ns again; the trunk and leaf drivers need more drive or
+shorter wire.

@@ -36,7 +36,8 @@ foreach inst [$block getInsts] {
     incr hold_count
     dict incr hold_masters [regsub {^sky130_fd_sc_hd__} $master_name {}]
   }
-  if {[regexp {^clkbuf_} $name] && [regexp {__clkbuf_} $master_name]} { incr tree_buffers }
+  # The tree builder names its buffers clkbuf_*, the top's own clock structure clock_*.
+  if {[regexp {^(clkbuf|clock)_} $name] && [regexp {__clkbuf_} $master_name]} { incr tree_buffers }
 }
 
 # Hold repair follows the clock tree, so a database without one has had no
