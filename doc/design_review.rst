@@ -140,34 +140,34 @@ Reading the first full pass (RTL frozen at 5b40f1c) gave six more findings. Each
      - high
      - The global route holds met1 to half its tracks and offers met3 and met4 whole (0.5, 0.2, 0.0, 0.0), diodes go in before the detailed route with a 50% margin, the router is called once, and the repair stage leaves a partition that meets its limits as it is.
      - layer probes and the partition's route (``slice-route-6``)
-     - FIGURE_F1
+     - open: the router's markers fell by a fifth to a half over iterations 0 to 11 (40,702 at iteration 0 against 47,482), but iterations 12 to 15 took 11 to 29 minutes each on one thread and left 433 markers in the ghost filter and best-two region; the route had not ended (``slice-route-6``)
    * - F2
      - The top's clock missed skew (1.312 ns), insertion (6.322 ns) and clock-pin slew (271.7 ps): single-net trunks, 29 of 35 leaf nets without leaf buffers, groups matched by delay-buffer chains.
      - high
      - Balanced trunks along each band (hub, halves, taps), a tap of its own for each partition pin, leaf trees built by median splits with a buffer per cluster, gates at the strongest drive with a strong buffer after them.
      - clock groups at the tree stage and the flat clock report (``top-route-7``)
-     - FIGURE_F2
+     - open: clock-pin slew passes and the four partitions' registers sit within 0.02 ns of each other (5.47 to 5.69 ns), but on extracted parasitics the trunks are slower than the tree stage's estimate, and the top's own registers reach 6.687 ns, 1.554 ns of skew over all sinks (``top-signoff-2``, ``flat-timing-2``)
    * - F3
      - Flat setup missed by 0.875 ns on the configuration paths: synthesis had merged the four copies of the configuration registers, 2 mm from the far partition. Hold missed by 0.035 ns at ``s_axi_arvalid``.
      - high
      - The copies are kept by a synthesis attribute and placed beside each partition's pins; every port has a buffer.
      - routed flat timing (``top-route-7``)
-     - FIGURE_F3
+     - closed for the configuration paths (+2.3 ns flat, ``flat-timing-2``) and at the top (setup +0.169 ns, hold +0.015 ns, ``top-signoff-2``); open flat: -0.253 ns at the ``ro_data_o`` outputs and -0.157 ns hold at the ``hits_i`` capture registers
    * - F4
      - The top's repair after routing rerouted ``u_slice3/hits_i[78]`` from 517 to 2,965 um (4.31 ns slew), and the top had 209 slew and 11 capacitance misses.
      - medium
-     - FIX_F4
+     - The repair stage swaps delay cells that electrical repair had taken as fanout buffers for real buffers. The long routed wires between repair buffers have no fix yet.
      - the top's electrical check after repair (``top-route-7``)
-     - FIGURE_F4
+     - open: 296 slew and 14 capacitance misses after repair, worst 4.769 ns at a stretcher scan input (``top-signoff-2``)
    * - F5
      - The top's second global route ran for over two hours without a log line (``top-route-6``).
      - medium
      - Both global routes stop after 30 congestion iterations and leave the last spot to the detailed router, and every stage has a time limit that stops it with a message.
      - the top's global route stage (``top-route-7``)
-     - FIGURE_F5
+     - closed: both global routes ended, in 12.5 minutes for the whole stage, with 245 overflow edges left to the detailed router, which routed to 7 markers (``top-route-7``)
    * - F6
      - The README's partition timing came from a route stopped at 19,413 markers, and its size rows gave the ceilings rather than the sign-off bar.
      - low
-     - The README names the run of every figure, states the bar (1.5 times the ceilings: 48,000 and 42,000 cells) and the top's synthesized count (41,611 at the synthesis of ``top-route-7``, 389 under its bar).
+     - The README names the run of every figure, states the bar (1.5 times the ceilings: 48,000 and 42,000 cells) and the top's synthesized count (41,599 as the size check counts them at ``top-signoff-2``, 401 under its bar).
      - README
      - closed
