@@ -57,3 +57,4 @@ top-signoff-2,2026-12-25,lipari_clct,sign-off,0.169,,0.015,,,448640,41599,"SIGNO
 flat-timing-2,2026-12-25,both,flat timing,-0.253,-0.622,-0.157,,,,,"insertion 6.687 ns at the top's own registers, skew 1.554 ns over all sinks; partitions 5.47 to 5.69 ns"
 scan-shift-4,2026-12-25,lipari_clct,scan shift,,,,,,,,"make test-scan-top on the final netlist of top-route-7 with the partition netlist of slice-route-3: 12 chains pass"
 ci-9,2026-12-25,both,CI dry run,,,,,,,,".ci/run on a clean clone of 2d43ffd with an empty HOME: passed in 18 min 10 s"
+handoff-2,2026-12-25,both,hand-off views,,,,,,,,"make handoff on top-route-7 (partition views and GDS of slice-route-3): views of both levels under build/handoff, every view read back by KLayout and OpenSTA (handoff_check PASS), pin listing of 691 top and 356 partition pins"

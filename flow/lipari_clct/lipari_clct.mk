@@ -96,8 +96,8 @@ top-handoff: top-final
 handoff: slice-abstract top-handoff
 	rm -rf build/handoff
 	mkdir -p build/handoff/clct_slice build/handoff/lipari_clct
-	cp $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/abstract/clct_slice.lef $(SLICE)/abstract/*.lib \
-	  $(SLICE)/abstract/*.spef constraints/clct_slice*.sdc build/handoff/clct_slice/
+	cp $(SLICE)/final.gds $(SLICE)/final.v $(SLICE_VIEWS_DIR)/clct_slice.lef $(SLICE_VIEWS_DIR)/*.lib \
+	  $(SLICE_VIEWS_DIR)/*.spef constraints/clct_slice*.sdc build/handoff/clct_slice/
 	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/handoff/lipari_clct.lef $(TOP)/handoff/*.lib \
 	  $(TOP)/handoff/*.spef constraints/lipari_clct_func.sdc constraints/lipari_clct_shift.sdc \
 	  constraints/lipari_clct.sdc constraints/lipari_clct_scan.sdc build/handoff/lipari_clct/
