@@ -4,7 +4,7 @@ Lipari-CLCT integration notes
 
 Lipari-CLCT is delivered to the chip as one hard block, ``lipari_clct``. It holds four instances of the hardened partition ``clct_slice`` and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, all placed and routed inside it, so the chip sees a single macro with its own power grid and clock trees. Its long south edge faces the link deserializers and the pad ring, and carries every wide interface in the link block's order. Clocks, resets, AXI4-Lite and scan enter on the west edge. The supply enters from the chip's ring at the ends of the block's met5 straps on the west and east edges.
 
-These notes give what the chip team needs to place, power, clock and time the block. Functions, registers and the link format are specified in the Lipari-CLCT specification and the Lipari-CLCT interface document. Every figure below names the run that produced it, and the runs are recorded in ``runs/``. The views described here are those of run ``handoff-1`` (``make handoff``), made from the routed top of run ``top-route-5`` on the partition of run ``slice-route-3``. The block is not signed off yet: its sign-off run ``top-signoff-1`` ended with SIGNOFF FAIL, and the README lists what is still open.
+These notes give what the chip team needs to place, power, clock and time the block. Functions, registers and the link format are specified in the Lipari-CLCT specification and the Lipari-CLCT interface document. Every figure below names the run that produced it, and the runs are recorded in ``runs/``. The views are made by ``make handoff``. The latest, run ``handoff-2``, come from the routed top of run ``top-route-7`` on the partition of run ``slice-route-3``; the outline and pin tables below were read from the LEF of the earlier run ``handoff-1`` (top-route-5), whose floorplan and pins top-route-7 keeps (``make check-pin-order`` and the floorplan check pass on it). The block is not signed off yet: its latest sign-off run ``top-signoff-2`` ended with SIGNOFF FAIL, and the README lists what is still open.
 
 Views
 =====
@@ -121,21 +121,21 @@ The block has one supply, ``VDD`` at 1.8 V nominal, and its ground ``VSS``. Its 
      - limit
      - run
    * - drop in the top's grid, ``VDD``
-     - 0.917% (16.5 mV), worst at ``u_slice2``
+     - 0.93% (16.7 mV)
      - 2%
-     - ``top-signoff-1``
+     - ``top-signoff-2``
    * - drop in the top's grid, ``VSS``
-     - 0.921% (16.6 mV), worst at ``u_slice2``
+     - 0.92% (16.6 mV)
      - 2%
-     - ``top-signoff-1``
+     - ``top-signoff-2``
    * - drop inside a partition, ``VDD``, ``VSS``
      - 0.017%, 0.015%
      - 1%
      - ``slice-signoff-1``
    * - power on the sustained workload, typical corner
-     - 236.7 mW (about 132 mA at 1.8 V), estimate
+     - 235.3 mW (about 131 mA at 1.8 V), estimate
      -
-     - ``top-signoff-1``
+     - ``top-signoff-2``
    * - of which each partition
      - 31.55 mW from its own workload run
      -
@@ -163,30 +163,30 @@ Each clock has its own tree inside the block, from a root buffer at its west pin
      - fast
      - run
    * - ``core_clk``, mean arrival at the top's own registers (the budgets' reference)
-     - 5.747
-     - 3.160
-     - 2.047
-     - ``top-signoff-1``
+     - 6.141
+     -
+     - 2.214
+     - ``flat-timing-2``
    * - ``reg_clk``, mean arrival
-     - 5.584
-     - 3.039
-     - 1.983
-     - ``top-signoff-1``
-   * - spread of the port registers about the mean, ``core_clk`` and ``reg_clk``
-     - 0.349, 0.324
-     - 0.204, 0.197
-     - 0.113, 0.125
-     - ``top-signoff-1``
-   * - insertion over all sinks of both clocks, flat across both levels (the lowest at an SRAM clock pin, an estimate)
-     - 5.010 to 6.322
+     - 5.340
      -
-     - 1.819 to 2.247
-     - ``flat-timing-1``
+     - 1.871
+     - ``flat-timing-2``
+   * - largest offset of a ``core_clk`` port register from the mean
+     - 0.505 (limit 0.5)
+     -
+     -
+     - ``top-signoff-2``
+   * - insertion over all sinks of both clocks, flat across both levels (SRAM clock pins are estimates)
+     - 5.133 to 6.687
+     -
+     - 1.792 to 2.397
+     - ``flat-timing-2``
    * - skew over all sinks of both clocks, flat (estimate, as above)
-     - 1.312
+     - 1.554
      -
-     - 0.428
-     - ``flat-timing-1``
+     - 0.605
+     - ``flat-timing-2``
 
 The flat figures miss the specification's 6.0 ns of insertion and 0.7 ns of skew at the slow corner, at the top's own registers. The README carries their status.
 
@@ -220,7 +220,7 @@ Scan
 
 The block is full scan with twelve chains, each within one clock domain, so no lockup latches are needed. ``scan_en`` high selects shift, and ``test_mode`` high bypasses the reset synchronizers so that the tester controls the resets. Both are held low in functional operation, and the constraints of each mode hold them constant, so they carry no timing budget. Shift runs at 20 MHz on both clocks.
 
-.. list-table:: Chains (netlist of run ``top-route-5``, shifted intact by run ``scan-shift-3``)
+.. list-table:: Chains (netlist of run ``top-route-7``, shifted intact by run ``scan-shift-4``)
    :header-rows: 1
 
    * - chains
@@ -232,7 +232,7 @@ The block is full scan with twelve chains, each within one clock domain, so no l
      - ``core_clk``
      - the partitions, chains ``2i`` and ``2i+1`` in ``u_slice<i>``
    * - 8 to 10
-     - 2,072 to 2,073
+     - 2,079 to 2,080
      - ``core_clk``
      - the top's own flops
    * - 11
@@ -313,18 +313,15 @@ Status of the views
      - value
      - run
    * - worst setup, slow corner
-     - -0.316 ns, ``slice_tmpl_en_q[15]`` to ``u_slice3/cfg_tmpl_en_i[3]`` (8 endpoints)
-     - ``top-signoff-1``
-   * - worst hold, typical and fast corners
-     - -0.040 ns and -0.035 ns, ``s_axi_arvalid`` to ``u_axi_regs/s_axi_arready``
-     - ``top-signoff-1``
-   * - worst output setup and hold at the pins, slow corner
-     - 2.574 ns, 0.741 ns
-     - ``top-signoff-1``
+     - +0.169 ns
+     - ``top-signoff-2``
+   * - worst hold, all corners
+     - +0.015 ns
+     - ``top-signoff-2``
    * - flat across both levels, worst setup and hold
-     - -0.875 ns (slow), -0.035 ns (fast)
-     - ``flat-timing-1``
+     - -0.253 ns at ``ro_data_o`` (slow), -0.157 ns (slow) and -0.057 ns (fast) at the ``hits_i`` capture registers
+     - ``flat-timing-2``
 
-The hold miss at ``s_axi_arvalid`` lies at a port, so it also depends on the chip's path to that pin. The per-partition budgets against flat timing are written by ``make flat-timing`` to ``build/flat/budgets.rst``.
+The flat misses lie at ports, so they also depend on the chip's paths to those pins. The per-partition budgets against flat timing are written by ``make flat-timing`` to ``build/flat/budgets.rst``.
 
 Not covered here: the SDC files were not read back by the hand-off check, and no chip-level timing of the block with a link block or pad ring has been run.
