@@ -91,25 +91,26 @@ thousands of markers on this partition.
    * - iteration
      - slice-route-4
      - slice-route-6
-   * - 0 / 1 / 2
-     - 47,482 / 42,791 / 40,362
-     - 40,702 / 30,231 / 29,680
-   * - 3 / 4 / 5
-     - 19,413 / 11,035 / 7,522
-     - 16,079 / 8,969 / 4,999
-   * - 6 / 7 / 8
-     - 5,705 / 4,418 / 3,396
-     - 4,032 / 3,049 / 2,309
-   * - 9 / 10 / 11
-     - 2,852 / 1,130 / 732
-     - 1,013 / 725 / 568
+   * - 0 / 1 / 2 / 3
+     - 47,482 / 42,791 / 40,362 / 19,413
+     - 40,702 / 30,231 / 29,680 / 16,079
+   * - 4 / 5 / 6 / 7
+     - 11,035 / 7,522 / 5,705 / 4,418
+     - 8,969 / 6,205 / 4,999 / 4,032
+   * - 8 / 9 / 10 / 11
+     - 3,396 / 2,852 / 1,130 / 732
+     - 3,049 / 2,309 / 1,013 / 725
    * - 12 / 13 / 14 / 15
      - 522 / 367 / 329 / 286
-     - 533 / 469 / 433 / (running)
+     - 568 / 533 / 469 / 433
+   * - 16 / 17 / 18 / 19
+     - 274 / 410 / 166 / 149
+     - 354 / 841 / 346 / 206
 
 The diodes cost part of the probe's gain (40,702 at iteration 0 against the
-probe's 32,930 without them), and the route ran about two iterations ahead
-of slice-route-4 up to iteration 11. From iteration 12 on it fell behind:
+probe's 32,930 without them), and the route kept 10% to 29% fewer markers
+than slice-route-4 up to iteration 10 and drew level at iteration 11. From
+iteration 12 on it fell behind:
 each iteration took 11 to 29 minutes, most of it on one thread while the
 other seven waited for the last worker, and the markers stopped falling
 quickly. At iteration 15 all 433 markers lay in one region (x 300 to
