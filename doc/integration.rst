@@ -324,4 +324,4 @@ Status of the views
 
 The flat misses lie at ports, so they also depend on the chip's paths to those pins. The per-partition budgets against flat timing are written by ``make flat-timing`` to ``build/flat/budgets.rst``.
 
-Not covered here: the SDC files were not read back by the hand-off check, and no chip-level timing of the block with a link block or pad ring has been run.
+Not covered here: the SDC files were not read back by the hand-off check, and no chip-level timing of the block with a link block or pad ring has been run. The budget table measures an input at the first pin inside the partition (often the partition's own hold buffer) and against each instance's mean register arrival, so its margins lean slightly against the top. The partition's scan pins are closed to 6.0 ns while the top gives the tester 10.0 ns, which shows as budget cells over in shift mode with over 34 ns of flat slack. The pin listing takes the partition's pin sides from a table in its script, not from the floorplan script.
