@@ -76,3 +76,32 @@ parasitics, or corrected in the repair stage, and the leaf drivers need more
 drive. The hold misses at the ``hits_i`` capture registers follow from the
 same lateness of the top's registers against the mean arrival that the
 port budgets count from.
+
+A check after the run on the global route's database of top-route-7
+(OpenSTA at the slow corner, ``arrival_max_rise`` at the CLK pins of the
+top's 5,661 scan flops and at the partitions' clock pins, plus the
+partitions' own 2.157 ns):
+
+.. list-table:: The top's registers against the partitions', by parasitics
+   :header-rows: 1
+
+   * - parasitics
+     - top's registers, mean (min to max)
+     - partitions' registers
+     - gap
+   * - placement estimate, clock wires as met4 (the tree stage's)
+     - 5.310 ns (4.934 to 5.493)
+     - 5.135 ns
+     - +0.18 ns
+   * - global route
+     - 6.326 ns (5.825 to 7.219)
+     - 5.70 ns
+     - +0.63 ns
+   * - extracted (flat-timing-2)
+     - 6.141 ns (5.739 to 6.687)
+     - 5.47 to 5.69 ns
+     - about +0.57 ns
+
+The global route's parasitics foresee the gap that extraction shows, while
+the tree stage's estimate hides it, so a balance taken again after the first
+global route (delay buffers out of the top's groups) should close most of it.
