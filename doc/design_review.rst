@@ -140,7 +140,7 @@ Reading the first full pass (RTL frozen at 5b40f1c) gave six more findings. Each
      - high
      - The global route holds met1 to half its tracks and offers met3 and met4 whole (0.5, 0.2, 0.0, 0.0), diodes go in before the detailed route with a 50% margin, the router is called once, and the repair stage leaves a partition that meets its limits as it is.
      - layer probes and the partition's route (``slice-route-6``)
-     - open: the router kept 10% to 29% fewer markers over iterations 0 to 10 (40,702 at iteration 0 against 47,482), but iterations 12 to 15 took 11 to 29 minutes each on one thread and left 433 markers in the ghost filter and best-two region; the route had not ended (``slice-route-6``)
+     - open: the router kept 10% to 29% fewer markers over iterations 0 to 10 (40,702 at iteration 0 against 47,482), but iterations 12 to 15 took 11 to 29 minutes each on one thread and left 433 markers in the ghost filter and best-two region; the route was stopped after iteration 19 at 206 markers (``slice-route-6``)
    * - F2
      - The top's clock missed skew (1.312 ns), insertion (6.322 ns) and clock-pin slew (271.7 ps): single-net trunks, 29 of 35 leaf nets without leaf buffers, groups matched by delay-buffer chains.
      - high

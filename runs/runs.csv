@@ -47,7 +47,7 @@ scan-shift-3,2026-12-25,lipari_clct,scan shift,,,,,,,,"make test-scan-top on the
 handoff-1,2026-12-25,both,hand-off views,,,,,,,,"make handoff on top-route-5 (partition views of slice-route-3): GDS, LEF, Liberty and SPEF per corner, netlist and SDC of both levels under build/handoff; top LEF 3857.1 x 1939.36 um with 693 pins"
 slice-route-5,2026-12-25,clct_slice,detailed route,,,,0,4062,,,"same database as slice-route-4; 8 markers at iteration 36 (4 h 27 min under load), then two antenna rounds (79 and 15 nets) whose routes restarted from thousands of markers and ended at 4,062; 5 antenna nets left; 5 h 40 min"
 slice-eco-1,2026-12-25,clct_slice,post-route repair (stopped),0.095,,0.098,,39911,,,"repair stage on slice-route-5: 289 nets routed again, but the detailed route restarted at 64,769 markers (39,911 after iteration 1); stopped without a database"
-slice-route-6,2026-12-25,clct_slice,detailed route (running at the session's end),,,,0,206,,,"global route with met1 0.5, met2 0.2, met3 0.0, met4 0.0 (no overflow, 2.204 m); 2,705 diodes and 268 jumpers before routing; markers 40,702 at iteration 0, 568 at 12, 206 at 19, in the ghost filter and best-two region; no database yet"
+slice-route-6,2026-12-25,clct_slice,detailed route (stopped after iteration 19),,,,0,206,,,"global route with met1 0.5, met2 0.2, met3 0.0, met4 0.0 (no overflow, 2.204 m); 2,705 diodes and 268 jumpers before routing; markers 40,702 at iteration 0, 568 at 12, 206 at 19, in the ghost filter and best-two region; no database yet"
 top-synth-7,2026-12-25,lipari_clct,synthesis,,,,,,,41611,"configuration copies kept by synth_keep.tcl; 389 cells under the size check's bar of 42,000"
 top-route-7-cts,2026-12-25,lipari_clct,clock structure,0.834,0.000,0.033,,,,,"trunks along the bands, median-split leaf trees; groups 4.689 to 5.215 ns at the slow corner on the placement estimate; 562 hold buffers"
 top-route-7-grt,2026-12-25,lipari_clct,global route,0.355,,-0.167,245,,,,"30 congestion iterations, congestion allowed; spot in the south band at x 3,443 um"

@@ -123,10 +123,11 @@ the partition, and the densest bin (421) is one of them.
 The route stage's time limit had been set at three hours, and the router
 would have been stopped before its end, so that limit's ``timeout`` was
 ended by hand at 1 h 55 min and the router left to run on. The limit is now
-five hours. The router was still running at the end of the session (its log
-is buffered, and the per-iteration reports ``route.drc.rpt-N.rpt`` show its
-progress), so there is no routed database from this run, no repair stage,
-no new partition views and no second partition sign-off. The top of
+five hours. The router was stopped at the end of the session, after
+iteration 19 (206 markers) and 4 h 12 min (its log is buffered; the
+per-iteration reports ``route.drc.rpt-N.rpt`` gave the figures), so there
+is no routed database from this run, no repair stage, no new partition
+views and no second partition sign-off. The top of
 top-route-7 stands on the views of slice-route-3.
 
 A placement probe with one site of padding on the ghost filter's 9,012

@@ -10,7 +10,7 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed off. The top's figures below come from its flow at commit de5ebe3, the partition's from slice-route-3, each from the run named in the table (records in `runs/`).
 
-The top was rebuilt with a new clock structure, kept configuration copies and port buffers (`top-route-7`), routed, repaired after routing, streamed and signed off again (`top-signoff-2`, SIGNOFF FAIL). It stands on the partition views of `slice-route-3` (`SLICE_VIEWS=abstract_r3` and `SLICE_PLAN_VIEWS=abstract_r3`), because the partition's new route had not ended. Setup and hold now pass at the top, as do the clock-pin slew and the port buffers. The partition's route (`slice-route-6`) has a new global route that left the router 10% to 29% fewer markers than before over its first ten iterations, but from iteration 12 on it slowed in one region of the ghost filter and the best-two sort (433 markers at iteration 15, 206 at iteration 19) and was still running at the end of the session, so the partition's figures are still those of `slice-route-3`, a route stopped at 19,413 markers with 503 shorts.
+The top was rebuilt with a new clock structure, kept configuration copies and port buffers (`top-route-7`), routed, repaired after routing, streamed and signed off again (`top-signoff-2`, SIGNOFF FAIL). It stands on the partition views of `slice-route-3` (`SLICE_VIEWS=abstract_r3` and `SLICE_PLAN_VIEWS=abstract_r3`), because the partition's new route had not ended. Setup and hold now pass at the top, as do the clock-pin slew and the port buffers. The partition's route (`slice-route-6`) has a new global route that left the router 10% to 29% fewer markers than before over its first ten iterations, but from iteration 12 on it slowed in one region of the ghost filter and the best-two sort (433 markers at iteration 15, 206 at iteration 19) and was stopped at the end of the session after iteration 19, so the partition's figures are still those of `slice-route-3`, a route stopped at 19,413 markers with 503 shorts.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
