@@ -19,7 +19,10 @@ proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 proc dbu {um} { return [ord::microns_to_dbu $um] }
 
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set leaf_cell sky130_fd_sc_hd__clkbuf_8
+# Leaf drivers and the upper cluster buffers take the strongest drive: on
+# the global route's parasitics a clkbuf_8 leaf driver took 0.47 to 0.9 ns
+# and an upper cluster buffer 0.67 ns (top-route-7).
+set leaf_cell sky130_fd_sc_hd__clkbuf_16
 set delay_cell sky130_fd_sc_hd__clkbuf_2
 
 # Clock structure procedures
@@ -226,8 +229,12 @@ set band_a_taps [trunk core_clk_a $band_a_y $root_net(core_clk) 1]
 set south_taps [trunk core_clk_s $south_y $root_net(core_clk) 0]
 
 # Leaves
-# Each group of sinks hangs on a leaf net of its own, whose driver stands by
-# its tap. A partition's clock pin hangs on its own tap.
+# Each group of sinks hangs on a leaf net of its own, whose driver stands at
+# the centre of its sinks. A branch buffer beside the tap drives the wire
+# from the tap to the leaf, so that each tap drives only short wires: a
+# column tap that drove the wires to six leaves took 0.92 ns with a slew of
+# 0.96 ns at their inputs on the global route's parasitics (top-route-7). A
+# partition's clock pin hangs on its own tap.
 set leaf_nets {}
 set south_gates {}
 dict for {group sinks} $groups {
@@ -258,23 +265,22 @@ dict for {group sinks} $groups {
   foreach iterm [$source_net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
-  lassign [$driver getLocation] x y
-  if {$kind in {topa topb topn west east} || [string match *gate* $group]} {
-    # The top's own flops spread over a band or a margin, and a clock gate
-    # stands at the centre of its flops: their leaf driver stands at their
-    # centre, so that the leaf tree stays local.
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $sinks {
-      lassign [pin_xy $iterm] sink_x sink_y
-      set sum_x [expr {$sum_x + $sink_x}]
-      set sum_y [expr {$sum_y + $sink_y}]
-    }
-    set x [dbu [expr {$sum_x / [llength $sinks]}]]
-    set y [dbu [expr {$sum_y / [llength $sinks]}]]
+  lassign [$driver getLocation] tap_x tap_y
+  set branch_net [clock_net [expr {$kind eq "reg" ? "reg_clk_branch_$group" : "core_clk_branch_$group"}]]
+  clock_buffer clock_branch_$group $trunk_cell [expr {[um $tap_x] + 6.0}] [um $tap_y] $source_net $branch_net
+  # The leaf driver stands at the centre of its sinks (a clock gate already
+  # stands at the centre of its flops), so that the leaf tree stays local.
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [pin_xy $iterm] sink_x sink_y
+    set sum_x [expr {$sum_x + $sink_x}]
+    set sum_y [expr {$sum_y + $sink_y}]
   }
+  set x [dbu [expr {$sum_x / [llength $sinks]}]]
+  set y [dbu [expr {$sum_y / [llength $sinks]}]]
   set leaf_net [clock_net [expr {$kind eq "reg" ? "reg_clk_leaf_$group" : "core_clk_leaf_$group"}]]
-  clock_buffer clock_leaf_$group $leaf_cell [um $x] [um $y] $source_net $leaf_net
+  clock_buffer clock_leaf_$group $leaf_cell [um $x] [um $y] $branch_net $leaf_net
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $leaf_net
@@ -363,7 +369,7 @@ proc leaf_tree {net} {
     set next {}
     foreach cluster $clusters {
       lassign [centre_of $cluster] x y
-      set cell [expr {[llength $cluster] > 8 || $level > 0 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
+      set cell [expr {$level > 0 ? "sky130_fd_sc_hd__clkbuf_16" : ([llength $cluster] > 8 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4")}]
       set cluster_net [clock_net clock_cluster_${cluster_count}_net]
       set buffer [clock_buffer clock_cluster_$cluster_count $cell $x $y $net $cluster_net]
       incr cluster_count

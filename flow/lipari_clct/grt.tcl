@@ -49,6 +49,12 @@ puts [format "route: after global route WNS %.3f ns, hold WNS %.3f ns" \
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
   -format full_clock_expanded > $report.first_setup.rpt
 
+# Clock balance on the global route's parasitics
+source flow/lipari_clct/clock_rebalance.tcl
+set means [rebalance_arrivals]
+rebalance_report $report.clock_groups_first.tsv $means
+puts "route: clock balance changed [rebalance_groups $means] delay buffers"
+
 # Repair on global-route parasitics
 # Repair inside global_route -start_incremental stopped twice with GRT-0229
 # (an edge usage of 65535 at the same gcell, runs top-route-1 and
@@ -71,5 +77,6 @@ global_connect
 estimate_parasitics -global_routing
 puts [format "route: after repair WNS %.3f ns, hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+rebalance_report $report.clock_groups.tsv [rebalance_arrivals]
 write_db build/lipari_clct/grt.odb
 

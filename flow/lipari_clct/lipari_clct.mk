@@ -63,7 +63,7 @@ top-cts: top-place
 	  $(PLAN_ENV) $(call run_stage,flow/lipari_clct/cts.tcl,$(TOP)/cts.log)
 
 top-grt: top-cts
-	$(STAGE) $(TOP)/grt.hash $(TOP)/cts.hash flow/lipari_clct/grt.tcl -- \
+	$(STAGE) $(TOP)/grt.hash $(TOP)/cts.hash flow/lipari_clct/grt.tcl flow/lipari_clct/clock_rebalance.tcl -- \
 	  $(PLAN_ENV) $(call run_stage,flow/lipari_clct/grt.tcl,$(TOP)/grt.log)
 
 top-route: top-grt
