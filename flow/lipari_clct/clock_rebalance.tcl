@@ -9,7 +9,11 @@
 # partitions' arrival is their clock pin plus their own insertion from the
 # views. The second global route after repair then routes the changed nets.
 #
-# Sourced by grt.tcl with the parasitics of the global route estimated.
+# Sourced by grt.tcl with the parasitics of the global route estimated. The
+# changes are made in the database, and the design is routed globally again
+# before the repair that follows: the repair stopped on the parasitics left
+# by them (EST-0104), and the resizer's remove_buffers crashed in the global
+# router's removeNet on them.
 # rebalance_report FILE writes the group table; rebalance_groups changes the
 # delay buffers and returns the number of changes.
 
@@ -119,15 +123,12 @@ proc rebalance_chain {group} {
   return $chain
 }
 
-# Changes go through the resizer's own commands, which keep the parasitics
-# of the global route consistent; the database's own calls left them
-# inconsistent for the repair that follows (EST-0104).
 proc rebalance_groups {means} {
   global rebalance_step rebalance_tolerance
   set block [ord::get_db_block]
+  set db [ord::get_db]
   set target [rebalance_target $means]
-  set removals {}
-  set additions 0
+  set changes 0
   dict for {group values} $means {
     if {[string match slice* $group]} { continue }
     set leaf [$block findInst clock_leaf_$group]
@@ -138,26 +139,39 @@ proc rebalance_groups {means} {
     if {$deficit < 0} {
       set chain [rebalance_chain $group]
       set count [expr {min($count, [llength $chain])}]
-      foreach delay [lrange $chain 0 [expr {$count - 1}]] {
-        lappend removals [$delay getName]
+      for {set n 0} {$n < $count} {incr n} {
+        set delay [lindex $chain $n]
+        set output [[$delay findITerm X] getNet]
+        set input [[$delay findITerm A] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $output
+        incr changes
       }
       puts [format "clock balance: %-8s %.3f ns late, %d delay buffers out" $group [expr {-$deficit}] $count]
     } else {
       lassign [$leaf getLocation] x y
       for {set n 0} {$n < $count} {incr n} {
-        insert_buffer -load_pins [get_pins clock_leaf_$group/A] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_delay_${group}_grt
-        incr additions
+        set name clock_delay_${group}_grt$n
+        set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_2] $name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set input [[$leaf findITerm A] getNet]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$leaf findITerm A] disconnect
+        [$inst findITerm A] connect $input
+        [$inst findITerm X] connect $net
+        [$leaf findITerm A] connect $net
+        incr changes
       }
       puts [format "clock balance: %-8s %.3f ns early, %d delay buffers in" $group $deficit $count]
     }
   }
-  # remove_buffers with an empty list would strip every buffer.
-  if {[llength $removals] > 0} {
-    remove_buffers {*}$removals
-    foreach name $removals {
-      if {[$block findInst $name] ne "NULL"} { error "clock balance: delay buffer $name was not removed" }
-    }
-  }
-  return [expr {[llength $removals] + $additions}]
+  return $changes
 }

@@ -54,6 +54,11 @@ source flow/lipari_clct/clock_rebalance.tcl
 set means [rebalance_arrivals]
 rebalance_report $report.clock_groups_first.tsv $means
 puts "route: clock balance changed [rebalance_groups $means] delay buffers"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report.congestion_balance.rpt
+estimate_parasitics -global_routing
+rebalance_report $report.clock_groups_balanced.tsv [rebalance_arrivals]
 
 # Repair on global-route parasitics
 # Repair inside global_route -start_incremental stopped twice with GRT-0229
