@@ -9,11 +9,8 @@
 # partitions' arrival is their clock pin plus their own insertion from the
 # views. The second global route after repair then routes the changed nets.
 #
-# Sourced by grt.tcl with the parasitics of the global route estimated. The
-# changes are made in the database, and the design is routed globally again
-# before the repair that follows: the repair stopped on the parasitics left
-# by them (EST-0104), and the resizer's remove_buffers crashed in the global
-# router's removeNet on them.
+# Sourced by clock_balance.tcl, in a session of its own, with the parasitics
+# of the global route estimated, and by grt.tcl for the report.
 # rebalance_report FILE writes the group table; rebalance_groups changes the
 # delay buffers and returns the number of changes.
 

@@ -1,7 +1,7 @@
 # lipari_clct global routing and antenna repair, met1 to met5
 
 source flow/lipari_clct/views.tcl
-read_db build/lipari_clct/cts.odb
+read_db build/lipari_clct/balanced.odb
 set_dont_use [get_lib_cells $dont_use_cells]
 set ::clock_tree_built 1
 source flow/common/read_constraints.tcl
@@ -9,18 +9,7 @@ set_max_fanout 24 [current_design]
 source $platform_dir/setRC.tcl
 set report build/lipari_clct/reports/grt
 
-# Layers
-# These route globally without overflow (run top-route-3), but the detailed
-# route then began with 24,077 met1 shorts at cell pins. Larger adjustments
-# overflowed in band B and the south band: after ten congestion iterations
-# 9,258 with 0.6, 0.45, 0.2 and 0.15 on met1 to met4, 1,148 with 0.4, 0.35,
-# 0.15 and 0.1, and 59 with these (run top-route-4).
-set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-set_global_routing_layer_adjustment met5 0.1
+source flow/lipari_clct/grt_layers.tcl
 
 # Non-default rules
 # The router dropped the tree's double-spacing rules from some clock nets to
@@ -49,17 +38,6 @@ puts [format "route: after global route WNS %.3f ns, hold WNS %.3f ns" \
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
   -format full_clock_expanded > $report.first_setup.rpt
 
-# Clock balance on the global route's parasitics
-source flow/lipari_clct/clock_rebalance.tcl
-set means [rebalance_arrivals]
-rebalance_report $report.clock_groups_first.tsv $means
-puts "route: clock balance changed [rebalance_groups $means] delay buffers"
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report.congestion_balance.rpt
-estimate_parasitics -global_routing
-rebalance_report $report.clock_groups_balanced.tsv [rebalance_arrivals]
-
 # Repair on global-route parasitics
 # Repair inside global_route -start_incremental stopped twice with GRT-0229
 # (an edge usage of 65535 at the same gcell, runs top-route-1 and
@@ -82,6 +60,8 @@ global_connect
 estimate_parasitics -global_routing
 puts [format "route: after repair WNS %.3f ns, hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+# The clock groups on the final global route, against the balance
+source flow/lipari_clct/clock_rebalance.tcl
 rebalance_report $report.clock_groups.tsv [rebalance_arrivals]
 write_db build/lipari_clct/grt.odb
 

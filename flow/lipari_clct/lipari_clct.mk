@@ -63,8 +63,10 @@ top-cts: top-place
 	  $(PLAN_ENV) $(call run_stage,flow/lipari_clct/cts.tcl,$(TOP)/cts.log)
 
 top-grt: top-cts
-	$(STAGE) $(TOP)/grt.hash $(TOP)/cts.hash flow/lipari_clct/grt.tcl flow/lipari_clct/clock_rebalance.tcl -- \
-	  $(PLAN_ENV) $(call run_stage,flow/lipari_clct/grt.tcl,$(TOP)/grt.log)
+	$(STAGE) $(TOP)/grt.hash $(TOP)/cts.hash flow/lipari_clct/grt.tcl flow/lipari_clct/grt_layers.tcl \
+	  flow/lipari_clct/clock_balance.tcl flow/lipari_clct/clock_rebalance.tcl -- \
+	  $(PLAN_ENV) bash -c '$(call run_stage,flow/lipari_clct/clock_balance.tcl,$(TOP)/balance.log) && \
+	    $(call run_stage,flow/lipari_clct/grt.tcl,$(TOP)/grt.log)'
 
 top-route: top-grt
 	$(STAGE) $(TOP)/route.hash $(TOP)/grt.hash flow/lipari_clct/route.tcl -- \
