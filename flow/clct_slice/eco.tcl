@@ -24,14 +24,27 @@ puts [format "eco: before repair WNS %.3f ns, hold WNS %.3f ns" \
 # Repair only when needed
 # A later router call does not keep the first call's routes on this dense
 # partition: the repair stage's route began again at 64,769 markers
-# (slice-eco-1). A routed partition that already meets its limits is kept
-# as it is.
+# (slice-eco-1). A routed partition that already meets its limits and has
+# no route markers left is kept as it is.
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
 set setup_wns [sta::worst_slack -max -corner slow]
 set hold_wns [sta::worst_slack -min -corner fast]
-set repair [expr {$slew_violations > 0 || $cap_violations > 0 || $setup_wns < 0 || $hold_wns < 0}]
-puts "eco: $slew_violations slew and $cap_violations capacitance violations, repair $repair"
+set route_report build/clct_slice/reports/route.drc.rpt
+if {![file exists $route_report]} {
+  error "eco: no marker report $route_report from the route"
+}
+set route_markers 0
+set handle [open $route_report]
+while {[gets $handle line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} { incr route_markers }
+}
+close $handle
+set antenna_nets [check_antennas -report_file $report.antenna_route.rpt]
+set repair [expr {$slew_violations > 0 || $cap_violations > 0 || $setup_wns < 0 || $hold_wns < 0 || $route_markers > 0
+  || $antenna_nets > 0}]
+puts "eco: $slew_violations slew and $cap_violations capacitance violations, $route_markers route markers,\
+  $antenna_nets antenna nets, repair $repair"
 if {$repair} {
   # Repair
   set before [dict create]
@@ -89,6 +102,8 @@ if {$repair} {
     if {$net eq "NULL"} {
       error "eco: marker net $name not found"
     }
+    # A marker against a supply rail names the supply too, whose grid stays.
+    if {[$net getSigType] in {POWER GROUND}} { continue }
     dict set touched $name $net
   }
   dict for {name net} $touched {
@@ -106,19 +121,20 @@ if {$repair} {
   # this route stops after iteration 8.
   detailed_route -output_drc $report.drc.rpt -droute_end_iter 8 -verbose 1
 
+  # Antennas as at the top: diodes, then the router again
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set violators [check_antennas -report_file $report.antenna.rpt]
+    puts "eco: antenna round $pass, $violators nets over the ratio"
+    if {$violators == 0} {
+      break
+    }
+    repair_antennas
+    detailed_route -output_drc $report.drc.rpt -droute_end_iter 8 -verbose 1
+  }
+
   # A repair whose route leaves more markers than the partition's route is
   # dropped, and the routed partition is kept with its misses.
   set eco_markers [detailed_route_num_drvs]
-  set route_report build/clct_slice/reports/route.drc.rpt
-  if {![file exists $route_report]} {
-    error "eco: no marker report $route_report from the route"
-  }
-  set route_markers 0
-  set handle [open $route_report]
-  while {[gets $handle line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} { incr route_markers }
-  }
-  close $handle
   if {$eco_markers > $route_markers} {
     puts "eco: the repair's route left $eco_markers markers against the route's $route_markers, so the routed partition is kept"
     file copy -force build/clct_slice/routed.odb build/clct_slice/eco.odb
@@ -128,10 +144,7 @@ if {$repair} {
   }
 }
 
-# Antennas
-# A router call after an antenna round started its route again at 11,787
-# markers, at about five minutes an iteration (run slice-route-5), so this
-# stage reports the antenna ratios but repairs none.
+# Antennas after the repair, as the sign-off reads them
 check_antennas -report_file $report.antenna.rpt
 global_connect
 write_db build/clct_slice/eco.odb

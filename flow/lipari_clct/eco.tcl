@@ -1,7 +1,23 @@
 # lipari_clct repair after detailed routing, on extracted parasitics
+#
+# Round 1 repairs the routed database, round 2 (ECO_ROUND=2) repairs round
+# 1's result once more on its own extraction. The repair sees a long routed
+# detour only in the extracted parasitics, and the nets that it routes again
+# can detour anew: in top-route-8 one output path, ro_data_o[10], went from
+# -1.375 ns to -1.162 ns in round 1 through a segment of 0.663 pF.
 
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 2} {
+  set file [open build/lipari_clct/reports/eco.r1.summary.txt]
+  lassign [read $file] - setup - hold - slews - caps
+  close $file
+  if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
+    puts "eco: round 1 left nothing to repair"
+    exit
+  }
+}
 source flow/lipari_clct/views.tcl
-read_db build/lipari_clct/routed.odb
+read_db [expr {$round == 1 ? "build/lipari_clct/routed.odb" : "build/lipari_clct/eco.odb"}]
 set_dont_use [get_lib_cells $dont_use_cells]
 set ::clock_tree_built 1
 source flow/common/read_constraints.tcl
@@ -15,8 +31,8 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 # The route's parasitics come from their own session at the maximum RC rules,
 # which serve both corners here. Hold is repaired with a margin, since the
 # minimum rules would give the fast corner less delay.
-read_spef $report.route.spef
-report_check_types -max_slew -max_capacitance -violators > $report.before.rpt
+read_spef [expr {$round == 1 ? "$report.route.spef" : "$report.spef"}]
+report_check_types -max_slew -max_capacitance -violators > $report.r$round.before.rpt
 puts [format "eco: before repair WNS %.3f ns, hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
@@ -46,7 +62,7 @@ repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05
 
 # Markers left by the route
-set drc_file build/lipari_clct/reports/route.drc.rpt
+set drc_file [expr {$round == 1 ? "build/lipari_clct/reports/route.drc.rpt" : "$report.drc.rpt"}]
 source flow/common/route_markers.tcl
 
 # Legalization
@@ -90,6 +106,8 @@ dict for {name unused} $marker_nets {
   if {$net eq "NULL"} {
     error "eco: marker net $name not found"
   }
+  # A marker against a supply rail names the supply too, whose grid stays.
+  if {[$net getSigType] in {POWER GROUND}} { continue }
   dict set touched $name $net
 }
 dict for {name net} $touched {
@@ -104,9 +122,9 @@ global_connect
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 16 -verbose 1
 
 # Antennas as after the first route
-for {set round 1} {$round <= 2} {incr round} {
+for {set pass 1} {$pass <= 2} {incr pass} {
   set violators [check_antennas -report_file $report.antenna.rpt]
-  puts "eco: antenna round $round, $violators nets over the ratio"
+  puts "eco: antenna round $pass, $violators nets over the ratio"
   if {$violators == 0} {
     break
   }
@@ -123,5 +141,11 @@ extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/r
 write_spef $report.spef
 read_spef $report.spef
 report_check_types -max_slew -max_capacitance -violators > $report.after.rpt
+file copy -force $report.after.rpt $report.r$round.after.rpt
+set summary [open $report.r$round.summary.txt w]
+puts $summary [format "setup_wns %.3f hold_wns %.3f slew_violations %d cap_violations %d" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+close $summary
 puts [format "eco: after repair WNS %.3f ns, hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]

@@ -77,7 +77,8 @@ top-eco: top-route $(SLICE_VIEWS_TARGET)
 	  flow/lipari_clct/eco.tcl -- \
 	  bash -c 'EXTRACT_DB=$(TOP)/routed.odb EXTRACT_SPEF=$(TOP)/reports/eco.route.spef \
 	      $(call run_stage,flow/common/extract.tcl,$(TOP)/extract.log) && \
-	    $(call run_stage,flow/lipari_clct/eco.tcl,$(TOP)/eco.log)'
+	    $(call run_stage,flow/lipari_clct/eco.tcl,$(TOP)/eco.log) && \
+	    ECO_ROUND=2 $(call run_stage,flow/lipari_clct/eco.tcl,$(TOP)/eco2.log)'
 
 top-final: top-eco slice-final
 	$(STAGE) $(TOP)/final.hash $(TOP)/eco.hash $(SLICE)/final.hash flow/lipari_clct/final.tcl \
