@@ -24,11 +24,12 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 # pins per um2 against 1.0 in the key matchers, and the detailed router's
 # last markers sat there (slice-route-6: 433 markers at iteration 15, all in
 # x 300 to 650 um, y 250 to 550 um, 85% met1 shorts and spacing at pins).
-# A site of padding on either side of each of their cells spreads those pins
-# in global and detailed placement.
+# A site of padding on either side of each of their cells keeps their pins
+# apart in detailed placement (the global placer reads no padding of single
+# cells, only -pad_left and -pad_right for all).
 set_placement_padding -instances [get_cells -hierarchical {u_upper/* u_lower/* u_output/*}] \
   -left 1 -right 1
-global_placement -density 0.58 -timing_driven -routability_driven
+global_placement -density 0.55 -timing_driven -routability_driven
 
 # Scan chains
 # Stitched by location once the flops have their places, so that repair
