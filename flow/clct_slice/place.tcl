@@ -17,19 +17,27 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 
 # Global placement
-# The target density sits just above the partition's 50% so that cells
-# spread evenly. At 0.60 the detailed router still had 37,589 violations,
-# most of them met1 shorts, after three iterations (run slice-route-2).
+# An even spread at 0.60 left the detailed router 37,589 violations, most of
+# them met1 shorts, after three iterations (run slice-route-2), and 0.55 was
+# taken until slice-route-8.
 # The two halves of the best-two sort and the output stage hold 1.45 cell
 # pins per um2 against 1.0 in the key matchers, and the detailed router's
-# last markers sat there (slice-route-6: 433 markers at iteration 15, all in
-# x 300 to 650 um, y 250 to 550 um, 85% met1 shorts and spacing at pins).
-# A site of padding on either side of each of their cells keeps their pins
-# apart in detailed placement (the global placer reads no padding of single
-# cells, only -pad_left and -pad_right for all).
+# last markers stayed in their region, met1 shorts between nets (slice-route-6:
+# 433 markers at iteration 15, all in x 300 to 650 um, y 250 to 550 um; the
+# same with padding in slice-route-7 and slice-route-8). The global placer
+# reads no padding of single cells, so a partial blockage over that region
+# leaves 70% of its sites to it, which lowers the cell and pin density there
+# by about a fifth, and is taken away again before legalization. A site of
+# padding on either side of the sort's cells keeps their pins apart in
+# detailed placement.
+set block [ord::get_db_block]
+set spread [odb::dbBlockage_create $block [ord::microns_to_dbu 120] [ord::microns_to_dbu 230] \
+  [ord::microns_to_dbu 740] [ord::microns_to_dbu 600]]
+$spread setMaxDensity 70
 set_placement_padding -instances [get_cells -hierarchical {u_upper/* u_lower/* u_output/*}] \
   -left 1 -right 1
-global_placement -density 0.55 -timing_driven -routability_driven
+global_placement -density 0.62 -timing_driven -routability_driven
+odb::dbBlockage_destroy $spread
 
 # Scan chains
 # Stitched by location once the flops have their places, so that repair
