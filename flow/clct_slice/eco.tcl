@@ -53,6 +53,8 @@ if {$repair} {
   }
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.02
+  repair_timing -hold -hold_margin 0.05
 
   # Markers left by the route
   # The first route's last markers sat in one spot of the ghost filter, where
