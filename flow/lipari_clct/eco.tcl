@@ -74,6 +74,12 @@ foreach inst [$block getInsts] {
   if {[dict exists $marker_cells $name]} {
     continue
   }
+  # Tie cells stay free, so that legalization can give them their padding
+  # where an antenna round put a diode beside one (round 2 of top-route-8
+  # stopped on u_slice3_44 with DPL-0033).
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+    continue
+  }
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
