@@ -84,7 +84,7 @@ slice-eco: slice-route
 	  flow/clct_slice/eco.tcl -- \
 	  bash -c 'EXTRACT_DB=$(SLICE)/routed.odb EXTRACT_SPEF=$(SLICE)/reports/eco.route.spef \
 	      $(call run_stage,flow/common/extract.tcl,$(SLICE)/extract.log) && \
-	    $(call run_stage,flow/clct_slice/eco.tcl,$(SLICE)/eco.log)'
+	    $(call run_stage,flow/clct_slice/eco.tcl,$(SLICE)/eco.log,10800)'
 
 slice-final: slice-eco
 	$(STAGE) $(SLICE)/final.hash $(SLICE)/eco.hash flow/clct_slice/final.tcl \

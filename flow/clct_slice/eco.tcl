@@ -117,11 +117,13 @@ if {$repair} {
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental -congestion_report_file $report.congestion.rpt
   global_connect
-  # The partition's first route kept 8 markers in one spot of the ghost filter
-  # from iteration 35 on (run slice-route-4), and its antenna rounds left
-  # 2,241 markers at about five minutes an iteration (run slice-route-5), so
-  # this route stops after iteration 8.
-  detailed_route -output_drc $report.drc.rpt -droute_end_iter 8 -verbose 1
+  # The router does not keep the partition's routes around the changed nets:
+  # on the placement of slice-route-9 it began again at 39,654 markers and
+  # stood at 22,041 after iteration 2 (slice-eco-2, stopped), as a route from
+  # scratch does (40,702 at iteration 0 in slice-route-6). The first route on
+  # that placement ended clean at iteration 21 in about an hour, so this route
+  # runs to its own end as well, and its stage has three hours.
+  detailed_route -output_drc $report.drc.rpt -verbose 1
 
   # Antennas as at the top: diodes, then the router again
   for {set pass 1} {$pass <= 2} {incr pass} {
@@ -131,7 +133,7 @@ if {$repair} {
       break
     }
     repair_antennas
-    detailed_route -output_drc $report.drc.rpt -droute_end_iter 8 -verbose 1
+    detailed_route -output_drc $report.drc.rpt -verbose 1
   }
 
   # A repair whose route leaves more markers than the partition's route is
