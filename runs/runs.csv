@@ -59,3 +59,9 @@ scan-shift-4,2026-12-25,lipari_clct,scan shift,,,,,,,,"make test-scan-top on the
 ci-9,2026-12-25,both,CI dry run,,,,,,,,".ci/run on a clean clone of 2d43ffd with an empty HOME: passed in 18 min 10 s"
 handoff-2,2026-12-25,both,hand-off views,,,,,,,,"make handoff on top-route-7 (partition views and GDS of slice-route-3): views of both levels under build/handoff, every view read back by KLayout and OpenSTA (handoff_check PASS), pin listing of 691 top and 356 partition pins"
 ci-9b,2026-12-25,both,CI dry run,,,,,,,,".ci/run on a clean clone of 1d46120 with an empty HOME: passed in 15 min 59 s"
+slice-route-7,2026-12-25,clct_slice,detailed route (trial A, stopped),,,,0,565,,,"one site of padding either side of the sort's cells in detailed placement only; markers as slice-route-6 (565 at iteration 12); stopped for slice-route-9"
+slice-route-8,2026-12-25,clct_slice,detailed route (trial B, stopped),,,,0,255,,,"a site of padding right of every cell in global and detailed placement, density 0.65; 10% to 20% fewer markers early, the same tail (255 at iterations 16 and 17); stopped after 3 h 26 min"
+slice-route-9,2026-12-26,clct_slice,detailed route,-0.198,,0.122,0,0,,,"partial blockage (70% of sites) over the crossing region during global placement, density 0.62; global route 2.258 m without overflow; zero markers at iteration 21, about 60 min at 8 threads; 69 antenna nets left"
+slice-eco-2,2026-12-26,clct_slice,post-route repair (stopped),-0.586,,0.038,,22041,,,"repair on extracted parasitics of slice-route-9 (735 slew, 65 capacitance, 69 antenna nets): its capped route began again at 39,654 markers and stood at 22,041 after iteration 2; stopped"
+slice-signoff-2,2026-12-26,clct_slice,sign-off,-0.577,,0.075,0,0,278273,40329,"full signoff run on the routed partition of slice-route-9 without its repair: routing, DRC and LVS pass (once their stale pending rows were removed, confirmed by an --only run with --record); open: slack, electrical (743 slew, 65 capacitance), antenna (69 nets)"
+ci-10,2026-12-26,both,CI dry run,,,,,,,,"clean clone of 3c9cd24 with an empty HOME and a bare PATH: .ci/run installed pytest from Debian's package and passed in 16 min 15 s"
