@@ -138,27 +138,27 @@ Reading the first full pass (RTL frozen at 5b40f1c) gave six more findings. Each
    * - F1
      - The partition's detailed route began at 47,482 markers, mostly met1 shorts at cell pins, and took 36 iterations and over four hours, and every later router call began again from thousands of markers. The global route had put 72,393 of its demand on met1 and left met3 and met4 half empty.
      - high
-     - The global route holds met1 to half its tracks and offers met3 and met4 whole (0.5, 0.2, 0.0, 0.0), diodes go in before the detailed route with a 50% margin, the router is called once, and the repair stage leaves a partition that meets its limits as it is.
-     - layer probes and the partition's route (``slice-route-6``)
-     - open: the router kept 10% to 29% fewer markers over iterations 0 to 10 (40,702 at iteration 0 against 47,482), but iterations 12 to 15 took 11 to 29 minutes each on one thread and left 433 markers in the ghost filter and best-two region; the route was stopped after iteration 19 at 206 markers (``slice-route-6``)
+     - The global route holds met1 to half its tracks and offers met3 and met4 whole (0.5, 0.2, 0.0, 0.0), diodes go in before the detailed route with a 50% margin, and the router is called once. The global placer leaves 70% of the sites over the region where the nets between the key matchers, the ghost filter and the best-two sort cross (a partial blockage, taken away before legalization), which lowers the cell density there by a sixth; padding of cells alone did not shorten the router's tail.
+     - the partition's route and sign-off (``slice-route-7`` to ``slice-route-9``, ``slice-signoff-2``)
+     - closed for the route: zero markers at iteration 21, about an hour at eight threads, and sign-off passes routing, DRC and LVS (``slice-route-9``, ``slice-signoff-2``). Open: the repair stage's route does not keep the routed nets and began again at 39,654 markers (``slice-eco-2``), so the partition's repair (setup -0.577 ns, 743 slew and 65 capacitance pins, 69 antenna nets) has not ended, and ``make signoff`` from a clean checkout was not run
    * - F2
      - The top's clock missed skew (1.312 ns), insertion (6.322 ns) and clock-pin slew (271.7 ps): single-net trunks, 29 of 35 leaf nets without leaf buffers, groups matched by delay-buffer chains.
      - high
      - Balanced trunks along each band (hub, halves, taps), a tap of its own for each partition pin, leaf trees built by median splits with a buffer per cluster, gates at the strongest drive with a strong buffer after them.
-     - clock groups at the tree stage and the flat clock report (``top-route-7``)
-     - open: clock-pin slew passes and the four partitions' registers sit within 0.02 ns of each other (5.47 to 5.69 ns), but on extracted parasitics the trunks are slower than the tree stage's estimate, and the top's own registers reach 6.687 ns, 1.554 ns of skew over all sinks (``top-signoff-2``, ``flat-timing-2``)
+     - clock groups at the tree stage and on the global route, and the flat clock report (``top-route-7``, ``top-route-8``)
+     - open: a branch buffer beside each tap, leaf drivers at their sinks' centre with the strongest drive, and a balance on the first global route's parasitics (``top-route-8``) brought the top's own registers to a mean of 5.79 ns against the partitions' 5.66 ns and the worst insertion from 6.687 to 6.370 ns; clock-pin slew and port register skew pass (``top-signoff-3``). Skew over all sinks is 1.594 ns: the SRAM pins and reg_clk registers come out 0.2 to 0.9 ns early on extracted parasitics, and one hit capture gate late (``flat-timing-3``)
    * - F3
      - Flat setup missed by 0.875 ns on the configuration paths: synthesis had merged the four copies of the configuration registers, 2 mm from the far partition. Hold missed by 0.035 ns at ``s_axi_arvalid``.
      - high
      - The copies are kept by a synthesis attribute and placed beside each partition's pins; every port has a buffer.
      - routed flat timing (``top-route-7``)
-     - closed for the configuration paths (+2.3 ns flat, ``flat-timing-2``) and at the top (setup +0.169 ns, hold +0.015 ns, ``top-signoff-2``); open flat: -0.253 ns at the ``ro_data_o`` outputs and -0.157 ns hold at the ``hits_i`` capture registers
+     - closed for the configuration paths (+2.24 ns flat at the worst instance, ``flat-timing-3``) and for hold (+0.147 ns slow, +0.045 ns fast, ``flat-timing-3``); open: setup -1.205 ns flat and -1.114 ns at the top on ``ro_data_o[10]``, a path through repair buffers legalized far from its line (F4, ``top-signoff-3``)
    * - F4
      - The top's repair after routing rerouted ``u_slice3/hits_i[78]`` from 517 to 2,965 um (4.31 ns slew), and the top had 209 slew and 11 capacitance misses.
      - medium
-     - The repair stage swaps delay cells that electrical repair had taken as fanout buffers for real buffers. The long routed wires between repair buffers have no fix yet.
-     - the top's electrical check after repair (``top-route-7``)
-     - open: 296 slew and 14 capacitance misses after repair, worst 4.769 ns at a stretcher scan input (``top-signoff-2``)
+     - The repair stage swaps delay cells that electrical repair had taken as fanout buffers for real buffers, and runs a second round on its own extraction. Cause found in ``top-route-8``: repair places buffers of a net that crosses the partition row on the straight line across the partitions, and legalization moves them into the channels and bands hundreds of um away, so the net zigzags (``ro_data_o[10]``: ten buffers between y 35 and 770 um). No fix yet.
+     - the top's electrical check after repair (``top-route-7``, ``top-route-8``)
+     - open: 148 slew and 5 capacitance misses after two rounds (296 and 14 before), worst 3.941 ns (``top-signoff-3``)
    * - F5
      - The top's second global route ran for over two hours without a log line (``top-route-6``).
      - medium

@@ -65,3 +65,7 @@ slice-route-9,2026-12-26,clct_slice,detailed route,-0.198,,0.122,0,0,,,"partial 
 slice-eco-2,2026-12-26,clct_slice,post-route repair (stopped),-0.586,,0.038,,22041,,,"repair on extracted parasitics of slice-route-9 (735 slew, 65 capacitance, 69 antenna nets): its capped route began again at 39,654 markers and stood at 22,041 after iteration 2; stopped"
 slice-signoff-2,2026-12-26,clct_slice,sign-off,-0.577,,0.075,0,0,278273,40329,"full signoff run on the routed partition of slice-route-9 without its repair: routing, DRC and LVS pass (once their stale pending rows were removed, confirmed by an --only run with --record); open: slack, electrical (743 slew, 65 capacitance), antenna (69 nets)"
 ci-10,2026-12-26,both,CI dry run,,,,,,,,"clean clone of 3c9cd24 with an empty HOME and a bare PATH: .ci/run installed pytest from Debian's package and passed in 16 min 15 s"
+top-route-8,2026-12-26,lipari_clct,clock tree to repair,-1.144,,0.055,,0,,,"branch buffer at each tap, leaf drivers at their sinks' centre, clkbuf_16 leaves; balance on the first global route in a session of its own (72 delay buffers out); global route group means 5.50 to 6.30 ns against the partitions' 5.70 ns; detailed route 41 min; two repair rounds on the partition views of slice-route-9: 148 slew and 5 capacitance pins over"
+top-signoff-3,2026-12-26,lipari_clct,sign-off,-1.114,,0.045,0,0,452199,52350,"full signoff run: DRC, LVS and clocks pass once their stale pending rows are removed; slack fails on ro_data_o[10] (-1.114 ns); open: electrical (148 slew, 5 capacitance), antenna (2 nets), levels (partition not signed off); 237.7 mW, IR 0.93%"
+flat-timing-3,2026-12-26,both,flat timing,-1.205,-1.220,0.045,,,,,"make flat-timing on top-signoff-3 and slice-signoff-2: hold met (+0.147 slow, +0.045 fast); insertion 6.370 ns at the top's own registers; skew 1.594 ns over all sinks (SRAM pins and reg_clk registers early, 4.78 to 5.13 ns)"
+scan-shift-5,2026-12-26,both,scan shift,,,,,,,,"make test-scan on the final netlists of slice-route-9 and top-route-8: partition 2 chains of 1,912, top 12 chains (2,079 to 2,080 and 180) pass"

@@ -76,3 +76,36 @@ left to take out. The tables are ``reports/grt.clock_groups_first.tsv`` and
 ``reports/grt.clock_groups.tsv`` of the run.
 
 The detailed route took 41 minutes (two antenna rounds: 181 and 38 nets).
+
+Repair after routing
+====================
+
+The repair stage ran on the final views of the partition (slice-route-9,
+see slice-signoff-2), in two rounds: the second reads the first's own
+extraction and runs only when the first leaves a miss. Tie cells now stay
+free in its legalization (a trial of round 2 had stopped on a diode beside
+``u_slice3_44``, DPL-0033).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS
+     - hold WNS
+     - slew / capacitance pins over
+   * - extracted route
+     - -1.375 ns
+     - -0.201 ns
+     -
+   * - after round 1 (636 nets routed again, antenna rounds 31 and 10 nets)
+     - -1.152 ns
+     - +0.045 ns
+     - 177 / 12
+   * - after round 2 (48 nets routed again, antenna rounds 7 and 3 nets)
+     - -1.144 ns
+     - +0.055 ns
+     - 148 / 5
+
+The setup miss is one output path, ``ro_data_o[10]`` (top-signoff-3 gives
+the cause). Sign-off of the result: top-signoff-3; flat timing and the clock
+report: flat-timing-3.
