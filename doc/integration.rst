@@ -121,25 +121,25 @@ The block has one supply, ``VDD`` at 1.8 V nominal, and its ground ``VSS``. Its 
      - limit
      - run
    * - drop in the top's grid, ``VDD``
+     - 0.93% (16.8 mV)
+     - 2%
+     - ``top-signoff-3``
+   * - drop in the top's grid, ``VSS``
      - 0.93% (16.7 mV)
      - 2%
-     - ``top-signoff-2``
-   * - drop in the top's grid, ``VSS``
-     - 0.92% (16.6 mV)
-     - 2%
-     - ``top-signoff-2``
-   * - drop inside a partition, ``VDD``, ``VSS``
-     - 0.017%, 0.015%
+     - ``top-signoff-3``
+   * - drop inside a partition, worst rail
+     - 0.016%
      - 1%
-     - ``slice-signoff-1``
+     - ``slice-signoff-2``
    * - power on the sustained workload, typical corner
-     - 235.3 mW (about 131 mA at 1.8 V), estimate
+     - 237.7 mW (about 132 mA at 1.8 V), estimate
      -
-     - ``top-signoff-2``
+     - ``top-signoff-3``
    * - of which each partition
-     - 31.55 mW from its own workload run
+     - 31.58 mW from its own workload run
      -
-     - ``slice-signoff-1``
+     - ``slice-signoff-2``
    * - of which each SRAM
      - about 4.45 mW from its Liberty, estimate
      -
@@ -163,32 +163,32 @@ Each clock has its own tree inside the block, from a root buffer at its west pin
      - fast
      - run
    * - ``core_clk``, mean arrival at the top's own registers (the budgets' reference)
-     - 6.141
-     -
-     - 2.214
-     - ``flat-timing-2``
+     - 5.788
+     - 3.266
+     - 2.118
+     - ``flat-timing-3``, ``top-signoff-3``
    * - ``reg_clk``, mean arrival
-     - 5.340
-     -
-     - 1.871
-     - ``flat-timing-2``
+     - 4.966
+     - 2.716
+     - 1.788
+     - ``flat-timing-3``, ``top-signoff-3``
    * - largest offset of a ``core_clk`` port register from the mean
-     - 0.505 (limit 0.5)
-     -
-     -
-     - ``top-signoff-2``
+     - 0.414 (limit 0.5)
+     - 0.214
+     - 0.130
+     - ``top-signoff-3``
    * - insertion over all sinks of both clocks, flat across both levels (SRAM clock pins are estimates)
-     - 5.133 to 6.687
+     - 4.776 to 6.370
      -
-     - 1.792 to 2.397
-     - ``flat-timing-2``
+     - 1.722 to 2.296
+     - ``flat-timing-3``
    * - skew over all sinks of both clocks, flat (estimate, as above)
-     - 1.554
+     - 1.594
      -
-     - 0.605
-     - ``flat-timing-2``
+     - 0.573
+     - ``flat-timing-3``
 
-The flat figures miss the specification's 6.0 ns of insertion and 0.7 ns of skew at the slow corner, at the top's own registers. The README carries their status.
+The flat figures miss the specification's 6.0 ns of insertion (at the top's own registers) and 0.7 ns of skew (the reg_clk registers and SRAM pins come early) at the slow corner. The README carries their status.
 
 Resets
 ======
@@ -220,7 +220,7 @@ Scan
 
 The block is full scan with twelve chains, each within one clock domain, so no lockup latches are needed. ``scan_en`` high selects shift, and ``test_mode`` high bypasses the reset synchronizers so that the tester controls the resets. Both are held low in functional operation, and the constraints of each mode hold them constant, so they carry no timing budget. Shift runs at 20 MHz on both clocks.
 
-.. list-table:: Chains (netlist of run ``top-route-7``, shifted intact by run ``scan-shift-4``)
+.. list-table:: Chains (netlist of run ``top-route-8``, shifted intact by run ``scan-shift-5``)
    :header-rows: 1
 
    * - chains
@@ -313,15 +313,15 @@ Status of the views
      - value
      - run
    * - worst setup, slow corner
-     - +0.169 ns
-     - ``top-signoff-2``
+     - -1.114 ns at ``ro_data_o[10]``; every other path meets
+     - ``top-signoff-3``
    * - worst hold, all corners
-     - +0.015 ns
-     - ``top-signoff-2``
+     - +0.045 ns
+     - ``top-signoff-3``
    * - flat across both levels, worst setup and hold
-     - -0.253 ns at ``ro_data_o`` (slow), -0.157 ns (slow) and -0.057 ns (fast) at the ``hits_i`` capture registers
-     - ``flat-timing-2``
+     - -1.205 ns at ``ro_data_o[10]`` (slow); hold +0.147 ns (slow) and +0.045 ns (fast)
+     - ``flat-timing-3``
 
-The flat misses lie at ports, so they also depend on the chip's paths to those pins. The per-partition budgets against flat timing are written by ``make flat-timing`` to ``build/flat/budgets.rst``.
+The setup miss lies at a port, so it also depends on the chip's path from that pin; until it is closed, ``ro_data_o[10]`` needs 1.2 ns more than its output budget. The per-partition budgets against flat timing are written by ``make flat-timing`` to ``build/flat/budgets.rst``.
 
 Not covered here: the SDC files were not read back by the hand-off check, and no chip-level timing of the block with a link block or pad ring has been run. The budget table measures an input at the first pin inside the partition (often the partition's own hold buffer) and against each instance's mean register arrival, so its margins lean slightly against the top. The partition's scan pins are closed to 6.0 ns while the top gives the tester 10.0 ns, which shows as budget cells over in shift mode with over 34 ns of flat slack. The pin listing takes the partition's pin sides from a table in its script, not from the floorplan script.

@@ -65,7 +65,7 @@ Check lines::
      - setup -1.114 ns at one output (``ro_data_o[10]``), hold +0.045 ns
    * - clocks
      - port register skew 0.5053 ns against 0.5 ns
-     - passes (port register skew 0.492 ns, clock skew 1.107 ns as the check reads it, clock-pin slew 124 ps)
+     - passes (core_clk port register skew 0.414 ns against 0.5 ns, reg_clk 0.492 ns against 0.7485 ns, clock-pin slew 124 ps)
    * - electrical
      - 296 slew, 14 capacitance
      - 148 slew (worst 3.941 ns), 5 capacitance
