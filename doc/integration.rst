@@ -4,7 +4,7 @@ Lipari-CLCT integration notes
 
 Lipari-CLCT is delivered to the chip as one hard block, ``lipari_clct``. It holds four instances of the hardened partition ``clct_slice`` and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, all placed and routed inside it, so the chip sees a single macro with its own power grid and clock trees. Its long south edge faces the link deserializers and the pad ring, and carries every wide interface in the link block's order. Clocks, resets, AXI4-Lite and scan enter on the west edge. The supply enters from the chip's ring at the ends of the block's met5 straps on the west and east edges.
 
-These notes give what the chip team needs to place, power, clock and time the block. Functions, registers and the link format are specified in the Lipari-CLCT specification and the Lipari-CLCT interface document. Every figure below names the run that produced it, and the runs are recorded in ``runs/``. The views are made by ``make handoff``. The latest, run ``handoff-2``, come from the routed top of run ``top-route-7`` on the partition of run ``slice-route-3``; the outline and pin tables below were read from the LEF of the earlier run ``handoff-1`` (top-route-5), whose floorplan and pins top-route-7 keeps (``make check-pin-order`` and the floorplan check pass on it). The block is not signed off yet: its latest sign-off run ``top-signoff-2`` ended with SIGNOFF FAIL, and the README lists what is still open.
+These notes give what the chip team needs to place, power, clock and time the block. Functions, registers and the link format are specified in the Lipari-CLCT specification and the Lipari-CLCT interface document. Every figure below names the run that produced it, and the runs are recorded in ``runs/``. The views are made by ``make handoff``. The latest, run ``handoff-3``, come from the routed top of run ``top-route-8`` on the partition of run ``slice-route-9`` as its route left it (the partition's repair stage has not ended, see the README); the outline and pin tables below were read from the LEF of the earlier run ``handoff-1`` (top-route-5), whose floorplan and pins top-route-8 keeps (``make check-pin-order`` and the floorplan check pass on it, and ``handoff-3`` lists the same 691 top and 356 partition pins). The block is not signed off yet: its latest sign-off run ``top-signoff-3`` ended with SIGNOFF FAIL, and the README lists what is still open.
 
 Views
 =====

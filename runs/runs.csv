@@ -69,3 +69,4 @@ top-route-8,2026-12-26,lipari_clct,clock tree to repair,-1.144,,0.055,,0,,,"bran
 top-signoff-3,2026-12-26,lipari_clct,sign-off,-1.114,,0.045,0,0,452199,52350,"full signoff run: DRC, LVS and clocks pass once their stale pending rows are removed; slack fails on ro_data_o[10] (-1.114 ns); open: electrical (148 slew, 5 capacitance), antenna (2 nets), levels (partition not signed off); 237.7 mW, IR 0.93%"
 flat-timing-3,2026-12-26,both,flat timing,-1.205,-1.220,0.045,,,,,"make flat-timing on top-signoff-3 and slice-signoff-2: hold met (+0.147 slow, +0.045 fast); insertion 6.370 ns at the top's own registers; skew 1.594 ns over all sinks (SRAM pins and reg_clk registers early, 4.78 to 5.13 ns)"
 scan-shift-5,2026-12-26,both,scan shift,,,,,,,,"make test-scan on the final netlists of slice-route-9 and top-route-8: partition 2 chains of 1,912, top 12 chains (2,079 to 2,080 and 180) pass"
+handoff-3,2026-12-26,both,hand-off views,,,,,,,,"make handoff on top-route-8 and the partition views of slice-route-9 (written by hand from its routed database): views of both levels under build/handoff, every view read back (handoff_check PASS), pin listing of 691 top and 356 partition pins"

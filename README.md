@@ -38,7 +38,7 @@ The top was rebuilt from its clock tree (`top-route-8`): a branch buffer beside 
 
 The top's sign-off run (`top-signoff-3`) passes lock, design, size, equivalence, structure, bench, coverage, crossings, placement, parasitics, corners, grid, gate-level simulation, power, macros, routing, exceptions, constrained, SDC, IR, RTL, mutants and goals; DRC, LVS and clocks fail only on their stale pending rows (every other item of theirs passes) and those rows were removed. It fails slack (`ro_data_o[10]`) and leaves electrical (148 slew and 5 capacitance pins), antennas (2 nets on met1) and levels open. The partition's run (`slice-signoff-2`) passes 22 checks, and routing, DRC and LVS once their stale rows were removed (confirmed by an `--only` run with `--record`); slack, electrical and antennas are open. Every miss is listed in `signoff/pending` with its figure and cause.
 
-The hand-off views and the integration notes in `doc/integration.rst` still carry the figures of top-route-7 (`handoff-2`); they were not rebuilt on these runs.
+The hand-off views were rebuilt on these runs (`handoff-3`: every view of both levels read back by KLayout and OpenSTA, 691 top and 356 partition pins listed), and the integration notes in `doc/integration.rst` carry the figures of top-signoff-3 and flat-timing-3.
 
 The design review table in `doc/design_review.rst` lists each finding's status, and `doc/verification.rst` lists every surviving mutant with what answers it or why no test can reach it. The integration notes for the chip are in `doc/integration.rst`.
 
