@@ -70,3 +70,4 @@ top-signoff-3,2026-12-26,lipari_clct,sign-off,-1.114,,0.045,0,0,452199,52350,"fu
 flat-timing-3,2026-12-26,both,flat timing,-1.205,-1.220,0.045,,,,,"make flat-timing on top-signoff-3 and slice-signoff-2: hold met (+0.147 slow, +0.045 fast); insertion 6.370 ns at the top's own registers; skew 1.594 ns over all sinks (SRAM pins and reg_clk registers early, 4.78 to 5.13 ns)"
 scan-shift-5,2026-12-26,both,scan shift,,,,,,,,"make test-scan on the final netlists of slice-route-9 and top-route-8: partition 2 chains of 1,912, top 12 chains (2,079 to 2,080 and 180) pass"
 handoff-3,2026-12-26,both,hand-off views,,,,,,,,"make handoff on top-route-8 and the partition views of slice-route-9 (written by hand from its routed database): views of both levels under build/handoff, every view read back (handoff_check PASS), pin listing of 691 top and 356 partition pins"
+slice-eco-3,2026-12-26,clct_slice,post-route repair (stopped),-0.586,,0.038,,13892,,,"the committed repair stage (route to its own end) on slice-route-9: 39,654 markers at iteration 0, 13,892 at iteration 6 after about 75 min (the first route: 1,381 at iteration 6); stopped at the end of the session"

@@ -97,3 +97,26 @@ slack on the global route's parasitics was -0.376 ns before and -0.198 ns
 after the stage's repair (slice-route-6: +0.115 ns). The detailed route left
 69 nets over the antenna ratio. Both go to the repair stage
 (slice-eco-2).
+
+The repair stage
+================
+
+The repair stage on slice-route-9 (extracted parasitics: setup -0.586 ns,
+735 slew and 65 capacitance pins, 69 antenna nets) resized and buffered,
+routed 387 nets again and called the router. Its route does not keep the
+other nets' wires: it began at 39,654 markers, as a route from scratch does.
+
+* slice-eco-2, with the route capped at eight iterations, stood at 22,041
+  markers after iteration 2 and was stopped, since it could only end with
+  more markers than the route and fall back to it.
+* slice-eco-3, with the route left to its own end (the committed stage),
+  gave 39,654, 24,771, 22,041, 18,161, 15,903, 14,728 and 13,892 markers at
+  iterations 0 to 6 in about 75 minutes, against 1,381 at iteration 6 for
+  the first route of the same placement, and was stopped at the end of the
+  session. Its repair puts buffers into the region that the placement had
+  thinned, and the global route of the repair runs incrementally over the
+  old guides; which of the two makes the route this much harder was not
+  found.
+
+So the partition's views of this session were written from the routed
+database without repair (slice-signoff-2).
