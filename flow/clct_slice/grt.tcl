@@ -32,20 +32,40 @@ estimate_parasitics -global_routing
 puts [format "route: after global route WNS %.3f ns, hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
-# Repair on global-route parasitics
+# Repair on global-route parasitics, before and after the diodes
+# The diodes go in after the first repair, and the partition's routed nets
+# came out longer than their global routes: with one repair ahead of the
+# diodes and a setup margin of 0.02 ns, the route of slice-route-9 read
+# -0.586 ns (-0.198 ns here) and 735 slew pins over the limit (10 here),
+# among them flop outputs with sixteen diodes on a 0.37 pF net. So repair
+# runs again once the diodes are in, with margins on slew, capacitance and
+# setup that cover the route's longer wires, and the nets that this second
+# repair makes get their own antenna pass.
+proc repair_on_global_route {} {
+  global_route -start_incremental
+  repair_design -slew_margin 30 -cap_margin 30
+  repair_timing -setup -setup_margin 0.35
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  global_route -end_incremental
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.02
-detailed_placement
-global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
+repair_on_global_route
 
 # Antennas
 # Long nets get diodes before detailed routing, with a margin on the ratio,
 # so that the router's detours do not push them back over. With a margin of
-# 30% the detailed route still left 79 nets over the ratio (slice-route-5).
+# 30% the detailed route still left 79 nets over the ratio (slice-route-5),
+# and with 50% 69 nets (slice-route-9).
+# Parasitics are estimated again only after the diodes: an estimate between
+# the repair and repair_antennas stopped the next one with EST-0104.
 repair_antennas -iterations 5 -ratio_margin 50
+global_connect
+estimate_parasitics -global_routing
+puts [format "route: after the first repair and the diodes WNS %.3f ns, hold WNS %.3f ns" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+repair_on_global_route
+repair_antennas -iterations 3 -ratio_margin 50
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

@@ -1,17 +1,17 @@
 # lipari_clct clock structure: roots, trunks, column taps and leaf trees
 #
 # Each clock has a root buffer at its west pin. core_clk runs on two trunks,
-# one along band A and one along the south band, each from a driver in the
-# west margin through repeaters to a hub at the band's centre, then to a
-# buffer between each pair of columns and to the four column taps. Each
-# partition's clock pin has a tap of its own beside its band A column tap.
-# Every other group of sinks (a band's flops in one column, a margin, an
-# SRAM's two clock pins, a clock gate) has a branch buffer beside its tap and
-# a leaf driver at the centre of its sinks, and its leaf tree is built here
-# by median splits, with a buffer for each cluster. Delay buffers in front of
-# each leaf driver then bring every group to the partitions' mean register
-# arrival plus its planned offset on the placement estimate; the global route
-# stage balances them again on its own parasitics (clock_balance.tcl).
+# one along band A and one along the south band, each one long net from a
+# driver at the band's west end to the four column taps. A band A tap drives
+# its partition's clock pin through a single leaf buffer, so that the
+# partition's own tree starts early, and leaf nets for the column's SRAM pins
+# and its top flops, one leaf for each band (band A, band B, north band) and
+# one for each margin, whose driver stands at the centre of its flops. Each
+# clock gate has a leaf of its own, so that its branch can be balanced like
+# any other group.
+# The tree builder makes the leaf trees only. Delay buffers ahead of the
+# leaves then bring every group of sinks to the partitions' mean register
+# arrival plus its planned offset.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
