@@ -80,7 +80,7 @@ slice-route: slice-grt
 	  $(call run_stage,flow/clct_slice/route.tcl,$(SLICE)/route.log,18000)
 
 slice-eco: slice-route
-	$(STAGE) $(SLICE)/eco.hash $(SLICE)/route.hash flow/common/extract.tcl flow/common/route_markers.tcl \
+	$(STAGE) $(SLICE)/eco.hash $(SLICE)/route.hash flow/common/extract.tcl flow/common/route_markers.tcl flow/common/eco_route.tcl \
 	  flow/clct_slice/eco.tcl -- \
 	  bash -c 'EXTRACT_DB=$(SLICE)/routed.odb EXTRACT_SPEF=$(SLICE)/reports/eco.route.spef \
 	      $(call run_stage,flow/common/extract.tcl,$(SLICE)/extract.log) && \

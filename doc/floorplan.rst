@@ -147,6 +147,11 @@ The south edge carries the link block's order from west to east: ``hits_i[0]`` t
 
 The west edge carries, from south to north: the scan pins beside the partition row, the resets and clocks at band A's height where the clock trunks start, and the AXI pins from the weight row to band B, next to ``axi_regs``. All west pins are met3.
 
+Clock structure
+===============
+
+Each clock has a root buffer at its west pin. ``core_clk`` runs on two trunks, one along band A and one along the south band, each from a driver in the west margin through repeaters to a hub at the band's centre, then to a buffer between each pair of columns and to the four column taps. Each partition's clock pin has a tap of its own beside its band A column tap. Every other group of sinks (a band's flops in one column, a margin, an SRAM's two clock pins, a clock gate) has a branch buffer beside its tap and a leaf driver at the centre of its sinks, and its leaf tree is built by median splits, with a buffer for each cluster. Delay buffers in front of each leaf driver bring every group to the partitions' mean register arrival plus its planned offset on the placement estimate, and the global route stage balances them again on its own parasitics. The script that builds it (``flow/lipari_clct/clock_structure.tcl``) keeps the header of the build that made the top's stored tree (top-route-8), which describes the trunks as single nets; this section describes the structure as built.
+
 Power grid
 ==========
 

@@ -22,10 +22,8 @@ puts [format "eco: before repair WNS %.3f ns, hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
 # Repair only when needed
-# A later router call does not keep the first call's routes on this dense
-# partition: the repair stage's route began again at 64,769 markers
-# (slice-eco-1). A routed partition that already meets its limits and has
-# no route markers left is kept as it is.
+# A routed partition that already meets its limits and has no route markers
+# or antenna nets left is kept as it is.
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
 set setup_wns [sta::worst_slack -max -corner slow]
@@ -52,7 +50,11 @@ if {$repair} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  # Antennas first, on the routed wires, with a margin, so that the one route
+  # below need not be followed by another for diodes: a later route on this
+  # partition can only run from every net's guides again (see eco_route.tcl).
+  repair_antennas -ratio_margin 30
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.02
   repair_timing -hold -hold_margin 0.05
 
@@ -117,24 +119,11 @@ if {$repair} {
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental -congestion_report_file $report.congestion.rpt
   global_connect
-  # The router does not keep the partition's routes around the changed nets:
-  # on the placement of slice-route-9 it began again at 39,654 markers and
-  # stood at 22,041 after iteration 2 (slice-eco-2, stopped), as a route from
-  # scratch does (40,702 at iteration 0 in slice-route-6). The first route on
-  # that placement ended clean at iteration 21 in about an hour, so this route
-  # runs to its own end as well, and its stage has three hours.
-  detailed_route -output_drc $report.drc.rpt -verbose 1
+  write_db build/clct_slice/eco_repaired.odb
 
-  # Antennas as at the top: diodes, then the router again
-  for {set pass 1} {$pass <= 2} {incr pass} {
-    set violators [check_antennas -report_file $report.antenna.rpt]
-    puts "eco: antenna round $pass, $violators nets over the ratio"
-    if {$violators == 0} {
-      break
-    }
-    repair_antennas
-    detailed_route -output_drc $report.drc.rpt -verbose 1
-  }
+  # Incremental detailed route
+  source flow/common/eco_route.tcl
+  eco_route $touched $report -droute_end_iter 6
 
   # A repair whose route leaves more markers than the partition's route is
   # dropped, and the routed partition is kept with its misses.

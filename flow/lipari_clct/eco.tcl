@@ -42,6 +42,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+if {$round == 1} {
+  source flow/lipari_clct/output_registers.tcl
+}
 repair_design -slew_margin 10 -cap_margin 10
 
 # Fanout buffers
@@ -60,6 +63,9 @@ puts "eco: $swapped delay cells used as fanout buffers swapped for buf_8"
 
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05
+
+# Repair buffers that detour across the partition row go into the channels.
+source flow/lipari_clct/channel_buffers.tcl
 
 # Markers left by the route
 set drc_file [expr {$round == 1 ? "build/lipari_clct/reports/route.drc.rpt" : "$report.drc.rpt"}]
@@ -80,7 +86,8 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
     continue
   }
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  # Cells that the output register move placed anew stay free as well.
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -125,17 +132,43 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $report.congestion.rpt
 global_connect
-detailed_route -output_drc $report.drc.rpt -droute_end_iter 16 -verbose 1
 
-# Antennas as after the first route
+# Incremental detailed route
+source flow/common/eco_route.tcl
+eco_route $touched $report -droute_end_iter 6
+
+# Antennas: diodes on the routed nets, then those nets are routed again
 for {set pass 1} {$pass <= 2} {incr pass} {
   set violators [check_antennas -report_file $report.antenna.rpt]
   puts "eco: antenna round $pass, $violators nets over the ratio"
   if {$violators == 0} {
     break
   }
+  set before_diodes [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_diodes [$inst getName] 1
+  }
+  global_route -start_incremental
   repair_antennas
-  detailed_route -output_drc $report.drc.rpt -droute_end_iter 16 -verbose 1
+  set diode_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $before_diodes [$inst getName]]} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set diode_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $diode_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  eco_route $diode_nets $report -droute_end_iter 6
 }
 check_antennas -report_file $report.antenna.rpt
 global_connect
