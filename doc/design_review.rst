@@ -138,9 +138,9 @@ Reading the first full pass (RTL frozen at 5b40f1c) gave six more findings. Each
    * - F1
      - The partition's detailed route began at 47,482 markers, mostly met1 shorts at cell pins, and took 36 iterations and over four hours, and every later router call began again from thousands of markers. The global route had put 72,393 of its demand on met1 and left met3 and met4 half empty.
      - high
-     - The global route holds met1 to half its tracks and offers met3 and met4 whole (0.5, 0.2, 0.0, 0.0), diodes go in before the detailed route with a 50% margin, and the router is called once. The global placer leaves 70% of the sites over the region where the nets between the key matchers, the ghost filter and the best-two sort cross (a partial blockage, taken away before legalization), which lowers the cell density there by a sixth; padding of cells alone did not shorten the router's tail.
-     - the partition's route and sign-off (``slice-route-7`` to ``slice-route-9``, ``slice-signoff-2``)
-     - closed for the route: zero markers at iteration 21, about an hour at eight threads, and sign-off passes routing, DRC and LVS (``slice-route-9``, ``slice-signoff-2``). Open: the repair stage's route does not keep the routed nets and began again at 39,654 markers and stood at 13,892 after iteration 6 (``slice-eco-2``, ``slice-eco-3``, both stopped), so the partition's repair (setup -0.577 ns, 743 slew and 65 capacitance pins, 69 antenna nets) has not ended, and ``make signoff`` from a clean checkout was not run
+     - The global route holds met1 to half its tracks and offers met3 and met4 whole (0.5, 0.2, 0.0, 0.0), repairs before and again after the diodes with margins of 30% on slew and capacitance and 0.35 ns on setup, and the router is called once. The global placer leaves 70% of the sites over the region where the nets between the key matchers, the ghost filter and the best-two sort cross (a partial blockage, taken away before legalization). The repair stage routes the changed nets alone first (every other net keeps its wires and loses its guides, since the router routes every net that has one), then every net from the same session.
+     - the partition's route, repair stage and sign-off (``slice-route-7`` to ``slice-route-10``, ``slice-eco-2`` to ``slice-eco-6``, ``slice-signoff-3``)
+     - closed for the route: zero markers at iteration 16 in 75 minutes at eight threads, and sign-off passes routing, DRC and LVS (``slice-route-10``, ``slice-signoff-3``). Open: the repair stage's route does not end clean after three ways (a route of every net in a new session began again at 39,654 markers, ``slice-eco-3``; the changed nets alone stopped at 62 to 78 markers, ``slice-eco-4``, ``slice-eco-5``; followed by every net in the same session, 245 markers, ``slice-eco-6``), so the stage keeps the routed partition, whose setup (-0.276 ns), 45 slew and 1 capacitance pins and 52 antenna nets stay open; ``make signoff`` from a clean checkout was not run
    * - F2
      - The top's clock missed skew (1.312 ns), insertion (6.322 ns) and clock-pin slew (271.7 ps): single-net trunks, 29 of 35 leaf nets without leaf buffers, groups matched by delay-buffer chains.
      - high

@@ -87,3 +87,48 @@ probes and on slice-eco-5 (on slice-route-10, 181 nets routed again):
        that the markers name and the nets of the cells within 1 um of them
        (125 nets, slice-eco-5)
      - 2,007 at iteration 0, 66 again at iteration 11
+   * - after the changed nets' route, every net's guides back and a route
+       to the router's end in the same session (slice-eco-6 on
+       slice-route-10: 152 diodes from the routed wires, 50 resized cells,
+       3 buffers and 4 hold buffers, 286 nets routed again)
+     - the changed nets: 245 markers after iteration 5; then 2,334 at
+       iteration 0, 934 at 3, 319 at 12, 245 at 15 and 245 through
+       iteration 63, where the router stopped (64 iterations, 66 min)
+
+The first same-session call of slice-eco-6 had been given
+``-droute_end_iter 12``, and the router kept that limit for the second
+call, which stopped at 165 markers after iteration 12; the stage now gives
+the second call the router's default of 64 again.
+
+The repair stage on slice-route-10
+==================================
+
+On the extraction of slice-route-10 (``eco.log``), before repair: setup
+-0.293 ns, hold +0.021 ns, 41 slew and 1 capacitance violations, 52 antenna
+nets and no route markers (slice-route-9: -0.586 ns, 735 and 65, 69). The
+repair put 152 diodes on the routed wires (115 violations found with a 30%
+margin), resized 50 cells, inserted 3 buffers for 55 slew and 5 capacitance
+violations, repaired setup to +0.045 ns and hold to +0.051 ns on its own
+estimate, and routed 286 nets again. Its route ended at 245 markers on met1
+(177) and met2 (60), mostly shorts between nets of the best-two sort's upper
+half (``u_upper``) and the nets beside them, so the stage kept the routed
+partition as it was (its rule: a repair whose route leaves more markers than
+the route is dropped), and the partition's final views and sign-off
+(slice-signoff-3) stand on slice-route-10 without repair.
+
+What is open
+============
+
+A repair stage whose route ends clean on this partition has not been found.
+Three ways were run: the route of every net from the guides in a new session
+(slice-eco-2 and slice-eco-3, which began again at 39,654 markers and stood
+at 13,892 after 75 minutes), the changed nets alone (slice-eco-4 and
+slice-eco-5, 62 to 78 and 66 markers left), and those followed by a route of
+every net in the same session (slice-eco-6, 245 markers left). A route from
+scratch on the repaired placement, which the partition's own route shows to
+end clean in about 75 minutes, has not been run as a repair stage. The
+global route's margins took the routed partition from -0.586 to -0.293 ns,
+from 735 to 41 slew pins and from 69 to 52 antenna nets, so the next step is
+more of that: larger setup and slew margins and a larger antenna margin in
+the global route, or the repair and one antenna round in the route stage's
+own session before its single call of the router ends.
