@@ -71,3 +71,9 @@ flat-timing-3,2026-12-26,both,flat timing,-1.205,-1.220,0.045,,,,,"make flat-tim
 scan-shift-5,2026-12-26,both,scan shift,,,,,,,,"make test-scan on the final netlists of slice-route-9 and top-route-8: partition 2 chains of 1,912, top 12 chains (2,079 to 2,080 and 180) pass"
 handoff-3,2026-12-26,both,hand-off views,,,,,,,,"make handoff on top-route-8 and the partition views of slice-route-9 (written by hand from its routed database): views of both levels under build/handoff, every view read back (handoff_check PASS), pin listing of 691 top and 356 partition pins"
 slice-eco-3,2026-12-26,clct_slice,post-route repair (stopped),-0.586,,0.038,,13892,,,"the committed repair stage (route to its own end) on slice-route-9: 39,654 markers at iteration 0, 13,892 at iteration 6 after about 75 min (the first route: 1,381 at iteration 6); stopped at the end of the session"
+slice-route-10,2026-12-26,clct_slice,global and detailed route,-0.293,,0.021,0,0,279870,,"global route repairs before and after the diodes (30% slew and capacitance, 0.35 ns setup margins): +0.041 ns before routing (-0.198 in slice-route-9); one router call to zero markers at iteration 16 in 4,491 s; 52 antenna nets; figures on the route's extraction"
+slice-eco-4,2026-12-26,clct_slice,post-route repair (stopped),-0.586,,0.038,,62,,,"on slice-route-9: 711 changed nets routed with the other nets' guides cleared; 62 to 78 markers from iteration 4 to 23; stopped"
+slice-eco-5,2026-12-26,clct_slice,post-route repair (stopped),-0.293,,0.021,,66,,,"on slice-route-10: 181 changed nets, then the nets named by the markers and those of the cells beside them (125 nets); 66 markers left; stopped"
+slice-eco-6,2026-12-26,clct_slice,post-route repair,-0.293,,0.021,,245,,,"on slice-route-10: 152 diodes on the routed wires, repair, 286 changed nets, then every net from the same session: 245 markers after 64 iterations (66 min); the routed partition was kept"
+slice-signoff-3,2026-12-26,clct_slice,sign-off,-0.276,,0.063,0,0,279870,,"SIGNOFF OPEN: 25 checks pass; open: slack (9 endpoints), electrical (45 slew, 1 capacitance), antenna (52 nets); recorded"
+top-eco-trial,2026-12-26,lipari_clct,post-route repair (stopped),-1.375,,-0.201,,152,,,"on top-route-8: readout registers to their pins, 56 buffers into the channels, repair with no setup violation on its estimate; the incremental route stood at 202 to 662 markers, the route from every guide at 152 after 16 iterations, and the session ended in the antenna round without a message"

@@ -5,7 +5,8 @@
 # column 1, north of the partition row, and the repair buffers on their way
 # to the south-east pins were legalized between y 35 and 770 um, so the path
 # ran south, east, north and south again (ro_data_o[10], -1.114 ns in
-# top-signoff-3). Here each register moves to its pin in the east margin,
+# top-signoff-3). Here each register moves to its pin in the east margin with
+# the buffers between them,
 # clocked from the leaf that clocks the candidate output registers beside
 # the neighbouring pins, and its data input gets a buffer at the corner where
 # band A meets the east margin, so that the data wire runs along band A and
@@ -52,18 +53,7 @@ proc port_register {block port} {
   error "output_registers: no register within 40 cells of $port"
 }
 
-# Diodes stay with their wires: those on the moved nets go, and the antenna
-# rounds after the route put new ones where the new wires need them.
-proc remove_diodes {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match *__diode_* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-      incr ::diodes_removed
-    }
-  }
-}
-set ::diodes_removed 0
+set ::diodes_moved 0
 
 # The clock port that a clock net comes from, through clock buffers only
 proc clock_root {block net} {
@@ -118,29 +108,32 @@ foreach port $ports {
   if {[clock_root $block [$clock_pin getNet]] ne "core_clk"} {
     error "output_registers: [$register getName] is not clocked from core_clk through buffers"
   }
-  # Register at the pin, its port buffer below it; the repair buffers in
-  # between go, and the register drives the port buffer (or the port).
+  # Register at the pin
   $register setLocation $pin_x [expr {[$core yMin] + 2 * $row_height}]
   $register setPlacementStatus PLACED
-  set q_net [[$register findITerm Q] getNet]
-  if {[llength $buffers] > 0} {
-    set port_buffer [lindex $buffers 0]
-    $port_buffer setLocation $pin_x [$core yMin]
-    $port_buffer setPlacementStatus PLACED
-    foreach inst [lrange $buffers 1 end] {
-      set out_net [[$inst findITerm X] getNet]
-      odb::dbInst_destroy $inst
-      remove_diodes $out_net
-      odb::dbNet_destroy $out_net
-      incr removed
+  # The repair buffers in between and their diodes move with it, beside the
+  # pin, and repair below takes out the buffers that the short path no longer
+  # needs. Nothing is destroyed here: a first version that destroyed them by
+  # odb inside the global router's incremental session stopped later in the
+  # antenna round without a message (top-eco-trial).
+  set row 1
+  foreach inst $buffers {
+    $inst setLocation $pin_x [expr {[$core yMin] + (3 + $row) * $row_height}]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+      foreach other [$net getITerms] {
+        set diode [$other getInst]
+        if {[string match *__diode_* [[$diode getMaster] getName]]} {
+          $diode setLocation $pin_x [expr {[$core yMin] + (3 + $row) * $row_height}]
+          $diode setPlacementStatus PLACED
+          incr ::diodes_moved
+        }
+      }
     }
-    set a_pin [$port_buffer findITerm A]
-    if {[$a_pin getNet] ne "NULL"} {
-      remove_diodes [$a_pin getNet]
-      odb::dbNet_destroy [$a_pin getNet]
-    }
-    remove_diodes $q_net
-    $a_pin connect $q_net
+    incr row
+    incr removed
   }
   $clock_pin disconnect
   $clock_pin connect $leaf
@@ -158,5 +151,5 @@ foreach port $ports {
   $corner setPlacementStatus PLACED
   incr moved
 }
-puts [format "eco: %d readout registers moved to their pins in the east margin, %d repair buffers and %d diodes removed, clocked from %s, corner buffers at y %.1f um" \
-  $moved $removed $::diodes_removed [$leaf getName] [expr {double($corner_y) / $dbu}]]
+puts [format "eco: %d readout registers moved to their pins in the east margin with %d buffers and %d diodes, clocked from %s, corner buffers at y %.1f um" \
+  $moved $removed $::diodes_moved [$leaf getName] [expr {double($corner_y) / $dbu}]]

@@ -1,0 +1,62 @@
+=====================================================================
+top-eco-trial: readout registers at their pins, buffers in the channels
+=====================================================================
+
+Three changes to the top's repair stage (``flow/lipari_clct/eco.tcl``) for
+the misses of top-signoff-3, each tried on the routed top of top-route-8:
+
+* ``output_registers.tcl``: the 32 ``ro_data_o`` registers whose outputs
+  feed nothing else move from band A and the channels (22 of them stood in
+  the channels inside the partition row) to their pins in the east margin,
+  clocked from the leaf of the candidate output registers beside the next
+  pins (``clock_cluster_523_net``, checked to come from ``core_clk`` through
+  buffers only), and each data input gets a ``buf_4`` where band A meets the
+  east margin (y 742.6 um). ``ro_data_o[20]`` and ``ro_valid_o`` keep their
+  registers, whose outputs also feed other logic.
+* ``channel_buffers.tcl``: a buffer above the partition row whose driver and
+  loads all lie below it or in a channel (or the reverse) moves into the
+  nearest channel at their mean height (review finding F4). On the repaired
+  top of top-route-8 it found 88 such buffers, among them ``wire19240``
+  (y 783 um, between loads at y 38 and 108 um) and ``wire19169``.
+* the incremental route of the partition's repair stage (``eco_route.tcl``).
+
+Runs, all on the partition views of slice-route-9 except the last, with the
+repair stage's first round only (``ECO_ROUND`` 1, run by hand in a worktree
+or by make in the main build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what ran
+     - result
+   * - trial 1 to 3
+     - first versions of the register move
+     - stopped with messages: a diode counted as a second load; a port
+       buffer is a ``clkbuf_4``; the moved registers were locked in
+       legalization (site alignment failed for 64 cells)
+   * - trial 4 to 7
+     - the register move (32 registers, 166 repair buffers and 192 diodes
+       destroyed), 56 buffers into the channels, repair
+     - before repair -1.375 ns setup and -0.201 ns hold on the route's
+       extraction; repair found 130 slew, 18 capacitance and 22 fanout
+       violations (51 cells resized, 33 buffers), no setup violation and
+       238 hold endpoints (223 hold buffers). The changed nets alone (858)
+       stood at 202 to 229 markers after 16 iterations, and the route of
+       every net from the same session after them at 338 to 662 from
+       iteration 9 to 12; stopped
+   * - main build, ``make top-eco``
+     - the same, with the top routed again from every guide in a new
+       session as in its route stage (``-droute_end_iter 16``)
+     - 14,260 markers at iteration 0, 152 after iteration 16, then 138 nets
+       over the antenna ratio; the session ended during the antenna round
+       without a message and left no database, so the top's sign-off
+       (top-signoff-4) stands on the repair of top-route-8
+   * - trial 8
+     - the register move without destroying anything (the buffers and
+       diodes move with the register), on the partition views of
+       slice-route-10
+     - see below
+
+The repair's own estimate shows the register move closing the output
+paths, but no routed top with it has been signed off.
