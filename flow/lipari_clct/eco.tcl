@@ -133,42 +133,25 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $report.congestion.rpt
 global_connect
 
-# Incremental detailed route
-source flow/common/eco_route.tcl
-eco_route $touched $report -droute_end_iter 6
+# Detailed route
+# The whole top is routed again from its guides, as in its route stage. The
+# incremental route of the partition's repair stage (eco_route.tcl) was tried
+# here on top-route-8 with the partition views of slice-route-9
+# (top-eco-trial): the changed nets alone stood at 202 markers after 16
+# iterations, and the route from every guide in the same session after them
+# stood between 338 and 662 markers from iteration 9 to 12, where the top's
+# own route from scratch ends clean (top-route-8).
+detailed_route -output_drc $report.drc.rpt -droute_end_iter 16 -verbose 1
 
-# Antennas: diodes on the routed nets, then those nets are routed again
+# Antennas as after the first route
 for {set pass 1} {$pass <= 2} {incr pass} {
   set violators [check_antennas -report_file $report.antenna.rpt]
   puts "eco: antenna round $pass, $violators nets over the ratio"
   if {$violators == 0} {
     break
   }
-  set before_diodes [dict create]
-  foreach inst [$block getInsts] {
-    dict set before_diodes [$inst getName] 1
-  }
-  global_route -start_incremental
   repair_antennas
-  set diode_nets [dict create]
-  foreach inst [$block getInsts] {
-    if {[dict exists $before_diodes [$inst getName]]} { continue }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set diode_nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $diode_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  global_connect
-  eco_route $diode_nets $report -droute_end_iter 6
+  detailed_route -output_drc $report.drc.rpt -droute_end_iter 16 -verbose 1
 }
 check_antennas -report_file $report.antenna.rpt
 global_connect

@@ -74,7 +74,7 @@ top-route: top-grt
 
 top-eco: top-route $(SLICE_VIEWS_TARGET)
 	$(STAGE) $(TOP)/eco.hash $(TOP)/route.hash $(TOP_VIEWS) flow/common/extract.tcl flow/common/route_markers.tcl \
-	  flow/common/eco_route.tcl flow/lipari_clct/output_registers.tcl flow/lipari_clct/channel_buffers.tcl flow/lipari_clct/eco.tcl -- \
+	  flow/lipari_clct/output_registers.tcl flow/lipari_clct/channel_buffers.tcl flow/lipari_clct/eco.tcl -- \
 	  bash -c 'EXTRACT_DB=$(TOP)/routed.odb EXTRACT_SPEF=$(TOP)/reports/eco.route.spef \
 	      $(call run_stage,flow/common/extract.tcl,$(TOP)/extract.log) && \
 	    $(call run_stage,flow/lipari_clct/eco.tcl,$(TOP)/eco.log) && \
