@@ -77,3 +77,6 @@ slice-eco-5,2026-12-26,clct_slice,post-route repair (stopped),-0.293,,0.021,,66,
 slice-eco-6,2026-12-26,clct_slice,post-route repair,-0.293,,0.021,,245,,,"on slice-route-10: 152 diodes on the routed wires, repair, 286 changed nets, then every net from the same session: 245 markers after 64 iterations (66 min); the routed partition was kept"
 slice-signoff-3,2026-12-26,clct_slice,sign-off,-0.276,,0.063,0,0,279870,,"SIGNOFF OPEN: 25 checks pass; open: slack (9 endpoints), electrical (45 slew, 1 capacitance), antenna (52 nets); recorded"
 top-eco-trial,2026-12-26,lipari_clct,post-route repair (stopped),-1.375,,-0.201,,152,,,"on top-route-8: readout registers to their pins, 56 buffers into the channels, repair with no setup violation on its estimate; the incremental route stood at 202 to 662 markers, the route from every guide at 152 after 16 iterations, and the session ended in the antenna round without a message"
+top-signoff-4,2026-12-26,lipari_clct,sign-off,-1.114,,0.045,0,0,452200,,"full signoff run on top-route-8's repair with the partition views of slice-route-10 (final views written by the commands of make top-final, run by hand): 26 checks pass, DRC 1,490 s; open: slack (ro_data_o[10]), electrical (148 slew, 5 capacitance), antenna (2 nets), levels; recorded"
+flat-timing-4,2026-12-26,both,flat timing,-1.206,-1.223,0.045,,,,,"make flat-timing on top-signoff-4 and slice-signoff-3: hold met (+0.147 slow, +0.045 fast); insertion 6.370 ns and skew 1.594 ns as before; partitions 5.513 to 5.734 ns"
+scan-shift-6,2026-12-26,both,scan shift,,,,,,,,"make test-scan-slice and test-scan-top on the final netlists of slice-route-10 and top-route-8: partition 2 chains of 1,912, top 12 chains pass"

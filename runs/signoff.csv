@@ -18,7 +18,7 @@ lipari_clct,bench_latency_cycles,17
 lipari_clct,cell_area_um2,446334
 lipari_clct,core_area_um2,7.35403e+06
 lipari_clct,die_area_um2,7.48031e+06
-lipari_clct,excepted_endpoints,866
+lipari_clct,excepted_endpoints,758
 lipari_clct,exceptions,8
 lipari_clct,hold_slack_ns,0.044799
 lipari_clct,max_delays_ns,31
@@ -26,5 +26,5 @@ lipari_clct,period_ns,12.475
 lipari_clct,power_mw,236.731
 lipari_clct,setup_slack_ns,-1.11386
 lipari_clct,synth_cells,41578
-lipari_clct,timed_endpoints,30586
+lipari_clct,timed_endpoints,30663
 lipari_clct,wire_length_um,3.90837e+06

@@ -8,11 +8,11 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 ## Status
 
-The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed off. The figures below come from the flow at commit 0157dcc, each from the run named in the table (records in `runs/`).
+The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed off. The partition's figures come from the flow at commit 34c0369 (slice-route-10) and 9757cf1 (its repair stage, slice-eco-6); the top's layout from 0157dcc (top-route-8), signed off again on the partition's new views. Each figure names its run (records in `runs/`).
 
-The partition now routes clean: with a global placement that leaves 70% of the sites over the region where its key matchers, ghost filter and best-two sort connect, the detailed route reached zero markers at iteration 21 in about an hour at eight threads (`slice-route-9`). Its sign-off (`slice-signoff-2`) passes routing, DRC and LVS, but runs on the route as it stands, without its repair stage: that stage's route began again from 39,654 markers (`slice-eco-2`) and, changed to run to the router's own end, has not been run through within the session. So the partition's slack (setup -0.577 ns), slew and capacitance and 69 antenna nets stay open, and its final views were written by hand from the routed database (see `runs/slice-signoff-2.rst`).
+The partition routes to zero markers in one router call (iteration 16, 75 minutes at eight threads, `slice-route-10`), now that its global route repairs before and again after the diodes with margins: setup on the routed partition went from -0.586 to -0.293 ns, slew misses from 735 to 41 pins and antenna nets from 69 to 52. Its repair stage's route does not end clean: the router routes every net that has a guide, so a route of the repaired partition from a new session begins again from scratch, and the two ways tried to route only the changed nets, alone or followed by every net in the same session, stopped at 66 and 245 markers (`slice-eco-4` to `slice-eco-6`, `runs/slice-route-10.rst`). The stage therefore keeps the routed partition, and its sign-off (`slice-signoff-3`) is SIGNOFF OPEN: 25 checks pass, among them routing, DRC and LVS; slack (setup -0.276 ns), electrical (45 slew and 1 capacitance pins) and antennas (52 nets) are open.
 
-The top was rebuilt from its clock tree (`top-route-8`): a branch buffer beside each tap, leaf drivers at their sinks' centre with the strongest drive, and a balance on the first global route's parasitics, then two repair rounds on the partition's new views. Its sign-off (`top-signoff-3`) now passes DRC, LVS and clocks; it fails slack on one output, `ro_data_o[10]` (-1.114 ns), whose repair buffers were legalized far from the path's line, and leaves electrical, antennas and levels open.
+The top's layout is that of `top-route-8`; its sign-off was run again on the partition's new views (`top-signoff-4`). A new repair stage that moves the readout registers to their pins in the east margin and repair buffers that detour across the partition row into the channels was tried on it (`top-eco-trial`): its repair met setup on its own estimate, but its route ended at 152 markers and the session then ended in the antenna round without a message, so no layout with it has been signed off.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
