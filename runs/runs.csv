@@ -80,3 +80,4 @@ top-eco-trial,2026-12-26,lipari_clct,post-route repair (stopped),-1.375,,-0.201,
 top-signoff-4,2026-12-26,lipari_clct,sign-off,-1.114,,0.045,0,0,452200,,"full signoff run on top-route-8's repair with the partition views of slice-route-10 (final views written by the commands of make top-final, run by hand): 26 checks pass, DRC 1,490 s; open: slack (ro_data_o[10]), electrical (148 slew, 5 capacitance), antenna (2 nets), levels; recorded"
 flat-timing-4,2026-12-26,both,flat timing,-1.206,-1.223,0.045,,,,,"make flat-timing on top-signoff-4 and slice-signoff-3: hold met (+0.147 slow, +0.045 fast); insertion 6.370 ns and skew 1.594 ns as before; partitions 5.513 to 5.734 ns"
 scan-shift-6,2026-12-26,both,scan shift,,,,,,,,"make test-scan-slice and test-scan-top on the final netlists of slice-route-10 and top-route-8: partition 2 chains of 1,912, top 12 chains pass"
+handoff-4,2026-12-26,both,hand-off views,,,,,,,,"make handoff handoff-check pin-listing (with -o for the level stages, whose stamps name earlier runs) on top-route-8 and slice-route-10: every view read back (handoff_check PASS), 691 top and 356 partition pins listed"

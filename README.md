@@ -16,29 +16,29 @@ The top's layout is that of `top-route-8`; its sign-off was run again on the par
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, partition | 12.475 ns | setup -0.577 ns (`cfg_min_layers_i` to a key's result register, 24 endpoints), hold +0.075 ns, on the routed partition before its repair | slice-signoff-2 (slice-route-9) |
-| core clock, top | 12.475 ns | setup -1.114 ns at `ro_data_o[10]` (1 of 116 output endpoints; every other path meets), hold +0.045 ns | top-signoff-3 (top-route-8) |
-| flat setup and hold, both levels | met with 0.35 / 0.05 ns uncertainty and 5% OCV | setup -1.205 ns (`ro_data_o[10]`); hold met, +0.147 ns slow and +0.045 ns fast; configuration paths +2.24 ns | flat-timing-3 |
-| clock insertion | at most 6.0 ns | flat, extracted, slow corner: partitions' registers 5.53 to 5.75 ns, SRAM clock pins 4.88 to 5.13 ns, top's own core_clk registers 5.26 to 6.37 ns (miss) | flat-timing-3 |
-| clock skew | at most 0.7 ns | 1.594 ns over all 21,730 sinks of both clocks (miss): reg_clk registers from 4.78 ns and SRAM pins early, one hit capture gate late; 1.107 ns over the top's own core_clk registers, 0.209 ns in each partition | flat-timing-3 |
-| clock-pin slew | at most 150 ps at the typical corner | sign-off `clocks` passes at both levels (124 ps at the top, 131 ps in the partition; port register skew 0.492 ns) | top-signoff-3, slice-signoff-2 |
+| core clock, partition | 12.475 ns | setup -0.276 ns (`cfg_tmpl_en_i[3]` to a key's result register, 9 endpoints), hold +0.063 ns, on the routed partition without repair | slice-signoff-3 (slice-route-10) |
+| core clock, top | 12.475 ns | setup -1.114 ns at `ro_data_o[10]` (1 of 116 output endpoints; every other path meets), hold +0.045 ns | top-signoff-4 (top-route-8) |
+| flat setup and hold, both levels | met with 0.35 / 0.05 ns uncertainty and 5% OCV | setup -1.206 ns (`ro_data_o[10]`); hold met, +0.147 ns slow and +0.045 ns fast | flat-timing-4 |
+| clock insertion | at most 6.0 ns | flat, extracted, slow corner: partitions' registers 5.51 to 5.73 ns, SRAM clock pins 4.88 to 5.13 ns, top's own core_clk registers 5.26 to 6.37 ns (miss) | flat-timing-4 |
+| clock skew | at most 0.7 ns | 1.594 ns over all 21,730 sinks of both clocks (miss): reg_clk registers from 4.78 ns and SRAM pins early, one hit capture gate late; 1.107 ns over the top's own core_clk registers, 0.207 ns in each partition | flat-timing-4 |
+| clock-pin slew | at most 150 ps at the typical corner | sign-off `clocks` passes at both levels | top-signoff-4, slice-signoff-3 |
 | throughput | 2 cycles per frame | 2 | bench run workload |
 | trigger latency | at most 18 cycles | 17 | bench run workload |
-| partition cells | 16,000 planned, 32,000 ceiling; the sign-off size check's bar is 1.5 times the ceiling, 48,000 | 35,172 at synthesis, 40,329 placed with taps, diodes and repair | slice-signoff-2 |
-| top's own cells | 14,000 planned, 28,000 ceiling; bar 42,000 | 41,599 at synthesis as the size check counts them (41,611 in the synthesis statistics), 401 under the bar | top-signoff-3 |
-| partition outline | 4:3 at 50%, met1 to met4, die 495,000 to 525,000 um2 | 811.90 x 609.28 um core, 49.95% at the floorplan, 56.25% routed; die 509,213 um2 (sign-off `goals` passes) | `make check-utilization`, slice-signoff-2 |
-| top outline | 2:1, channels at most 40 um, met1 to met5, die at most 7,630,000 um2 | 3,835.02 x 1,917.60 um core, 39.56 um channels, die 7,480,305 um2 (sign-off `goals` passes) | `make check-channels`, top-signoff-3 |
+| partition cells | 16,000 planned, 32,000 ceiling; the sign-off size check's bar is 1.5 times the ceiling, 48,000 | 35,172 at synthesis; 40,491 placed besides fill, decap and taps | slice-signoff-3 |
+| top's own cells | 14,000 planned, 28,000 ceiling; bar 42,000 | 41,599 at synthesis as the size check counts them (41,611 in the synthesis statistics), 401 under the bar | top-signoff-4 |
+| partition outline | 4:3 at 50%, met1 to met4, die 495,000 to 525,000 um2 | 811.90 x 609.28 um core, 49.95% at the floorplan, 56.58% routed; die 509,213 um2 (sign-off `goals` passes) | `make check-utilization`, slice-signoff-3 |
+| top outline | 2:1, channels at most 40 um, met1 to met5, die at most 7,630,000 um2 | 3,835.02 x 1,917.60 um core, 39.56 um channels, die 7,480,305 um2 (sign-off `goals` passes) | `make check-channels`, top-signoff-4 |
 | south pin order | link block's order | 547 of 547 pins in order | `make check-pin-order` on top-route-8 |
-| hold buffers | under 8% of cell area | partition 1.08% (slice-route-9), top 1.84% (top-route-8) | `make check-hold-buffers` |
-| static IR drop | 1% in the partition, 2% in the top | partition 0.016%; top 0.93% on VDD, fed at the met5 straps' pins on the die edge; 237.7 mW on the workload | slice-signoff-2, top-signoff-3 |
+| hold buffers | under 8% of cell area | partition 1.07% (slice-route-10), top 1.84% (top-route-8) | `make check-hold-buffers` |
+| static IR drop | 1% in the partition, 2% in the top | both pass; top 0.93% on VDD, fed at the met5 straps' pins on the die edge; 237.8 mW on the workload | slice-signoff-3, top-signoff-4 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
-| mutants | 26 of 30, 14 of 20 | sign-off `mutants` passes at both levels | top-signoff-3, slice-signoff-2 |
-| scan | every chain shifts intact | partition 2 chains of 1,912; top 12 chains (2,079 to 2,080 and 180) on the final netlists of slice-route-9 and top-route-8 | `make test-scan` (scan-shift-5) |
-| `make signoff` from a clean checkout | within 5 hours | not run: the partition's repair stage has not yet run to its end | |
+| mutants | 26 of 30, 14 of 20 | sign-off `mutants` passes at both levels | top-signoff-4, slice-signoff-3 |
+| scan | every chain shifts intact | partition 2 chains of 1,912; top 12 chains (2,079 to 2,080 and 180) on the final netlists of slice-route-10 and top-route-8 | `make test-scan` (scan-shift-6) |
+| `make signoff` from a clean checkout | within 5 hours | not run: the partition's route alone takes 75 minutes and its repair stage, whose route does not end clean, 66 more before it keeps the route | |
 
-The top's sign-off run (`top-signoff-3`) passes lock, design, size, equivalence, structure, bench, coverage, crossings, placement, parasitics, corners, grid, gate-level simulation, power, macros, routing, exceptions, constrained, SDC, IR, RTL, mutants and goals; DRC, LVS and clocks fail only on their stale pending rows (every other item of theirs passes) and those rows were removed. It fails slack (`ro_data_o[10]`) and leaves electrical (148 slew and 5 capacitance pins), antennas (2 nets on met1) and levels open. The partition's run (`slice-signoff-2`) passes 22 checks, and routing, DRC and LVS once their stale rows were removed (confirmed by an `--only` run with `--record`); slack, electrical and antennas are open. Every miss is listed in `signoff/pending` with its figure and cause.
+The top's sign-off run (`top-signoff-4`) passes lock, design, size, equivalence, structure, bench, coverage, crossings, placement, parasitics, corners, grid, gate-level simulation, power, macros, routing, exceptions, constrained, SDC, IR, RTL, mutants, goals, DRC, LVS and clocks; slack (`ro_data_o[10]`), electrical (148 slew and 5 capacitance pins), antennas (2 nets on met1) and levels (the partition is not signed off) are open. The partition's run (`slice-signoff-3`) passes 25 checks; slack, electrical and antennas are open. Every miss is listed in `signoff/pending` with its figure and cause.
 
-The hand-off views were rebuilt on these runs (`handoff-3`: every view of both levels read back by KLayout and OpenSTA, 691 top and 356 partition pins listed), and the integration notes in `doc/integration.rst` carry the figures of top-signoff-3 and flat-timing-3.
+The hand-off views were rebuilt on these runs (`handoff-4`: every view of both levels read back by KLayout and OpenSTA, 691 top and 356 partition pins listed), and the integration notes in `doc/integration.rst` carry the figures of top-signoff-4, slice-signoff-3 and flat-timing-4.
 
 The design review table in `doc/design_review.rst` lists each finding's status, and `doc/verification.rst` lists every surviving mutant with what answers it or why no test can reach it. The integration notes for the chip are in `doc/integration.rst`.
 
