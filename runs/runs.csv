@@ -81,3 +81,4 @@ top-signoff-4,2026-12-26,lipari_clct,sign-off,-1.114,,0.045,0,0,452200,,"full si
 flat-timing-4,2026-12-26,both,flat timing,-1.206,-1.223,0.045,,,,,"make flat-timing on top-signoff-4 and slice-signoff-3: hold met (+0.147 slow, +0.045 fast); insertion 6.370 ns and skew 1.594 ns as before; partitions 5.513 to 5.734 ns"
 scan-shift-6,2026-12-26,both,scan shift,,,,,,,,"make test-scan-slice and test-scan-top on the final netlists of slice-route-10 and top-route-8: partition 2 chains of 1,912, top 12 chains pass"
 handoff-4,2026-12-26,both,hand-off views,,,,,,,,"make handoff handoff-check pin-listing (with -o for the level stages, whose stamps name earlier runs) on top-route-8 and slice-route-10: every view read back (handoff_check PASS), 691 top and 356 partition pins listed"
+ci-14,2026-12-26,both,CI dry run,,,,,,,,"clean clone of decb5a4 with an empty HOME and a bare PATH: .ci/run passed in 18 min 23 s (the machine also ran a top repair trial at eight threads)"
