@@ -53,10 +53,22 @@ or by make in the main build):
        without a message and left no database, so the top's sign-off
        (top-signoff-4) stands on the repair of top-route-8
    * - trial 8
-     - the register move without destroying anything (the buffers and
-       diodes move with the register), on the partition views of
-       slice-route-10
-     - see below
+     - the register move without destroying anything (the 198 buffers of
+       the chains and their diodes move with the registers), on the
+       partition views of slice-route-10, the committed stage
+     - repair found 139 slew and 18 capacitance violations (53 cells
+       resized, 33 buffers) and 2 setup endpoints, and left
+       ``ro_data_o[10]`` at -1.526 ns on its own estimate (RSZ-0062): the
+       moved chain keeps its ten buffers' delay and repair took none out.
+       Route: 14,282 markers at iteration 0, 107 after iteration 16; the
+       first antenna round (131 nets, 739 diodes) ran, its route stood at
+       457 markers after iteration 9 when this record was written
 
-The repair's own estimate shows the register move closing the output
-paths, but no routed top with it has been signed off.
+So the register move with the chain destroyed met setup on the repair's
+estimate but its session ended without a message in the antenna round, and
+the move that keeps the chain runs on but leaves the output path failing.
+The next step is to take the chain out through the resizer (which keeps the
+global router's incremental session in step) or before that session starts,
+and then to route the top from scratch as its route stage does. No routed
+top with either version has been signed off; top-signoff-4 stands on the
+repair of top-route-8.
