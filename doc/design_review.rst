@@ -158,7 +158,7 @@ Reading the first full pass (RTL frozen at 5b40f1c) gave six more findings. Each
      - medium
      - The repair stage swaps delay cells that electrical repair had taken as fanout buffers for real buffers, and runs a second round on its own extraction. Cause found in ``top-route-8``: repair places buffers of a net that crosses the partition row on the straight line across the partitions, and legalization moves them into the channels and bands hundreds of um away, so the net zigzags (``ro_data_o[10]``: ten buffers between y 35 and 770 um). The repair stage now moves such buffers into the nearest channel (88 on the repaired top of top-route-8), and the readout registers to their pins in the east margin, as the architecture plans.
      - the top's electrical check after repair (``top-route-7``, ``top-route-8``, ``top-eco-trial``)
-     - open: the new repair stage's route on top-route-8 ended at 152 markers and its session then ended in the antenna round without a message (``top-eco-trial``), so the top's sign-off still stands on the old repair: 148 slew and 5 capacitance misses (``top-signoff-3``; ``top-signoff-4`` on the new partition views)
+     - open: the new repair stage's route on top-route-8 ended at 152 markers and its session then ended in the antenna round without a message, and a version that keeps the readout buffer chains runs on but leaves ``ro_data_o[10]`` at -1.526 ns on the repair's estimate (``top-eco-trial``), so the top's sign-off still stands on the old repair: 148 slew and 5 capacitance misses (``top-signoff-3``; ``top-signoff-4`` on the new partition views)
    * - F5
      - The top's second global route ran for over two hours without a log line (``top-route-6``).
      - medium

@@ -12,7 +12,7 @@ The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed o
 
 The partition routes to zero markers in one router call (iteration 16, 75 minutes at eight threads, `slice-route-10`), now that its global route repairs before and again after the diodes with margins: setup on the routed partition went from -0.586 to -0.293 ns, slew misses from 735 to 41 pins and antenna nets from 69 to 52. Its repair stage's route does not end clean: the router routes every net that has a guide, so a route of the repaired partition from a new session begins again from scratch, and the two ways tried to route only the changed nets, alone or followed by every net in the same session, stopped at 66 and 245 markers (`slice-eco-4` to `slice-eco-6`, `runs/slice-route-10.rst`). The stage therefore keeps the routed partition, and its sign-off (`slice-signoff-3`) is SIGNOFF OPEN: 25 checks pass, among them routing, DRC and LVS; slack (setup -0.276 ns), electrical (45 slew and 1 capacitance pins) and antennas (52 nets) are open.
 
-The top's layout is that of `top-route-8`; its sign-off was run again on the partition's new views (`top-signoff-4`). A new repair stage that moves the readout registers to their pins in the east margin and repair buffers that detour across the partition row into the channels was tried on it (`top-eco-trial`): its repair met setup on its own estimate, but its route ended at 152 markers and the session then ended in the antenna round without a message, so no layout with it has been signed off.
+The top's layout is that of `top-route-8`; its sign-off was run again on the partition's new views (`top-signoff-4`). A new repair stage that moves the readout registers to their pins in the east margin and repair buffers that detour across the partition row into the channels was tried on it (`top-eco-trial`): with the buffer chains between the registers and their pins destroyed, its repair met setup on its own estimate, but its route ended at 152 markers and the session then ended in the antenna round without a message; the committed version moves the chains with the registers, runs on, and leaves `ro_data_o[10]` at -1.526 ns on the repair's estimate. No layout with either has been signed off.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
