@@ -82,3 +82,4 @@ flat-timing-4,2026-12-26,both,flat timing,-1.206,-1.223,0.045,,,,,"make flat-tim
 scan-shift-6,2026-12-26,both,scan shift,,,,,,,,"make test-scan-slice and test-scan-top on the final netlists of slice-route-10 and top-route-8: partition 2 chains of 1,912, top 12 chains pass"
 handoff-4,2026-12-26,both,hand-off views,,,,,,,,"make handoff handoff-check pin-listing (with -o for the level stages, whose stamps name earlier runs) on top-route-8 and slice-route-10: every view read back (handoff_check PASS), 691 top and 356 partition pins listed"
 ci-14,2026-12-26,both,CI dry run,,,,,,,,"clean clone of decb5a4 with an empty HOME and a bare PATH: .ci/run passed in 18 min 23 s (the machine also ran a top repair trial at eight threads)"
+slice-route-11,2026-12-26,clct_slice,global and detailed route,-0.060,,0.028,0,0,,,"repairs at the global route also hold nets to 24 loads and wires to 600 um: +0.134 ns before routing; one router call to zero markers at iteration 22 in 6,399 s; on its extraction 26 slew and 3 capacitance pins over, 74 antenna nets"

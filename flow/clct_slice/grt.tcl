@@ -41,9 +41,22 @@ puts [format "route: after global route WNS %.3f ns, hold WNS %.3f ns" \
 # runs again once the diodes are in, with margins on slew, capacitance and
 # setup that cover the route's longer wires, and the nets that this second
 # repair makes get their own antenna pass.
+#
+# The routed partition of slice-route-10 showed where the remaining misses
+# came from. Its setup miss (-0.293 ns on its extraction) ran from
+# cfg_tmpl_en_i[3] through one buf_12 that drove 36 loads and 0.646 pF with
+# a slew of 1.04 ns, and the next gate took 1.30 ns; 72 nets had 40 to 85
+# loads. Its slew and capacitance misses were long nets loaded with diodes
+# instead of buffers: u_input/hits_q[220] ran 665 um with 15 diodes
+# (0.41 pF, 1.81 ns), and single-load nets of 400 to 720 um carried up to 33
+# diodes. So the repair also holds every net to 24 loads, as the top does,
+# and every wire to 600 um, so that long nets are buffered before they get
+# diodes. A limit of 300 um put 2,029 buffers (8.5% of the area) into 1,138
+# nets and took the first repair from -0.376 ns to -3.389 ns.
+set_max_fanout 24 [current_design]
 proc repair_on_global_route {} {
   global_route -start_incremental
-  repair_design -slew_margin 30 -cap_margin 30
+  repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 600
   repair_timing -setup -setup_margin 0.35
   repair_timing -hold -hold_margin 0.05
   detailed_placement
