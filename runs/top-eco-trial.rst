@@ -72,3 +72,33 @@ global router's incremental session in step) or before that session starts,
 and then to route the top from scratch as its route stage does. No routed
 top with either version has been signed off; top-signoff-4 stands on the
 repair of top-route-8.
+
+Trial T2 (session of 2026-12-26, six threads, by hand in a worktree)
+===================================================================
+
+On top-route-8 with the partition views of slice-route-10, round 1 only:
+
+* The chain buffers between each moved register and its port buffer are
+  given to the resizer (``remove_buffers``, one name an argument: given one
+  list it found no instance and would have taken out every buffer). Inside
+  the global router's incremental session the removal stopped the router
+  with GRT-0703 (no segment at a moved pin), so the register move now runs
+  before that session: 166 chain buffers went, none was left.
+* The moved registers left 14 leaf clock buffers without a sink
+  (``clock_cluster_196`` had had one sink, ``ro_data_o[25]``'s register),
+  and the router stopped on their outputs with DRT-0222 (a pin outside every
+  guide). They are now taken out with their nets, up the tree while a buffer
+  is left without a sink.
+* Repair on the route's extraction found no setup violation on its estimate
+  and put in 223 hold buffers (33 buffers and 53 resized cells for slew,
+  capacitance and fanout).
+* The route ran from scratch in a session of its own: every signal net's
+  wires taken out, a new global route as in the global route stage, the
+  router to its end. Zero markers at iteration 10 (52,272 at iteration 0).
+  But the new global route had no antenna repair, so 621 nets were over the
+  ratio; the round's 2,342 diodes made the route begin again at 33,789
+  markers, zero at its iteration 16, and a second round (124 nets, 608
+  diodes) stood at 99 markers after iteration 9, where the trial was
+  stopped for the committed version: diodes (only) after the new global
+  route with the stage's 30% margin, and antenna rounds of up to 30
+  iterations (``top-eco-8``).
