@@ -102,3 +102,32 @@ On top-route-8 with the partition views of slice-route-10, round 1 only:
   stopped for the committed version: diodes (only) after the new global
   route with the stage's 30% margin, and antenna rounds of up to 30
   iterations (``top-eco-8``).
+
+top-eco-8 (stopped; not kept)
+=============================
+
+``make top-eco`` in the main build at eight threads with trial T2's
+changes, the route of its own session given diodes after the new global
+route (``repair_antennas -diode_only``, 30% margin, five iterations) and
+antenna rounds of up to 30 iterations, on top-route-8 with the partition
+views of slice-route-10, beside the partition's repair stage:
+
+* The pre-route diode pass put in 8,028 diodes (4,179, 1,793, 1,066, 568,
+  422). The route went from 50,311 markers to zero at iteration 11; the
+  antenna rounds (78 nets, 267 diodes; 10 nets, 61 diodes) began at 4,048
+  and 639 markers and ended at zero; 5 nets were left over the ratio.
+* On its extraction: setup -9.364 ns, hold +0.033 ns, 2,712 slew and 38
+  capacitance pins over. The worst slew, 11.56 ns, is on the scan input of
+  the moved ``ro_data_o[13]`` register, a net that came from band A with
+  dozens of diodes and no buffer.
+
+Cause: the repair ran on the route's extraction, where the nets of the
+moved registers keep their old, short parasitics, and nets without any
+(new ones) fall back to wire load models (EST-0027), so it buffered none of
+the long scan and data nets that the move made; without jumpers the diode
+pass then loaded them with diodes. Round 2 was stopped when round 1's
+summary was read. The stage's committed version is unchanged by this run
+(the register move with the chains kept, the whole top routed again from
+its guides; ``07e7c1f``), and the top's layout stays that of top-route-8's
+repair. The next version has to estimate the changed nets' parasitics on a
+global route before repairing them, and keep the global route's jumpers.
