@@ -85,3 +85,4 @@ ci-14,2026-12-26,both,CI dry run,,,,,,,,"clean clone of decb5a4 with an empty HO
 slice-route-11,2026-12-26,clct_slice,global and detailed route,-0.060,,0.028,0,0,,,"repairs at the global route also hold nets to 24 loads and wires to 600 um: +0.134 ns before routing; one router call to zero markers at iteration 22 in 6,399 s; on its extraction 26 slew and 3 capacitance pins over, 74 antenna nets"
 top-eco-8,2026-12-26,lipari_clct,post-route repair (stopped),-9.364,,0.033,,0,,,"on top-route-8: registers moved with their chains taken out by the resizer, route from scratch with 8,028 diodes only after a new global route; zero markers, but the moved registers' nets kept stale parasitics in repair and got diodes instead of buffers: 2,712 slew and 38 capacitance pins over; not kept"
 ci-15,2026-12-26,both,CI dry run,,,,,,,,".ci/run on a clean clone of b993040 with an empty HOME and a bare PATH: passed in 17 min 45 s (the partition's repair stage ran at eight threads beside it)"
+slice-eco-7,2026-12-26,clct_slice,post-route repair (trial; stopped),-0.060,,0.028,,18,,,"on slice-route-11, by hand: 190 diodes on the routed wires and repair, then every net routed again from scratch after a new global route with 1,293 diodes only: 43,629 markers at iteration 0, 18 from iteration 23 to 26; stopped, not committed"

@@ -81,5 +81,7 @@ The worst slew (3.07 ns) is on ``u_input/hits_q[266]``, a flop output with
 eight diodes (0.39 pF). The antenna misses are of the kind found in
 slice-route-10: of its 52 nets over the ratio, 56 of the 67 misses were on
 met3 and 47 nets had no diode, although the global route's repair reported
-every net within its 50% margin; the repair stage now answers them with
-diodes (``slice-eco-7``).
+every net within its 50% margin. A repair stage that puts diodes on them and
+routes the partition again from scratch was tried and stopped at 18 markers
+(``slice-eco-7``), so the partition's sign-off stands on this route
+(``slice-signoff-4``).
