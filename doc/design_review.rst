@@ -138,9 +138,9 @@ Reading the first full pass (RTL frozen at 5b40f1c) gave six more findings. Each
    * - F1
      - The partition's detailed route began at 47,482 markers, mostly met1 shorts at cell pins, and took 36 iterations and over four hours, and every later router call began again from thousands of markers. The global route had put 72,393 of its demand on met1 and left met3 and met4 half empty.
      - high
-     - The global route holds met1 to half its tracks and offers met3 and met4 whole (0.5, 0.2, 0.0, 0.0), repairs before and again after the diodes with margins of 30% on slew and capacitance and 0.35 ns on setup, and the router is called once. The global placer leaves 70% of the sites over the region where the nets between the key matchers, the ghost filter and the best-two sort cross (a partial blockage, taken away before legalization). The repair stage routes the changed nets alone first (every other net keeps its wires and loses its guides, since the router routes every net that has one), then every net from the same session.
-     - the partition's route, repair stage and sign-off (``slice-route-7`` to ``slice-route-10``, ``slice-eco-2`` to ``slice-eco-6``, ``slice-signoff-3``)
-     - closed for the route: zero markers at iteration 16 in 75 minutes at eight threads, and sign-off passes routing, DRC and LVS (``slice-route-10``, ``slice-signoff-3``). Open: the repair stage's route does not end clean after three ways (a route of every net in a new session began again at 39,654 markers, ``slice-eco-3``; the changed nets alone stopped at 62 to 78 markers, ``slice-eco-4``, ``slice-eco-5``; followed by every net in the same session, 245 markers, ``slice-eco-6``), so the stage keeps the routed partition, whose setup (-0.276 ns), 45 slew and 1 capacitance pins and 52 antenna nets stay open; ``make signoff`` from a clean checkout was not run
+     - The global route holds met1 to half its tracks and offers met3 and met4 whole (0.5, 0.2, 0.0, 0.0), repairs before and again after the diodes with margins of 30% on slew and capacitance and 0.35 ns on setup, holding every net to 24 loads and every wire to 600 um, and the router is called once. The global placer leaves 70% of the sites over the region where the nets between the key matchers, the ghost filter and the best-two sort cross (a partial blockage, taken away before legalization). The repair stage routes the changed nets alone first (every other net keeps its wires and loses its guides, since the router routes every net that has one), then every net from the same session.
+     - the partition's route, repair stage and sign-off (``slice-route-7`` to ``slice-route-11``, ``slice-eco-2`` to ``slice-eco-7``, ``slice-signoff-3``, ``slice-signoff-4``)
+     - closed for the route: one router call to zero markers (iteration 16 in 75 minutes at eight threads, ``slice-route-10``; iteration 22 in 107 minutes with another run beside it, ``slice-route-11``), and sign-off passes routing, DRC, LVS and, on slice-route-11, slack (+0.137 ns setup, +0.070 ns hold, ``slice-signoff-4``). Open: the repair stage's route does not end clean after four ways (a route of every net from its guides over the old wires began again at 39,654 markers, ``slice-eco-3``; the changed nets alone stopped at 62 to 78 and 66 markers, ``slice-eco-4``, ``slice-eco-5``; followed by every net in the same session, 245 markers, ``slice-eco-6``; every net from scratch after a new global route, 18 markers after 26 iterations, ``slice-eco-7``), so the routed partition stands with 26 slew and 3 capacitance pins and 74 antenna nets open; ``make signoff`` from a clean checkout was not run
    * - F2
      - The top's clock missed skew (1.312 ns), insertion (6.322 ns) and clock-pin slew (271.7 ps): single-net trunks, 29 of 35 leaf nets without leaf buffers, groups matched by delay-buffer chains.
      - high
@@ -158,7 +158,7 @@ Reading the first full pass (RTL frozen at 5b40f1c) gave six more findings. Each
      - medium
      - The repair stage swaps delay cells that electrical repair had taken as fanout buffers for real buffers, and runs a second round on its own extraction. Cause found in ``top-route-8``: repair places buffers of a net that crosses the partition row on the straight line across the partitions, and legalization moves them into the channels and bands hundreds of um away, so the net zigzags (``ro_data_o[10]``: ten buffers between y 35 and 770 um). The repair stage now moves such buffers into the nearest channel (88 on the repaired top of top-route-8), and the readout registers to their pins in the east margin, as the architecture plans.
      - the top's electrical check after repair (``top-route-7``, ``top-route-8``, ``top-eco-trial``)
-     - open: the new repair stage's route on top-route-8 ended at 152 markers and its session then ended in the antenna round without a message, and a version that keeps the readout buffer chains runs on but leaves ``ro_data_o[10]`` at -1.526 ns on the repair's estimate (``top-eco-trial``), so the top's sign-off still stands on the old repair: 148 slew and 5 capacitance misses (``top-signoff-3``; ``top-signoff-4`` on the new partition views)
+     - open: the new repair stage's route on top-route-8 ended at 152 markers and its session then ended in the antenna round without a message, and a version that keeps the readout buffer chains leaves ``ro_data_o[10]`` at -1.526 ns on the repair's estimate (``top-eco-trial``). A version that takes the chains out through the resizer before the global router's incremental session, takes out the leaf clock buffers left without a sink, and routes the whole top again from scratch in a session of its own reached zero markers, but its repair had seen the moved registers' long nets with their old parasitics and left them unbuffered, and diodes alone then loaded them (setup -9.364 ns, 2,712 slew pins, ``top-eco-8``); it was not kept. The top's sign-off still stands on the old repair: 148 slew and 5 capacitance misses (``top-signoff-5``)
    * - F5
      - The top's second global route ran for over two hours without a log line (``top-route-6``).
      - medium

@@ -131,15 +131,15 @@ The block has one supply, ``VDD`` at 1.8 V nominal, and its ground ``VSS``. Its 
    * - drop inside a partition, worst rail
      - 0.02%
      - 1%
-     - ``slice-signoff-3``
+     - ``slice-signoff-4``
    * - power on the sustained workload, typical corner
      - 237.8 mW (about 132 mA at 1.8 V), estimate
      -
      - ``top-signoff-4``
    * - of which each partition
-     - 31.59 mW from its own workload run
+     - 32.06 mW from its own workload run
      -
-     - ``slice-signoff-3``
+     - ``slice-signoff-4``
    * - of which each SRAM
      - about 4.45 mW from its Liberty, estimate
      -

@@ -87,3 +87,4 @@ top-eco-8,2026-12-26,lipari_clct,post-route repair (stopped),-9.364,,0.033,,0,,,
 ci-15,2026-12-26,both,CI dry run,,,,,,,,".ci/run on a clean clone of b993040 with an empty HOME and a bare PATH: passed in 17 min 45 s (the partition's repair stage ran at eight threads beside it)"
 slice-eco-7,2026-12-26,clct_slice,post-route repair (trial; stopped),-0.060,,0.028,,18,,,"on slice-route-11, by hand: 190 diodes on the routed wires and repair, then every net routed again from scratch after a new global route with 1,293 diodes only: 43,629 markers at iteration 0, 18 from iteration 23 to 26; stopped, not committed"
 slice-signoff-4,2026-12-26,clct_slice,sign-off,0.137,,0.070,0,0,295380,,"SIGNOFF OPEN on slice-route-11 (final views by hand, no repair): 26 checks pass, slack among them; open: electrical (26 slew, 3 capacitance pins), antenna (74 nets); recorded"
+scan-shift-7,2026-12-26,both,scan shift,,,,,,,,"make test-scan on the final netlists of slice-route-11 and top-route-8: partition 2 chains of 1,912, top 12 chains pass"

@@ -8,15 +8,15 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 ## Status
 
-The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed off. The partition's figures come from the flow at commit 34c0369 (slice-route-10) and 9757cf1 (its repair stage, slice-eco-6); the top's layout from 0157dcc (top-route-8), signed off again on the partition's new views. Each figure names its run (records in `runs/`).
+The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed off. The partition's figures come from the flow at commit 04beafb (`slice-route-11`); the top's layout from 0157dcc (`top-route-8`), signed off again on the partition's new views (`top-signoff-5`). Each figure names its run (records in `runs/`).
 
-The partition routes to zero markers in one router call (iteration 16, 75 minutes at eight threads, `slice-route-10`), now that its global route repairs before and again after the diodes with margins: setup on the routed partition went from -0.586 to -0.293 ns, slew misses from 735 to 41 pins and antenna nets from 69 to 52. Its repair stage's route does not end clean: the router routes every net that has a guide, so a route of the repaired partition from a new session begins again from scratch, and the two ways tried to route only the changed nets, alone or followed by every net in the same session, stopped at 66 and 245 markers (`slice-eco-4` to `slice-eco-6`, `runs/slice-route-10.rst`). The stage therefore keeps the routed partition, and its sign-off (`slice-signoff-3`) is SIGNOFF OPEN: 25 checks pass, among them routing, DRC and LVS; slack (setup -0.276 ns), electrical (45 slew and 1 capacitance pins) and antennas (52 nets) are open.
+The partition's global route now also holds every net to 24 loads and every wire to 600 um: the setup miss of `slice-route-10` ran through one buffer that drove 36 loads, and its slew misses were long nets loaded with diodes instead of buffers (`runs/slice-route-11.rst`). One router call routes it to zero markers (iteration 22, 107 minutes at eight threads with another run beside it), and its sign-off (`slice-signoff-4`) is SIGNOFF OPEN: 26 checks pass, setup (+0.137 ns) and hold (+0.070 ns) among them; electrical (26 slew and 3 capacitance pins) and antennas (74 nets) are open. Most nets over the antenna ratio have no diode, although the global route's antenna repair counted them within its 50% margin. The repair stage does not fix them on this partition: every way of routing only the changed nets stalls (62 to 245 markers, `slice-eco-4` to `slice-eco-6`), and a trial that routes the repaired partition again from scratch stood at 18 markers after 26 iterations (`slice-eco-7`). The partition's final views were therefore written by the commands of `make slice-final` and `make slice-abstract`, run by hand on the routed database, as the committed repair stage does when its route ends worse; `make` runs those stages again.
 
-The top's layout is that of `top-route-8`; its sign-off was run again on the partition's new views (`top-signoff-4`). A new repair stage that moves the readout registers to their pins in the east margin and repair buffers that detour across the partition row into the channels was tried on it (`top-eco-trial`): with the buffer chains between the registers and their pins destroyed, its repair met setup on its own estimate, but its route ended at 152 markers and the session then ended in the antenna round without a message; the committed version moves the chains with the registers, runs on, and leaves `ro_data_o[10]` at -1.526 ns on the repair's estimate. No layout with either has been signed off.
+The top's layout is that of `top-route-8` with its repair of that session; its GDS was written again with the partition's new GDS, and it was signed off on the partition's new views (`top-signoff-5`). Two versions of a new repair stage were tried on it and neither was kept (`runs/top-eco-trial.rst`): with the readout registers moved to their pins and their buffer chains taken out by the resizer, the top routed again from scratch to zero markers (`top-eco-8`), but the repair had seen the moved registers' long nets with their old parasitics and left them unbuffered, and diodes alone then loaded them: setup -9.364 ns and 2,712 slew pins on its extraction. The committed repair stage is that of 07e7c1f and has not made a signed-off layout.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, partition | 12.475 ns | setup -0.276 ns (`cfg_tmpl_en_i[3]` to a key's result register, 9 endpoints), hold +0.063 ns, on the routed partition without repair | slice-signoff-3 (slice-route-10) |
+| core clock, partition | 12.475 ns | setup +0.137 ns, hold +0.070 ns (met), on the routed partition without repair | slice-signoff-4 (slice-route-11) |
 | core clock, top | 12.475 ns | setup -1.114 ns at `ro_data_o[10]` (1 of 116 output endpoints; every other path meets), hold +0.045 ns | top-signoff-4 (top-route-8) |
 | flat setup and hold, both levels | met with 0.35 / 0.05 ns uncertainty and 5% OCV | setup -1.206 ns (`ro_data_o[10]`); hold met, +0.147 ns slow and +0.045 ns fast | flat-timing-4 |
 | clock insertion | at most 6.0 ns | flat, extracted, slow corner: partitions' registers 5.51 to 5.73 ns, SRAM clock pins 4.88 to 5.13 ns, top's own core_clk registers 5.26 to 6.37 ns (miss) | flat-timing-4 |
@@ -24,17 +24,17 @@ The top's layout is that of `top-route-8`; its sign-off was run again on the par
 | clock-pin slew | at most 150 ps at the typical corner | sign-off `clocks` passes at both levels | top-signoff-4, slice-signoff-3 |
 | throughput | 2 cycles per frame | 2 | bench run workload |
 | trigger latency | at most 18 cycles | 17 | bench run workload |
-| partition cells | 16,000 planned, 32,000 ceiling; the sign-off size check's bar is 1.5 times the ceiling, 48,000 | 35,172 at synthesis; 40,491 placed besides fill, decap and taps | slice-signoff-3 |
+| partition cells | 16,000 planned, 32,000 ceiling; the sign-off size check's bar is 1.5 times the ceiling, 48,000 | 35,172 at synthesis (33,867 logic cells as the size check counts them); 42,150 placed besides fill, decap and taps, 3,811 of them diodes | slice-signoff-4 |
 | top's own cells | 14,000 planned, 28,000 ceiling; bar 42,000 | 41,599 at synthesis as the size check counts them (41,611 in the synthesis statistics), 401 under the bar | top-signoff-4 |
-| partition outline | 4:3 at 50%, met1 to met4, die 495,000 to 525,000 um2 | 811.90 x 609.28 um core, 49.95% at the floorplan, 56.58% routed; die 509,213 um2 (sign-off `goals` passes) | `make check-utilization`, slice-signoff-3 |
+| partition outline | 4:3 at 50%, met1 to met4, die 495,000 to 525,000 um2 | 811.90 x 609.28 um core, 49.95% at the floorplan, 59.71% routed; die 509,213 um2 (sign-off `goals` passes) | `make check-utilization`, slice-signoff-4 |
 | top outline | 2:1, channels at most 40 um, met1 to met5, die at most 7,630,000 um2 | 3,835.02 x 1,917.60 um core, 39.56 um channels, die 7,480,305 um2 (sign-off `goals` passes) | `make check-channels`, top-signoff-4 |
 | south pin order | link block's order | 547 of 547 pins in order | `make check-pin-order` on top-route-8 |
-| hold buffers | under 8% of cell area | partition 1.07% (slice-route-10), top 1.84% (top-route-8) | `make check-hold-buffers` |
+| hold buffers | under 8% of cell area | partition 1.01% (slice-route-11), top 1.84% (top-route-8) | `make check-hold-buffers` |
 | static IR drop | 1% in the partition, 2% in the top | both pass; top 0.93% on VDD, fed at the met5 straps' pins on the die edge; 237.8 mW on the workload | slice-signoff-3, top-signoff-4 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
 | mutants | 26 of 30, 14 of 20 | sign-off `mutants` passes at both levels | top-signoff-4, slice-signoff-3 |
-| scan | every chain shifts intact | partition 2 chains of 1,912; top 12 chains (2,079 to 2,080 and 180) on the final netlists of slice-route-10 and top-route-8 | `make test-scan` (scan-shift-6) |
-| `make signoff` from a clean checkout | within 5 hours | not run: the partition's route alone takes 75 minutes and its repair stage, whose route does not end clean, 66 more before it keeps the route | |
+| scan | every chain shifts intact | partition 2 chains of 1,912; top 12 chains (2,079 to 2,080 and 180) on the final netlists of slice-route-11 and top-route-8 | `make test-scan` (scan-shift-7) |
+| `make signoff` from a clean checkout | within 5 hours | not run: the partition's route stage alone took 107 minutes (slice-route-11), and its committed repair stage ran 66 minutes more before it kept the route (slice-eco-6); the top's route took 41 minutes and each of its repair rounds about an hour (top-route-8, top-eco-8) | |
 
 The top's sign-off run (`top-signoff-4`) passes lock, design, size, equivalence, structure, bench, coverage, crossings, placement, parasitics, corners, grid, gate-level simulation, power, macros, routing, exceptions, constrained, SDC, IR, RTL, mutants, goals, DRC, LVS and clocks; slack (`ro_data_o[10]`), electrical (148 slew and 5 capacitance pins), antennas (2 nets on met1) and levels (the partition is not signed off) are open. The partition's run (`slice-signoff-3`) passes 25 checks; slack, electrical and antennas are open. Every miss is listed in `signoff/pending` with its figure and cause.
 
