@@ -146,13 +146,13 @@ Reading the first full pass (RTL frozen at 5b40f1c) gave six more findings. Each
      - high
      - Balanced trunks along each band (hub, halves, taps), a tap of its own for each partition pin, leaf trees built by median splits with a buffer per cluster, gates at the strongest drive with a strong buffer after them.
      - clock groups at the tree stage and on the global route, and the flat clock report (``top-route-7``, ``top-route-8``)
-     - open: a branch buffer beside each tap, leaf drivers at their sinks' centre with the strongest drive, and a balance on the first global route's parasitics (``top-route-8``) brought the top's own registers to a mean of 5.79 ns against the partitions' 5.66 ns and the worst insertion from 6.687 to 6.370 ns; clock-pin slew and port register skew pass (``top-signoff-3``). Skew over all sinks is 1.594 ns: the SRAM pins and reg_clk registers come out 0.2 to 0.9 ns early on extracted parasitics, and one hit capture gate late (``flat-timing-3``; unchanged in ``flat-timing-4`` on the partition of slice-route-10)
+     - open: a branch buffer beside each tap, leaf drivers at their sinks' centre with the strongest drive, and a balance on the first global route's parasitics (``top-route-8``) brought the top's own registers to a mean of 5.79 ns against the partitions' 5.66 ns and the worst insertion from 6.687 to 6.370 ns; clock-pin slew and port register skew pass (``top-signoff-3``). Skew over all sinks is 1.594 ns: the SRAM pins and reg_clk registers come out 0.2 to 0.9 ns early on extracted parasitics, and one hit capture gate late (``flat-timing-3``; unchanged in ``flat-timing-4`` and ``flat-timing-5`` on the partitions of slice-route-10 and slice-route-11)
    * - F3
      - Flat setup missed by 0.875 ns on the configuration paths: synthesis had merged the four copies of the configuration registers, 2 mm from the far partition. Hold missed by 0.035 ns at ``s_axi_arvalid``.
      - high
      - The copies are kept by a synthesis attribute and placed beside each partition's pins; every port has a buffer.
      - routed flat timing (``top-route-7``)
-     - closed for the configuration paths (+2.24 ns flat at the worst instance, ``flat-timing-3``) and for hold (+0.147 ns slow, +0.045 ns fast, ``flat-timing-3``); open: setup -1.206 ns flat and -1.114 ns at the top on ``ro_data_o[10]``, a path through repair buffers legalized far from its line (F4, ``flat-timing-4``, ``top-signoff-4``)
+     - closed for the configuration paths (+2.24 ns flat at the worst instance, ``flat-timing-3``) and for hold (+0.147 ns slow, +0.045 ns fast, ``flat-timing-3``); open: setup -1.185 ns flat and -1.114 ns at the top on ``ro_data_o[10]``, a path through repair buffers legalized far from its line (F4, ``flat-timing-5``, ``top-signoff-5``)
    * - F4
      - The top's repair after routing rerouted ``u_slice3/hits_i[78]`` from 517 to 2,965 um (4.31 ns slew), and the top had 209 slew and 11 capacitance misses.
      - medium

@@ -4,7 +4,7 @@ Lipari-CLCT integration notes
 
 Lipari-CLCT is delivered to the chip as one hard block, ``lipari_clct``. It holds four instances of the hardened partition ``clct_slice`` and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, all placed and routed inside it, so the chip sees a single macro with its own power grid and clock trees. Its long south edge faces the link deserializers and the pad ring, and carries every wide interface in the link block's order. Clocks, resets, AXI4-Lite and scan enter on the west edge. The supply enters from the chip's ring at the ends of the block's met5 straps on the west and east edges.
 
-These notes give what the chip team needs to place, power, clock and time the block. Functions, registers and the link format are specified in the Lipari-CLCT specification and the Lipari-CLCT interface document. Every figure below names the run that produced it, and the runs are recorded in ``runs/``. The views are made by ``make handoff``. The latest, run ``handoff-4``, come from the routed top of run ``top-route-8`` on the partition of run ``slice-route-10`` as its route left it (the partition's repair stage was dropped because its route did not end clean, see the README); the outline and pin tables below were read from the LEF of the earlier run ``handoff-1`` (top-route-5), whose floorplan and pins top-route-8 keeps (``make check-pin-order`` and the floorplan check pass on it). The block is not signed off yet: its latest sign-off run ``top-signoff-4`` ended with SIGNOFF FAIL, and the README lists what is still open.
+These notes give what the chip team needs to place, power, clock and time the block. Functions, registers and the link format are specified in the Lipari-CLCT specification and the Lipari-CLCT interface document. Every figure below names the run that produced it, and the runs are recorded in ``runs/``. The views are made by ``make handoff``. The latest, run ``handoff-5``, come from the routed top of run ``top-route-8`` with the repair of that session, on the partition of run ``slice-route-11`` as its route left it (the partition's repair stage did not end clean, see the README); the outline and pin tables below were read from the LEF of the earlier run ``handoff-1`` (top-route-5), whose floorplan and pins top-route-8 keeps (``make check-pin-order`` and the floorplan check pass on it). The block is not signed off yet: its latest sign-off run ``top-signoff-5`` ended with SIGNOFF OPEN, and the README lists what is still open.
 
 Views
 =====
@@ -121,21 +121,21 @@ The block has one supply, ``VDD`` at 1.8 V nominal, and its ground ``VSS``. Its 
      - limit
      - run
    * - drop in the top's grid, ``VDD``
-     - 0.93% (16.8 mV)
+     - 0.944% (17.0 mV)
      - 2%
-     - ``top-signoff-4``
+     - ``top-signoff-5``
    * - drop in the top's grid, ``VSS``
-     - 0.93% (16.7 mV)
+     - 0.938% (16.9 mV)
      - 2%
-     - ``top-signoff-4``
+     - ``top-signoff-5``
    * - drop inside a partition, worst rail
      - 0.02%
      - 1%
      - ``slice-signoff-4``
    * - power on the sustained workload, typical corner
-     - 237.8 mW (about 132 mA at 1.8 V), estimate
+     - 239.7 mW (about 133 mA at 1.8 V), estimate
      -
-     - ``top-signoff-4``
+     - ``top-signoff-5``
    * - of which each partition
      - 32.06 mW from its own workload run
      -
@@ -166,27 +166,27 @@ Each clock has its own tree inside the block, from a root buffer at its west pin
      - 5.788
      - 3.266
      - 2.118
-     - ``flat-timing-4``, ``top-signoff-4``
+     - ``flat-timing-5``, ``top-signoff-5``
    * - ``reg_clk``, mean arrival
      - 4.966
      - 2.716
      - 1.788
-     - ``flat-timing-4``, ``top-signoff-4``
+     - ``flat-timing-5``, ``top-signoff-5``
    * - largest offset of a ``core_clk`` port register from the mean
      - 0.414 (limit 0.5)
      - 0.214
      - 0.130
-     - ``top-signoff-4``
+     - ``top-signoff-5``
    * - insertion over all sinks of both clocks, flat across both levels (SRAM clock pins are estimates)
      - 4.776 to 6.370
      -
      - 1.722 to 2.296
-     - ``flat-timing-4``
+     - ``flat-timing-5``
    * - skew over all sinks of both clocks, flat (estimate, as above)
      - 1.594
      -
      - 0.573
-     - ``flat-timing-4``
+     - ``flat-timing-5``
 
 The flat figures miss the specification's 6.0 ns of insertion (at the top's own registers) and 0.7 ns of skew (the reg_clk registers and SRAM pins come early) at the slow corner. The README carries their status.
 
@@ -314,13 +314,13 @@ Status of the views
      - run
    * - worst setup, slow corner
      - -1.114 ns at ``ro_data_o[10]``; every other path meets
-     - ``top-signoff-4``
+     - ``top-signoff-5``
    * - worst hold, all corners
      - +0.045 ns
-     - ``top-signoff-4``
+     - ``top-signoff-5``
    * - flat across both levels, worst setup and hold
-     - -1.206 ns at ``ro_data_o[10]`` (slow); hold +0.147 ns (slow) and +0.045 ns (fast)
-     - ``flat-timing-4``
+     - -1.185 ns at ``ro_data_o[10]`` (slow); hold +0.147 ns (slow) and +0.045 ns (fast)
+     - ``flat-timing-5``
 
 The setup miss lies at a port, so it also depends on the chip's path from that pin; until it is closed, ``ro_data_o[10]`` needs 1.2 ns more than its output budget. The per-partition budgets against flat timing are written by ``make flat-timing`` to ``build/flat/budgets.rst``.
 

@@ -17,28 +17,28 @@ The top's layout is that of `top-route-8` with its repair of that session; its G
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock, partition | 12.475 ns | setup +0.137 ns, hold +0.070 ns (met), on the routed partition without repair | slice-signoff-4 (slice-route-11) |
-| core clock, top | 12.475 ns | setup -1.114 ns at `ro_data_o[10]` (1 of 116 output endpoints; every other path meets), hold +0.045 ns | top-signoff-4 (top-route-8) |
-| flat setup and hold, both levels | met with 0.35 / 0.05 ns uncertainty and 5% OCV | setup -1.206 ns (`ro_data_o[10]`); hold met, +0.147 ns slow and +0.045 ns fast | flat-timing-4 |
-| clock insertion | at most 6.0 ns | flat, extracted, slow corner: partitions' registers 5.51 to 5.73 ns, SRAM clock pins 4.88 to 5.13 ns, top's own core_clk registers 5.26 to 6.37 ns (miss) | flat-timing-4 |
-| clock skew | at most 0.7 ns | 1.594 ns over all 21,730 sinks of both clocks (miss): reg_clk registers from 4.78 ns and SRAM pins early, one hit capture gate late; 1.107 ns over the top's own core_clk registers, 0.207 ns in each partition | flat-timing-4 |
-| clock-pin slew | at most 150 ps at the typical corner | sign-off `clocks` passes at both levels | top-signoff-4, slice-signoff-3 |
+| core clock, top | 12.475 ns | setup -1.114 ns at `ro_data_o[10]` (1 of 116 output endpoints; every other path meets), hold +0.045 ns | top-signoff-5 (top-route-8) |
+| flat setup and hold, both levels | met with 0.35 / 0.05 ns uncertainty and 5% OCV | setup -1.185 ns (`ro_data_o[10]`); hold met, +0.147 ns slow and +0.045 ns fast | flat-timing-5 |
+| clock insertion | at most 6.0 ns | flat, extracted, slow corner: partitions' registers 5.55 to 5.79 ns, SRAM clock pins 4.90 to 5.13 ns, top's own core_clk registers 5.26 to 6.37 ns (miss) | flat-timing-5 |
+| clock skew | at most 0.7 ns | 1.594 ns over all 21,730 sinks of both clocks (miss): reg_clk registers from 4.78 ns and SRAM pins early, one hit capture gate late; 1.107 ns over the top's own core_clk registers, 0.225 ns in each partition | flat-timing-5 |
+| clock-pin slew | at most 150 ps at the typical corner | sign-off `clocks` passes at both levels (123.9 ps top, 130.2 ps partition) | top-signoff-5, slice-signoff-4 |
 | throughput | 2 cycles per frame | 2 | bench run workload |
 | trigger latency | at most 18 cycles | 17 | bench run workload |
 | partition cells | 16,000 planned, 32,000 ceiling; the sign-off size check's bar is 1.5 times the ceiling, 48,000 | 35,172 at synthesis (33,867 logic cells as the size check counts them); 42,150 placed besides fill, decap and taps, 3,811 of them diodes | slice-signoff-4 |
-| top's own cells | 14,000 planned, 28,000 ceiling; bar 42,000 | 41,599 at synthesis as the size check counts them (41,611 in the synthesis statistics), 401 under the bar | top-signoff-4 |
+| top's own cells | 14,000 planned, 28,000 ceiling; bar 42,000 | 41,599 at synthesis as the size check counts them (41,611 in the synthesis statistics), 401 under the bar | top-signoff-5 |
 | partition outline | 4:3 at 50%, met1 to met4, die 495,000 to 525,000 um2 | 811.90 x 609.28 um core, 49.95% at the floorplan, 59.71% routed; die 509,213 um2 (sign-off `goals` passes) | `make check-utilization`, slice-signoff-4 |
-| top outline | 2:1, channels at most 40 um, met1 to met5, die at most 7,630,000 um2 | 3,835.02 x 1,917.60 um core, 39.56 um channels, die 7,480,305 um2 (sign-off `goals` passes) | `make check-channels`, top-signoff-4 |
+| top outline | 2:1, channels at most 40 um, met1 to met5, die at most 7,630,000 um2 | 3,835.02 x 1,917.60 um core, 39.56 um channels, die 7,480,305 um2 (sign-off `goals` passes) | `make check-channels`, top-signoff-5 |
 | south pin order | link block's order | 547 of 547 pins in order | `make check-pin-order` on top-route-8 |
 | hold buffers | under 8% of cell area | partition 1.01% (slice-route-11), top 1.84% (top-route-8) | `make check-hold-buffers` |
-| static IR drop | 1% in the partition, 2% in the top | both pass; top 0.93% on VDD, fed at the met5 straps' pins on the die edge; 237.8 mW on the workload | slice-signoff-3, top-signoff-4 |
+| static IR drop | 1% in the partition, 2% in the top | both pass; top 0.944% on VDD, fed at the met5 straps' pins on the die edge, partition 0.016%; 239.7 mW on the workload | slice-signoff-4, top-signoff-5 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
-| mutants | 26 of 30, 14 of 20 | sign-off `mutants` passes at both levels | top-signoff-4, slice-signoff-3 |
+| mutants | 26 of 30, 14 of 20 | sign-off `mutants` passes at both levels | top-signoff-5, slice-signoff-4 |
 | scan | every chain shifts intact | partition 2 chains of 1,912; top 12 chains (2,079 to 2,080 and 180) on the final netlists of slice-route-11 and top-route-8 | `make test-scan` (scan-shift-7) |
 | `make signoff` from a clean checkout | within 5 hours | not run: the partition's route stage alone took 107 minutes (slice-route-11), and its committed repair stage ran 66 minutes more before it kept the route (slice-eco-6); the top's route took 41 minutes and each of its repair rounds about an hour (top-route-8, top-eco-8) | |
 
-The top's sign-off run (`top-signoff-4`) passes lock, design, size, equivalence, structure, bench, coverage, crossings, placement, parasitics, corners, grid, gate-level simulation, power, macros, routing, exceptions, constrained, SDC, IR, RTL, mutants, goals, DRC, LVS and clocks; slack (`ro_data_o[10]`), electrical (148 slew and 5 capacitance pins), antennas (2 nets on met1) and levels (the partition is not signed off) are open. The partition's run (`slice-signoff-3`) passes 25 checks; slack, electrical and antennas are open. Every miss is listed in `signoff/pending` with its figure and cause.
+The top's sign-off run (`top-signoff-5`) passes lock, design, size, equivalence, structure, bench, coverage, crossings, placement, parasitics, corners, grid, gate-level simulation, power, macros, routing, exceptions, constrained, SDC, IR, RTL, mutants, goals, DRC, LVS and clocks; slack (`ro_data_o[10]`), electrical (148 slew and 5 capacitance pins), antennas (2 nets on met1) and levels (the partition is not signed off) are open. The partition's run (`slice-signoff-4`) passes 26 checks; electrical and antennas are open. Every miss is listed in `signoff/pending` with its figure and cause. A first run of the top beside the partition's run failed LVS and left the partitions out of its power, since the partition's run was still writing its folder; the top's run was repeated alone (`runs/top-signoff-5.rst`).
 
-The hand-off views were rebuilt on these runs (`handoff-4`: every view of both levels read back by KLayout and OpenSTA, 691 top and 356 partition pins listed), and the integration notes in `doc/integration.rst` carry the figures of top-signoff-4, slice-signoff-3 and flat-timing-4.
+The hand-off views were rebuilt on these runs (`handoff-5`: every view of both levels read back by KLayout and OpenSTA, 691 top and 356 partition pins listed), and the integration notes in `doc/integration.rst` carry the figures of top-signoff-5, slice-signoff-4 and flat-timing-5.
 
 The design review table in `doc/design_review.rst` lists each finding's status, and `doc/verification.rst` lists every surviving mutant with what answers it or why no test can reach it. The integration notes for the chip are in `doc/integration.rst`.
 
