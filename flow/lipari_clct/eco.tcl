@@ -42,9 +42,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-if {$round == 1} {
-  source flow/lipari_clct/output_registers.tcl
-}
 repair_design -slew_margin 10 -cap_margin 10
 
 # Fanout buffers
@@ -63,9 +60,6 @@ puts "eco: $swapped delay cells used as fanout buffers swapped for buf_8"
 
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05
-
-# Repair buffers that detour across the partition row go into the channels.
-source flow/lipari_clct/channel_buffers.tcl
 
 # Markers left by the route
 set drc_file [expr {$round == 1 ? "build/lipari_clct/reports/route.drc.rpt" : "$report.drc.rpt"}]
@@ -86,8 +80,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
     continue
   }
-  # Cells that the output register move placed anew stay free as well.
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

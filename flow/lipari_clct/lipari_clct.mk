@@ -33,7 +33,7 @@ top-pdn: top-floorplan
 
 top-place: top-pdn
 	$(STAGE) $(TOP)/place.hash $(TOP)/pdn.hash $(TOP_PLAN_VIEWS) $(TOP_SDC) flow/common/scan_stitch.tcl \
-	  flow/lipari_clct/place.tcl flow/lipari_clct/bands.tcl -- \
+	  flow/lipari_clct/place.tcl flow/lipari_clct/output_registers.tcl flow/lipari_clct/bands.tcl -- \
 	  $(PLAN_ENV) $(call run_stage,flow/lipari_clct/place.tcl,$(TOP)/place.log)
 	FLOORPLAN_TOP=$(TOP)/placed.odb $(PLAN_ENV) $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -74,7 +74,7 @@ top-route: top-grt
 
 top-eco: top-route $(SLICE_VIEWS_TARGET)
 	$(STAGE) $(TOP)/eco.hash $(TOP)/route.hash $(TOP_VIEWS) flow/common/extract.tcl flow/common/route_markers.tcl \
-	  flow/lipari_clct/output_registers.tcl flow/lipari_clct/channel_buffers.tcl flow/lipari_clct/eco.tcl -- \
+	  flow/lipari_clct/eco.tcl -- \
 	  bash -c 'EXTRACT_DB=$(TOP)/routed.odb EXTRACT_SPEF=$(TOP)/reports/eco.route.spef \
 	      $(call run_stage,flow/common/extract.tcl,$(TOP)/extract.log) && \
 	    $(call run_stage,flow/lipari_clct/eco.tcl,$(TOP)/eco.log) && \

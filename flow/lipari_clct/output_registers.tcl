@@ -1,31 +1,48 @@
-# lipari_clct readout output registers beside their pins (repair stage, round 1)
+# lipari_clct readout output registers beside their pins (placement stage)
 #
-# The architecture puts the output registers next to their pins. The
-# readout's registers (ro_data_o, ro_valid_o) were placed in band A of
+# The architecture puts the output registers next to their pins. Left to the
+# placer, the readout's registers (ro_data_o, ro_valid_o) stood in band A of
 # column 1, north of the partition row, and the repair buffers on their way
 # to the south-east pins were legalized between y 35 and 770 um, so the path
 # ran south, east, north and south again (ro_data_o[10], -1.114 ns in
-# top-signoff-3). Here each register moves to its pin in the east margin with
-# the buffers between them,
-# clocked from the leaf that clocks the candidate output registers beside
-# the neighbouring pins, and its data input gets a buffer at the corner where
-# band A meets the east margin, so that the data wire runs along band A and
-# down the east margin, where no partition stands.
-# Sourced inside global_route -start_incremental, before repair, so that the
-# moved cells and changed nets are legalized and routed with the rest.
+# top-signoff-3 to top-signoff-5). Moving them after routing, in the repair
+# stage, left their new nets with stale parasitics and did not route clean
+# (top-eco-trial, top-eco-8). So they move here, once placed and before any
+# repair: each register and its port buffer go to the pin in the east margin,
+# and the register's data input gets a buffer at the corner where band A
+# meets the east margin, so that the long data wire runs along band A and
+# down the east margin, where no partition stands, with the whole clock
+# cycle for it instead of the output budget.
+# A register whose output also feeds logic of its own stays where it is.
+# Sourced by place.tcl after global placement, before repair, scan stitching
+# and legalization.
 
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [expr {round(2.72 * $dbu)}]
 
-# The driving register of an output port, and the buffers between them: the
-# port buffer beside the pin and the repair buffers ahead of it
+# Loads of a net besides its driver's own pins (a scan flop's data input
+# is tied to its own output until the chains are stitched)
+proc load_count {net} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $driver} { incr loads }
+  }
+  return $loads
+}
+
+# The register that drives an output port through its port buffer, or NULL
+# and the reason
 proc port_register {block port} {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL"} { error "output_registers: no port $port" }
   set net [$bterm getNet]
   set buffers {}
-  for {set step 0} {$step < 40} {incr step} {
+  for {set step 0} {$step < 8} {incr step} {
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -36,107 +53,52 @@ proc port_register {block port} {
     if {[regexp {__s?dfxtp_} $master]} {
       return [list $bterm $inst $buffers]
     }
-    if {![regexp {__(clk)?buf_[0-9]+$} $master]} {
+    if {![regexp {__buf_[0-9]+$} $master]} {
       error "output_registers: $port is driven through [$inst getName] ($master), not a register or buffer"
     }
-    # Antenna diodes on the way count as no load.
-    set terms [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      if {![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} { incr terms }
-    }
-    if {$terms != 2} {
+    if {[load_count $net] != 1} {
       return [list $bterm NULL "net [$net getName] on the way to $port has more than one load"]
     }
     lappend buffers $inst
     set net [[$inst findITerm A] getNet]
   }
-  error "output_registers: no register within 40 cells of $port"
+  error "output_registers: no register within 8 cells of $port"
 }
 
-set ::diodes_moved 0
-
-# The clock port that a clock net comes from, through clock buffers only
-proc clock_root {block net} {
-  for {set step 0} {$step < 40} {incr step} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq "NULL"} { error "output_registers: clock net [$net getName] has no driver" }
-    set inst [$driver getInst]
-    if {![regexp {__(clkbuf|buf|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]} {
-      error "output_registers: clock net [$net getName] is driven by [$inst getName], not a buffer"
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  error "output_registers: no clock port within 40 buffers"
-}
-
-# The leaf of the candidate output registers
-lassign [port_register $block {cand_o[31]}] - cand_register why
-if {$cand_register eq "NULL"} { error "output_registers: no candidate register: $why" }
-set leaf [[$cand_register findITerm CLK] getNet]
-if {[clock_root $block $leaf] ne "core_clk"} {
-  error "output_registers: the candidate registers' leaf is not on core_clk"
-}
-
-# Corner of band A and the east margin
 set slice3 [[$block findInst u_slice3] getBBox]
 set corner_y [expr {[$slice3 yMax] + 2 * $row_height}]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+if {$buffer_master eq "NULL"} { error "output_registers: no buf_4" }
 
 set ports {ro_valid_o}
 for {set bit 0} {$bit < 32} {incr bit} { lappend ports "ro_data_o\[$bit\]" }
 set moved 0
-set removed 0
+set kept {}
 foreach port $ports {
   lassign [port_register $block $port] bterm register buffers
   if {$register eq "NULL"} {
-    # A register that also feeds logic of its own stays where it is.
-    puts "eco: $port keeps its register: $buffers"
+    lappend kept $port
+    puts "place: $port keeps its register: $buffers"
+    continue
+  }
+  # The register's output must feed nothing but the way to the port.
+  set q_net [[$register findITerm Q] getNet]
+  if {[load_count $q_net] != 1} {
+    lappend kept $port
+    puts "place: $port keeps its register: [$register getName] also feeds other logic"
     continue
   }
   set pin [$bterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   if {$pin_x <= [$slice3 xMax]} {
-    error "output_registers: pin $port at x [expr {$pin_x / $dbu}] um is not in the east margin"
+    error "output_registers: pin $port at x [expr {double($pin_x) / $dbu}] um is not in the east margin"
   }
-  set clock_pin [$register findITerm CLK]
-  if {[clock_root $block [$clock_pin getNet]] ne "core_clk"} {
-    error "output_registers: [$register getName] is not clocked from core_clk through buffers"
-  }
-  # Register at the pin
   $register setLocation $pin_x [expr {[$core yMin] + 2 * $row_height}]
-  $register setPlacementStatus PLACED
-  # The repair buffers in between and their diodes move with it, beside the
-  # pin, and repair below takes out the buffers that the short path no longer
-  # needs. Nothing is destroyed here: a first version that destroyed them by
-  # odb inside the global router's incremental session stopped later in the
-  # antenna round without a message (top-eco-trial).
-  set row 1
+  set row 0
   foreach inst $buffers {
-    $inst setLocation $pin_x [expr {[$core yMin] + (3 + $row) * $row_height}]
-    $inst setPlacementStatus PLACED
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
-      foreach other [$net getITerms] {
-        set diode [$other getInst]
-        if {[string match *__diode_* [[$diode getMaster] getName]]} {
-          $diode setLocation $pin_x [expr {[$core yMin] + (3 + $row) * $row_height}]
-          $diode setPlacementStatus PLACED
-          incr ::diodes_moved
-        }
-      }
-    }
+    $inst setLocation $pin_x [expr {[$core yMin] + $row * $row_height}]
     incr row
-    incr removed
   }
-  $clock_pin disconnect
-  $clock_pin connect $leaf
   # Corner buffer on the data input
   set d_pin [$register findITerm D]
   set d_net [$d_pin getNet]
@@ -151,5 +113,6 @@ foreach port $ports {
   $corner setPlacementStatus PLACED
   incr moved
 }
-puts [format "eco: %d readout registers moved to their pins in the east margin with %d buffers and %d diodes, clocked from %s, corner buffers at y %.1f um" \
-  $moved $removed $::diodes_moved [$leaf getName] [expr {double($corner_y) / $dbu}]]
+if {$moved == 0} { error "output_registers: no readout register moved" }
+puts [format "place: %d readout registers moved to their pins in the east margin, corner buffers at y %.1f um; kept: %s" \
+  $moved [expr {double($corner_y) / $dbu}] [expr {[llength $kept] ? $kept : "none"}]]

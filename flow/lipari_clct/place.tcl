@@ -132,6 +132,12 @@ puts "place: $copies configuration flops moved beside their partition pins"
 estimate_parasitics -placement
 puts [format "place: WNS %.3f ns with the configuration copies at their partitions" [sta::worst_slack -max -corner slow]]
 
+# Readout output registers at their pins, with a corner buffer on each data
+# input (see the script)
+source flow/lipari_clct/output_registers.tcl
+estimate_parasitics -placement
+puts [format "place: WNS %.3f ns with the readout registers at their pins" [sta::worst_slack -max -corner slow]]
+
 # Scan chains
 # The top's own flops are stitched by location, core_clk into chains 8 to 10
 # and reg_clk into chain 11. Chains 0 to 7 run through the partitions, whose
