@@ -79,12 +79,28 @@ slice-route: slice-grt
 	$(STAGE) $(SLICE)/route.hash $(SLICE)/grt.hash flow/clct_slice/route.tcl -- \
 	  $(call run_stage,flow/clct_slice/route.tcl,$(SLICE)/route.log,18000)
 
+# The repair stage routes its changed nets in passes, each in a session of
+# its own (flow/common/eco_route.tcl), at most three after the first, and
+# repairs in two rounds, the second on the first one's extraction and only
+# when the first was kept. On slice-route-11 the markers on routed nets
+# stood at 252 and 246 after the first two passes (slice-eco-8), so more
+# passes would not end clean.
 slice-eco: slice-route
 	$(STAGE) $(SLICE)/eco.hash $(SLICE)/route.hash flow/common/extract.tcl flow/common/route_markers.tcl flow/common/eco_route.tcl \
-	  flow/clct_slice/eco.tcl -- \
+	  flow/clct_slice/eco.tcl flow/clct_slice/eco_diodes.tcl flow/clct_slice/eco_pass.tcl flow/clct_slice/eco_final.tcl -- \
 	  bash -c 'EXTRACT_DB=$(SLICE)/routed.odb EXTRACT_SPEF=$(SLICE)/reports/eco.route.spef \
 	      $(call run_stage,flow/common/extract.tcl,$(SLICE)/extract.log) && \
-	    $(call run_stage,flow/clct_slice/eco.tcl,$(SLICE)/eco.log,10800)'
+	    rm -f $(SLICE)/reports/eco.r1.kept && \
+	    for round in 1 2; do \
+	      if [ $$round = 2 ] && [ ! -f $(SLICE)/reports/eco.r1.kept ]; then break; fi; \
+	      export ECO_ROUND=$$round && \
+	      $(call run_stage,flow/clct_slice/eco.tcl,$(SLICE)/eco_r$$round.log,10800) && \
+	      for pass in 2 3 4; do \
+	        ECO_PASS=$$pass $(call run_stage,flow/clct_slice/eco_pass.tcl,$(SLICE)/eco_r$${round}_pass$$pass.log) && \
+	        if [ -f $(SLICE)/reports/eco.done ]; then break; fi; \
+	      done && \
+	      $(call run_stage,flow/clct_slice/eco_final.tcl,$(SLICE)/eco_r$${round}_final.log) || exit 1; \
+	    done'
 
 slice-final: slice-eco
 	$(STAGE) $(SLICE)/final.hash $(SLICE)/eco.hash flow/clct_slice/final.tcl \

@@ -1,7 +1,22 @@
 # clct_slice repair after detailed routing, on extracted parasitics
+#
+# Round 1 repairs the routed database; round 2 (ECO_ROUND=2) repairs round
+# 1's result once more on its own extraction, since a net that round 1
+# buffered or resized on the estimate of its new wires can still be over its
+# limit once routed (round 1 of slice-eco-8 left u_input/hits_q[266], whose
+# flop it had resized, at a slew of 1.81 ns and 0.39 pF).
 
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 source flow/common/kit.tcl
-read_db build/clct_slice/routed.odb
+if {$round == 1} {
+  read_db build/clct_slice/routed.odb
+} else {
+  # Round 1's result is kept aside, for eco_final.tcl to fall back on.
+  file copy -force build/clct_slice/eco.odb build/clct_slice/eco_r1.odb
+  file copy -force build/clct_slice/reports/eco.spef build/clct_slice/reports/eco.r1.spef
+  file copy -force build/clct_slice/reports/eco.after.rpt build/clct_slice/reports/eco.r1.after.rpt
+  read_db build/clct_slice/eco.odb
+}
 set_dont_use [get_lib_cells $dont_use_cells]
 set ::clock_tree_built 1
 set sdc_files {constraints/clct_slice_func.sdc constraints/clct_slice.sdc}
@@ -10,15 +25,16 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 source $platform_dir/setRC.tcl
 set report build/clct_slice/reports/eco
 set block [ord::get_db_block]
+
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Extracted parasitics
 # The route's parasitics come from their own session at the maximum RC rules,
 # which serve both corners here, since this round repairs slew and
 # capacitance at the slow corner only.
-read_spef $report.route.spef
+read_spef [expr {$round == 1 ? "$report.route.spef" : "$report.spef"}]
 report_check_types -max_slew -max_capacitance -violators > $report.before.rpt
-puts [format "eco: before repair WNS %.3f ns, hold WNS %.3f ns" \
+puts [format "eco: round $round, before repair WNS %.3f ns, hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
 # Repair only when needed
@@ -28,7 +44,14 @@ set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
 set setup_wns [sta::worst_slack -max -corner slow]
 set hold_wns [sta::worst_slack -min -corner fast]
+# Round 2 starts from round 1's result, which eco_final.tcl kept only with no
+# marker on a net that the repair routed; the router's other markers lie
+# between wires that it keeps (see eco_route.tcl), so round 2 takes none.
 set route_report build/clct_slice/reports/route.drc.rpt
+if {$round == 2} {
+  set route_report $report.r2.no_markers.rpt
+  close [open $route_report w]
+}
 if {![file exists $route_report]} {
   error "eco: no marker report $route_report from the route"
 }
@@ -43,6 +66,12 @@ set repair [expr {$slew_violations > 0 || $cap_violations > 0 || $setup_wns < 0 
   || $antenna_nets > 0}]
 puts "eco: $slew_violations slew and $cap_violations capacitance violations, $route_markers route markers,\
   $antenna_nets antenna nets, repair $repair"
+set state $report
+foreach file [glob -nocomplain $state.next_nets $state.routed_nets $state.done $state.antenna_rounds \
+    $report.r$round.kept] {
+  file delete $file
+}
+source flow/common/eco_route.tcl
 if {$repair} {
   # Repair
   set before [dict create]
@@ -50,19 +79,25 @@ if {$repair} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  # Antennas first, on the routed wires, with a margin, so that the one route
-  # below need not be followed by another for diodes: a later route on this
-  # partition can only run from every net's guides again (see eco_route.tcl).
-  repair_antennas -ratio_margin 30
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.02
-  repair_timing -hold -hold_margin 0.05
+  # Antennas first, on the routed wires: a diode beside each pin over the
+  # ratio (eco_diodes.tcl); legalization below moves only new and resized
+  # cells, so the diodes take free sites.
+  source flow/clct_slice/eco_diodes.tcl
+  eco_diodes $report.antenna_diodes.rpt
+  # Electrical and timing repair, timing only where the route misses
+  repair_design -slew_margin 10 -cap_margin 10
+  if {$setup_wns < 0} {
+    repair_timing -setup -setup_margin 0.02
+  }
+  if {$hold_wns < 0} {
+    repair_timing -hold -hold_margin 0.05
+  }
 
   # Markers left by the route
   # The first route's last markers sat in one spot of the ghost filter, where
   # no iteration moved them (slice-route-4), so the cells beside them move and
   # their nets are routed again.
-  set drc_file build/clct_slice/reports/route.drc.rpt
+  set drc_file $route_report
   source flow/common/route_markers.tcl
 
   # Legalization
@@ -121,32 +156,12 @@ if {$repair} {
   global_connect
   write_db build/clct_slice/eco_repaired.odb
 
-  # Incremental detailed route
-  source flow/common/eco_route.tcl
-  eco_route $touched $report -droute_end_iter 6
-
-  # A repair whose route leaves more markers than the partition's route is
-  # dropped, and the routed partition is kept with its misses.
-  set eco_markers [detailed_route_num_drvs]
-  if {$eco_markers > $route_markers} {
-    puts "eco: the repair's route left $eco_markers markers against the route's $route_markers, so the routed partition is kept"
-    file copy -force build/clct_slice/routed.odb build/clct_slice/eco.odb
-    file copy -force $report.route.spef $report.spef
-    file copy -force $report.before.rpt $report.after.rpt
-    exit
-  }
+  # Incremental detailed route, the first pass (see eco_route.tcl); the
+  # further passes and the antenna rounds run in sessions of their own
+  # (eco_pass.tcl), and eco_final.tcl judges the result.
+  eco_route $touched $report.pass1 $state -droute_end_iter 10
+} else {
+  eco_route_write_nets $state.next_nets [dict create]
 }
-
-# Antennas after the repair, as the sign-off reads them
-check_antennas -report_file $report.antenna.rpt
 global_connect
-write_db build/clct_slice/eco.odb
-
-# After repair, on the maximum RC rules again
-define_process_corner -ext_model_index 0 max
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-write_spef $report.spef
-read_spef $report.spef
-report_check_types -max_slew -max_capacitance -violators > $report.after.rpt
-puts [format "eco: after repair WNS %.3f ns, hold WNS %.3f ns" \
-  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+write_db build/clct_slice/eco_pass.odb

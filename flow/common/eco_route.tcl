@@ -1,92 +1,173 @@
 # Incremental detailed route after a repair on a routed level
 #
 # The router routes every net that has a global-route guide and keeps the
-# wires of nets without one. With the guides of a whole routed partition left
-# in the database, the repair stage's route began again from scratch (39,654
-# markers at iteration 0 in slice-eco-2 and slice-eco-3). With the guides of
-# untouched nets cleared, a probe on routed.odb of slice-route-9 with 370
-# nets unrouted began at 1,239 markers and stood at 59 after iteration 3.
-# A net without a guide cannot move, though, and a resized or moved cell's
-# met1 obstructions can lie under such a net's wire: the repair stage of
-# slice-eco-4, which routed only its 711 changed nets, stood between 62 and
-# 78 markers from iteration 4 to iteration 23. Giving the nets of every cell
-# within 2 um of a changed cell their guides back (5,205 nets for 367 changed
-# cells) made the route begin at 34,193 markers, as a route from scratch
-# does, and giving them back to the nets named by the markers and the nets of
-# the cells beside them (125 nets, slice-eco-5) left 66 markers again. So the
-# changed nets are routed first, and when markers are left, every net gets
-# its guides back and the router runs to its end in the same session. That
-# second call starts from the first one's wires: 2,146 markers at iteration 0
-# in slice-eco-6, against 39,687 for a route from scratch.
-#
-# eco_route touched report ?detailed_route options?
-#   touched: dict of net name to net whose pins changed (wires destroyed)
-
-# Guides of every signal net, kept before any is cleared
-proc eco_route_save_guides {} {
-  if {[info exists ::eco_guides]} { return }
-  set ::eco_guides [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} { continue }
-    set saved {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend saved [list [$guide getLayer] [$guide getViaLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    if {[llength $saved]} {
-      dict set ::eco_guides [$net getName] $saved
-    }
-  }
-}
-
-proc eco_route_restore_guides {net} {
-  if {[llength [$net getGuides]] > 0} { return 1 }
-  if {![dict exists $::eco_guides [$net getName]]} { return 0 }
-  foreach saved [dict get $::eco_guides [$net getName]] {
-    lassign $saved layer via x0 y0 x1 y1 congested
-    set box [odb::Rect]
-    $box init $x0 $y0 $x1 $y1
-    odb::dbGuide_create $net $layer $via $box $congested
-  }
-  return 1
-}
+# wires of nets without one, so the guides of untouched nets are cleared and
+# only the changed nets are routed (eco_route_call). Judged by the router's
+# own count, such routes on the partition seemed to stall between 54 and 245
+# markers (slice-eco-4 to slice-eco-6). The probes of slice-eco-8 read the
+# markers instead: on the routed partition of slice-route-11 the router
+# reports about 50 markers between nets that keep their wires (clock nets'
+# extra spacing, port pins), which it cannot move and which no routed net
+# takes part in; sign-off's DRC passes on the same wires (slice-signoff-4).
+# Only markers that name a net routed here count. The nets named by such a
+# marker, the routed net and its neighbour, are routed again in another pass.
 
 # Route the nets in 'routed'; every other net keeps its wires.
+# The other nets' guides are taken out for the router's call and put back
+# after it. The router leaves a net without a guide and without a wire
+# unrouted, and reports no marker for it: a first run of slice-eco-8 left 64
+# nets so, nets whose wires the incremental global route had taken and nets
+# of later passes whose guides an earlier pass had cleared. So every net to be
+# routed must have a guide, and the stage's end counts unrouted nets
+# (eco_route_unrouted).
 proc eco_route_call {routed report options} {
   set block [ord::get_db_block]
-  set kept 0
+  set saved [dict create]
+  set missing {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} { continue }
-    if {[dict exists $routed [$net getName]]} { continue }
-    if {[llength [$net getGuides]] == 0} { incr kept; continue }
-    $net clearGuides
-    incr kept
+    if {[dict exists $routed [$net getName]]} {
+      if {[llength [$net getGuides]] == 0} { lappend missing [$net getName] }
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    if {[llength $guides]} {
+      dict set saved [$net getName] [list $net $guides]
+      $net clearGuides
+    }
   }
-  puts "eco: [dict size $routed] nets to route, $kept nets keep their wires"
+  if {[llength $missing]} {
+    error "eco: [llength $missing] nets to route have no guide: [lrange $missing 0 9]"
+  }
+  puts "eco: [dict size $routed] nets to route, the others keep their wires"
   detailed_route -output_drc $report.drc.rpt {*}$options -verbose 1
-  return [detailed_route_num_drvs]
+  set markers [detailed_route_num_drvs]
+  dict for {name entry} $saved {
+    lassign $entry net guides
+    foreach guide $guides {
+      lassign $guide layer via x0 y0 x1 y1 congested
+      set box [odb::Rect]
+      $box init $x0 $y0 $x1 $y1
+      odb::dbGuide_create $net $layer $via $box $congested
+    }
+  }
+  return $markers
 }
 
-proc eco_route {touched report args} {
-  eco_route_save_guides
-  set markers [eco_route_call $touched $report $args]
-  if {$markers > 0} {
-    # Every net gets its guides back, and the router runs to its own end in
-    # this session.
-    set block [ord::get_db_block]
-    set restored 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} { continue }
-      incr restored [eco_route_restore_guides $net]
-    }
-    # The router keeps an iteration limit given to an earlier call of the
-    # same session (slice-eco-6 stopped at 165 markers after iteration 12),
-    # so its own default of 64 is given again.
-    puts "eco: $markers markers left after the incremental route; $restored nets get their guides back for a route to the router's end"
-    detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
-    set markers [detailed_route_num_drvs]
+# Signal nets with two or more pins and no wire
+proc eco_route_unrouted {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
   }
-  puts "eco: $markers markers after the route"
+  return $unrouted
+}
+
+# Markers of a marker report: list of {type nets}
+proc eco_route_markers {file} {
+  if {![file exists $file]} { error "eco: no marker report $file" }
+  set fh [open $file]
+  set text [read $fh]
+  close $fh
+  set markers {}
+  set type ""
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      lappend markers [list $type {}]
+    } elseif {[regexp {^srcs:(.*)$} $line -> srcs]} {
+      if {![llength $markers]} { error "eco: sources before a marker in $file" }
+      set nets {}
+      foreach src [split [string trim $srcs] " "] {
+        if {[string match net:* $src]} { lappend nets [string range $src 4 end] }
+      }
+      lset markers end 1 $nets
+    }
+  }
   return $markers
+}
+
+# Markers of a route that name a net in 'routed' (a marker that names no net
+# counts too), and the nets that those markers name, supplies left out:
+# returns {count nets}
+proc eco_route_own {file routed} {
+  set block [ord::get_db_block]
+  set own 0
+  set next [dict create]
+  foreach marker [eco_route_markers $file] {
+    lassign $marker type nets
+    set mine [expr {[llength $nets] == 0}]
+    foreach name $nets {
+      if {[dict exists $routed $name]} { set mine 1 }
+    }
+    if {!$mine} { continue }
+    incr own
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "eco: marker net $name not found" }
+      if {[$net getSigType] in {POWER GROUND}} { continue }
+      dict set next $name $net
+    }
+  }
+  return [list $own $next]
+}
+
+# Net names to and from a file, one a line
+proc eco_route_write_nets {file nets} {
+  set fh [open $file w]
+  dict for {name net} $nets { puts $fh $name }
+  close $fh
+}
+proc eco_route_read_nets {file} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  if {![file exists $file]} { error "eco: no net list $file" }
+  set fh [open $file]
+  foreach name [split [read $fh] "\n"] {
+    if {$name eq ""} { continue }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: net $name of $file not found" }
+    dict set nets $name $net
+  }
+  close $fh
+  return $nets
+}
+
+# One pass: route the nets in 'touched' (wires already destroyed, guides
+# made), then write the nets to route in the next session's pass to
+# $state.next_nets and add them to $state.routed_nets. A second router call
+# in the same session grew the count (93, 149, 290 markers in three passes
+# of a first version of slice-eco-8), while the same nets routed in a new
+# session came out clean, so each pass has a session of its own.
+# Returns the number of markers that name a routed net.
+proc eco_route {touched report state args} {
+  # The global router's incremental end takes the wires of nets that it
+  # routes anew beyond the changed ones (33 nets in probe 1 of slice-eco-8),
+  # so every net without a wire is routed too.
+  set block [ord::get_db_block]
+  set extra 0
+  foreach name [eco_route_unrouted] {
+    if {![dict exists $touched $name]} {
+      dict set touched $name [$block findNet $name]
+      incr extra
+    }
+  }
+  puts "eco: $extra nets without wires besides the changed ones"
+  set routed $touched
+  if {[file exists $state.routed_nets]} {
+    set routed [dict merge [eco_route_read_nets $state.routed_nets] $touched]
+  }
+  set all [eco_route_call $touched $report $args]
+  lassign [eco_route_own $report.drc.rpt $routed] own next
+  puts "eco: [dict size $touched] nets routed: $all markers, $own of them name a routed net, [dict size $next] nets to route again"
+  eco_route_write_nets $state.next_nets $next
+  eco_route_write_nets $state.routed_nets [dict merge $routed $next]
+  return $own
 }
