@@ -83,8 +83,8 @@ slice-route: slice-grt
 # its own (flow/common/eco_route.tcl), at most three after the first, and
 # repairs in two rounds, the second on the first one's extraction and only
 # when the first was kept. On slice-route-11 the markers on routed nets
-# stood at 252 and 246 after the first two passes (slice-eco-8), so more
-# passes would not end clean.
+# stood at 252, 246 and 213 after the first three passes (slice-eco-8), so
+# more passes would not end clean within the stage's time.
 slice-eco: slice-route
 	$(STAGE) $(SLICE)/eco.hash $(SLICE)/route.hash flow/common/extract.tcl flow/common/route_markers.tcl flow/common/eco_route.tcl \
 	  flow/clct_slice/eco.tcl flow/clct_slice/eco_diodes.tcl flow/clct_slice/eco_pass.tcl flow/clct_slice/eco_final.tcl -- \

@@ -140,7 +140,7 @@ Reading the first full pass (RTL frozen at 5b40f1c) gave six more findings. Each
      - high
      - The global route holds met1 to half its tracks and offers met3 and met4 whole (0.5, 0.2, 0.0, 0.0), repairs before and again after the diodes with margins of 30% on slew and capacitance and 0.35 ns on setup, holding every net to 24 loads and every wire to 600 um, and the router is called once. The global placer leaves 70% of the sites over the region where the nets between the key matchers, the ghost filter and the best-two sort cross (a partial blockage, taken away before legalization). The repair stage routes the changed nets alone first (every other net keeps its wires and loses its guides, since the router routes every net that has one), then every net from the same session.
      - the partition's route, repair stage and sign-off (``slice-route-7`` to ``slice-route-11``, ``slice-eco-2`` to ``slice-eco-7``, ``slice-signoff-3``, ``slice-signoff-4``)
-     - closed for the route: one router call to zero markers (iteration 16 in 75 minutes at eight threads, ``slice-route-10``; iteration 22 in 107 minutes with another run beside it, ``slice-route-11``), and sign-off passes routing, DRC, LVS and, on slice-route-11, slack (+0.137 ns setup, +0.070 ns hold, ``slice-signoff-4``). Open: the repair stage's route does not end clean after four ways (a route of every net from its guides over the old wires began again at 39,654 markers, ``slice-eco-3``; the changed nets alone stopped at 62 to 78 and 66 markers, ``slice-eco-4``, ``slice-eco-5``; followed by every net in the same session, 245 markers, ``slice-eco-6``; every net from scratch after a new global route, 18 markers after 26 iterations, ``slice-eco-7``), so the routed partition stands with 26 slew and 3 capacitance pins and 74 antenna nets open; ``make signoff`` from a clean checkout was not run
+     - closed for the route: one router call to zero markers (iteration 16 in 75 minutes at eight threads, ``slice-route-10``; iteration 22 in 107 minutes with another run beside it, ``slice-route-11``), and sign-off passes routing, DRC, LVS and, on slice-route-11, slack (+0.137 ns setup, +0.070 ns hold, ``slice-signoff-4``). Open: the repair stage's route does not end clean after five ways (slice-eco-3 to slice-eco-8). Probes of ``slice-eco-8`` found that about 50 of the router's markers lie between wires that it keeps (clock spacing, port pins) and had been counted as the stage's own, and that ``repair_antennas`` and the incremental global route take the wires of nets that the stage did not list; with both fixed, routing the changed nets still stands at 213 markers on routed nets (met1 shorts in the lower best-two sort) after three passes, so the routed partition stands with 26 slew and 3 capacitance pins and 74 antenna nets open; ``make signoff`` from a clean checkout was not run
    * - F2
      - The top's clock missed skew (1.312 ns), insertion (6.322 ns) and clock-pin slew (271.7 ps): single-net trunks, 29 of 35 leaf nets without leaf buffers, groups matched by delay-buffer chains.
      - high
@@ -152,7 +152,7 @@ Reading the first full pass (RTL frozen at 5b40f1c) gave six more findings. Each
      - high
      - The copies are kept by a synthesis attribute and placed beside each partition's pins; every port has a buffer.
      - routed flat timing (``top-route-7``)
-     - closed for the configuration paths (+2.24 ns flat at the worst instance, ``flat-timing-3``) and for hold (+0.147 ns slow, +0.045 ns fast, ``flat-timing-3``); open: setup -1.185 ns flat and -1.114 ns at the top on ``ro_data_o[10]``, a path through repair buffers legalized far from its line (F4, ``flat-timing-5``, ``top-signoff-5``)
+     - closed for the configuration paths (+2.24 ns flat at the worst instance, ``flat-timing-3``) and for hold (+0.147 ns slow, +0.045 ns fast, ``flat-timing-3``); the last setup miss, ``ro_data_o[10]`` (-1.114 ns at the top, ``top-signoff-5``), is gone since the readout registers stand at their pins from placement on (``top-route-9``); flat figures: FLATSTATUS
    * - F4
      - The top's repair after routing rerouted ``u_slice3/hits_i[78]`` from 517 to 2,965 um (4.31 ns slew), and the top had 209 slew and 11 capacitance misses.
      - medium

@@ -92,4 +92,4 @@ handoff-5,2026-12-26,both,hand-off views,,,,,,,,"the commands of make top-handof
 top-signoff-5,2026-12-26,lipari_clct,sign-off,-1.114,,0.045,0,0,452200,41599,"SIGNOFF OPEN on top-route-8 with the partition views of slice-route-11 (GDS written again): 26 checks pass; open: slack (ro_data_o[10]), electrical (148 slew, 5 capacitance), antenna (2 nets), levels; 239.7 mW, IR 0.944%; recorded (a first run beside the partition's sign-off failed LVS and left the partitions out of power)"
 flat-timing-5,2026-12-26,both,flat timing,-1.185,-1.185,0.045,,,,,"make flat-timing on top-signoff-5 and slice-signoff-4: hold met (+0.147 slow, +0.045 fast); insertion 6.370 ns and skew 1.594 ns as before; partitions 5.551 to 5.791 ns"
 top-route-9,2026-12-26,lipari_clct,placement to post-route repair,0.039,,0.049,,0,,,"readout output registers moved to their pins at placement (trial P, ec75675, in a worktree at eight threads); global route +0.420 ns; route 2,462 s; repair round 1 -0.005 ns (116 slew, 15 capacitance pins), round 2 +0.039 ns, hold +0.049 ns, 77 slew and 5 capacitance pins, 0 markers, 0 antenna nets on the stage's own extraction"
-slice-eco-8,2026-12-26,clct_slice,post-route repair (probes and trial; not kept),-0.060,,0.028,,246,,,"on slice-route-11: the router's ~50 markers between kept wires (clock spacing, port pins) named no routed net and had been counted as the stage's own; repair_antennas and the global route's incremental end took the wires of 33 and 15 unlisted nets; new stage with own diodes and passes in sessions of their own: 252 and 246 markers on routed nets after the first two passes (met1 shorts in the lower best-two sort), so the routed partition is kept"
+slice-eco-8,2026-12-26,clct_slice,post-route repair (probes and trial; not kept),-0.060,,0.028,,246,,,"on slice-route-11: the router's ~50 markers between kept wires (clock spacing, port pins) named no routed net and had been counted as the stage's own; repair_antennas and the global route's incremental end took the wires of 33 and 15 unlisted nets; new stage with own diodes and passes in sessions of their own: 252, 246 and 213 markers on routed nets after the first three passes (met1 shorts in the lower best-two sort), so the routed partition is kept"

@@ -85,8 +85,9 @@ The stage's scripts, run by hand one session at a time (the commands of
   104 nets changed, and 15 more had lost their wires.
 * First pass, 119 nets: 299 markers after ten iterations, 252 of them on
   routed nets. Second pass, the 129 nets that those markers name: 293
-  markers, 246 on routed nets. The third pass (117 nets) was left to run
-  while this record was written.
+  markers, 246 on routed nets. Third pass, 117 nets: 260 markers, 213 on
+  routed nets; the trial was stopped there (each pass took about 12
+  minutes).
 
 The markers on routed nets of the second pass are met1 shorts (184) and
 spacing (62), 147 of them between y 200 and 250 um and 208 between x 400 and
@@ -94,7 +95,8 @@ spacing (62), 147 of them between y 200 and 250 um and 208 between x 400 and
 and the best-two sort cross; the nets named most are long nets of the lower
 best-two sort (``u_lower/net1675`` with 18 pins, ``u_lower/net2157``), which
 the repair's global route had taken the wires of. Routing those nets again
-with their neighbours' wires held does not converge, so the stage falls back
+with their neighbours' wires held converges too slowly to end clean within
+the stage's passes (252, 246, 213), so the stage falls back
 on the routed partition after its passes, and the partition keeps its
 misses (74 antenna nets, 26 slew and 3 capacitance pins at sign-off,
 slice-signoff-4). This is the fourth way of repairing the routed partition
