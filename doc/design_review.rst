@@ -146,19 +146,19 @@ Reading the first full pass (RTL frozen at 5b40f1c) gave six more findings. Each
      - high
      - Balanced trunks along each band (hub, halves, taps), a tap of its own for each partition pin, leaf trees built by median splits with a buffer per cluster, gates at the strongest drive with a strong buffer after them.
      - clock groups at the tree stage and on the global route, and the flat clock report (``top-route-7``, ``top-route-8``)
-     - open: a branch buffer beside each tap, leaf drivers at their sinks' centre with the strongest drive, and a balance on the first global route's parasitics (``top-route-8``) brought the top's own registers to a mean of 5.79 ns against the partitions' 5.66 ns and the worst insertion from 6.687 to 6.370 ns; clock-pin slew and port register skew pass (``top-signoff-3``). Skew over all sinks is 1.594 ns: the SRAM pins and reg_clk registers come out 0.2 to 0.9 ns early on extracted parasitics, and one hit capture gate late (``flat-timing-3``; unchanged in ``flat-timing-4`` and ``flat-timing-5`` on the partitions of slice-route-10 and slice-route-11)
+     - open: a branch buffer beside each tap, leaf drivers at their sinks' centre with the strongest drive, and a balance on the first global route's parasitics (``top-route-8``) brought the top's own registers to a mean of 5.79 ns against the partitions' 5.66 ns and the worst insertion from 6.687 to 6.370 ns; clock-pin slew and port register skew pass (``top-signoff-3``). Skew over all sinks is 1.594 ns: the SRAM pins and reg_clk registers come out 0.2 to 0.9 ns early on extracted parasitics, and one hit capture gate late (``flat-timing-3``; unchanged in ``flat-timing-4`` and ``flat-timing-5`` on the partitions of slice-route-10 and slice-route-11). On the new placement of ``top-route-9``, built and balanced with the same structure, the worst insertion is 6.126 ns and skew over all sinks 1.375 ns (SRAM pins from 4.751 ns, the top's own core_clk registers 5.185 to 6.126 ns, ``flat-timing-6``)
    * - F3
      - Flat setup missed by 0.875 ns on the configuration paths: synthesis had merged the four copies of the configuration registers, 2 mm from the far partition. Hold missed by 0.035 ns at ``s_axi_arvalid``.
      - high
      - The copies are kept by a synthesis attribute and placed beside each partition's pins; every port has a buffer.
      - routed flat timing (``top-route-7``)
-     - closed for the configuration paths (+2.24 ns flat at the worst instance, ``flat-timing-3``) and for hold (+0.147 ns slow, +0.045 ns fast, ``flat-timing-3``); the last setup miss, ``ro_data_o[10]`` (-1.114 ns at the top, ``top-signoff-5``), is gone since the readout registers stand at their pins from placement on (``top-route-9``); flat figures: FLATSTATUS
+     - closed for the configuration paths (+2.24 ns flat at the worst instance, ``flat-timing-3``) and for hold (+0.147 ns slow, +0.045 ns fast, ``flat-timing-3``); the last setup miss, ``ro_data_o[10]`` (-1.114 ns at the top, ``top-signoff-5``), is gone since the readout registers stand at their pins from placement on (``top-route-9``); flat setup +0.033 ns and hold +0.159 ns (slow) and +0.020 ns (fast) in both modes (``flat-timing-6``): closed
    * - F4
      - The top's repair after routing rerouted ``u_slice3/hits_i[78]`` from 517 to 2,965 um (4.31 ns slew), and the top had 209 slew and 11 capacitance misses.
      - medium
-     - The repair stage swaps delay cells that electrical repair had taken as fanout buffers for real buffers, and runs a second round on its own extraction. Cause found in ``top-route-8``: repair places buffers of a net that crosses the partition row on the straight line across the partitions, and legalization moves them into the channels and bands hundreds of um away, so the net zigzags (``ro_data_o[10]``: ten buffers between y 35 and 770 um). The repair stage now moves such buffers into the nearest channel (88 on the repaired top of top-route-8), and the readout registers to their pins in the east margin, as the architecture plans.
-     - the top's electrical check after repair (``top-route-7``, ``top-route-8``, ``top-eco-trial``)
-     - open: the new repair stage's route on top-route-8 ended at 152 markers and its session then ended in the antenna round without a message, and a version that keeps the readout buffer chains leaves ``ro_data_o[10]`` at -1.526 ns on the repair's estimate (``top-eco-trial``). A version that takes the chains out through the resizer before the global router's incremental session, takes out the leaf clock buffers left without a sink, and routes the whole top again from scratch in a session of its own reached zero markers, but its repair had seen the moved registers' long nets with their old parasitics and left them unbuffered, and diodes alone then loaded them (setup -9.364 ns, 2,712 slew pins, ``top-eco-8``); it was not kept. The top's sign-off still stands on the old repair: 148 slew and 5 capacitance misses (``top-signoff-5``)
+     - The repair stage swaps delay cells that electrical repair had taken as fanout buffers for real buffers, and runs a second round on its own extraction. Cause found in ``top-route-8``: repair places buffers of a net that crosses the partition row on the straight line across the partitions, and legalization moves them into the channels and bands hundreds of um away, so the net zigzags (``ro_data_o[10]``: ten buffers between y 35 and 770 um). The readout registers are placed at their pins in the east margin from placement on, as the architecture plans, with a buffer where band A meets the margin on each data input (``top-route-9``); moving buffers into the channels after routing was tried and not kept (``top-eco-trial``).
+     - the top's electrical check after repair (``top-route-7``, ``top-route-8``, ``top-eco-trial``, ``top-route-9``, ``top-signoff-6``)
+     - open, narrowed: the readout registers now move to their pins at placement (``top-route-9``), which closed ``ro_data_o[10]`` (top slack +0.033 ns, ``top-signoff-6``), and the repair stage no longer moves registers or buffers after routing (the versions of ``top-eco-trial`` and ``top-eco-8`` are recorded and were not kept). The top's electrical misses fell from 148 slew and 5 capacitance pins to 77 and 5 (``top-signoff-6``); the worst are AXI write data nets whose repair buffers the rounds made for nets that are not in the extraction they read (``wire19290``, a ``clkbuf_1`` 680 um from its loads, 3.478 ns), and nets that cross the partition row still zigzag through the channels
    * - F5
      - The top's second global route ran for over two hours without a log line (``top-route-6``).
      - medium

@@ -120,22 +120,18 @@ The block has one supply, ``VDD`` at 1.8 V nominal, and its ground ``VSS``. Its 
      - value
      - limit
      - run
-   * - drop in the top's grid, ``VDD``
-     - 0.944% (17.0 mV)
+   * - drop in the top's grid, worst rail
+     - 0.939% (16.9 mV)
      - 2%
-     - ``top-signoff-5``
-   * - drop in the top's grid, ``VSS``
-     - 0.938% (16.9 mV)
-     - 2%
-     - ``top-signoff-5``
+     - ``top-signoff-6``
    * - drop inside a partition, worst rail
      - 0.02%
      - 1%
      - ``slice-signoff-4``
    * - power on the sustained workload, typical corner
-     - 239.7 mW (about 133 mA at 1.8 V), estimate
+     - 238.8 mW (about 133 mA at 1.8 V), estimate
      -
-     - ``top-signoff-5``
+     - ``top-signoff-6``
    * - of which each partition
      - 32.06 mW from its own workload run
      -
@@ -163,32 +159,32 @@ Each clock has its own tree inside the block, from a root buffer at its west pin
      - fast
      - run
    * - ``core_clk``, mean arrival at the top's own registers (the budgets' reference)
-     - 5.788
-     - 3.266
-     - 2.118
-     - ``flat-timing-5``, ``top-signoff-5``
+     - 5.739
+     - 3.228
+     - 2.106
+     - ``flat-timing-6``, ``top-signoff-6``
    * - ``reg_clk``, mean arrival
-     - 4.966
-     - 2.716
-     - 1.788
-     - ``flat-timing-5``, ``top-signoff-5``
+     - 5.217
+     - 2.856
+     - 1.877
+     - ``flat-timing-6``, ``top-signoff-6``
    * - largest offset of a ``core_clk`` port register from the mean
-     - 0.414 (limit 0.5)
-     - 0.214
-     - 0.130
-     - ``top-signoff-5``
+     - 0.457 (limit 0.5)
+     - 0.243
+     - 0.143
+     - ``top-signoff-6``
    * - insertion over all sinks of both clocks, flat across both levels (SRAM clock pins are estimates)
-     - 4.776 to 6.370
+     - 4.751 to 6.126
      -
-     - 1.722 to 2.296
-     - ``flat-timing-5``
+     - 1.803 to 2.217
+     - ``flat-timing-6``
    * - skew over all sinks of both clocks, flat (estimate, as above)
-     - 1.594
+     - 1.375
      -
-     - 0.573
-     - ``flat-timing-5``
+     - 0.414
+     - ``flat-timing-6``
 
-The flat figures miss the specification's 6.0 ns of insertion (at the top's own registers) and 0.7 ns of skew (the reg_clk registers and SRAM pins come early) at the slow corner. The README carries their status.
+The flat figures miss the specification's 6.0 ns of insertion (at the top's latest own registers) and 0.7 ns of skew (the SRAM pins come early) at the slow corner. The README carries their status.
 
 Resets
 ======
@@ -220,7 +216,7 @@ Scan
 
 The block is full scan with twelve chains, each within one clock domain, so no lockup latches are needed. ``scan_en`` high selects shift, and ``test_mode`` high bypasses the reset synchronizers so that the tester controls the resets. Both are held low in functional operation, and the constraints of each mode hold them constant, so they carry no timing budget. Shift runs at 20 MHz on both clocks.
 
-.. list-table:: Chains (netlist of run ``top-route-8``, shifted intact by run ``scan-shift-5``)
+.. list-table:: Chains (netlist of run ``top-route-9``, shifted intact by run ``scan-shift-8``)
    :header-rows: 1
 
    * - chains
@@ -240,7 +236,7 @@ The block is full scan with twelve chains, each within one clock domain, so no l
      - ``reg_clk``
      - the top's own flops
 
-The longest chain takes 2,073 shift cycles, about 104 us at 20 MHz. In shift mode the tester drives and samples the scan pins with 10.0 ns outside, against the mean arrival of each chain's clock. In functional mode the scan pins take the south edge's 5.0 ns.
+The longest chain takes 2,080 shift cycles, about 104 us at 20 MHz. In shift mode the tester drives and samples the scan pins with 10.0 ns outside, against the mean arrival of each chain's clock. In functional mode the scan pins take the south edge's 5.0 ns.
 
 Port budgets
 ============
@@ -313,15 +309,15 @@ Status of the views
      - value
      - run
    * - worst setup, slow corner
-     - -1.114 ns at ``ro_data_o[10]``; every other path meets
-     - ``top-signoff-5``
+     - +0.033 ns (met)
+     - ``top-signoff-6``
    * - worst hold, all corners
-     - +0.045 ns
-     - ``top-signoff-5``
+     - +0.020 ns (fast corner)
+     - ``top-signoff-6``
    * - flat across both levels, worst setup and hold
-     - -1.185 ns at ``ro_data_o[10]`` (slow); hold +0.147 ns (slow) and +0.045 ns (fast)
-     - ``flat-timing-5``
+     - setup +0.033 ns (slow); hold +0.159 ns (slow) and +0.020 ns (fast)
+     - ``flat-timing-6``
 
-The setup miss lies at a port, so it also depends on the chip's path from that pin; until it is closed, ``ro_data_o[10]`` needs 1.2 ns more than its output budget. The per-partition budgets against flat timing are written by ``make flat-timing`` to ``build/flat/budgets.rst``.
+The readout output registers stand at their pins in the east margin (``top-route-9``), so ``ro_data_o`` and ``ro_valid_o`` leave the block within their output budget. The per-partition budgets against flat timing are written by ``make flat-timing`` to ``build/flat/budgets.rst``.
 
 Not covered here: the SDC files were not read back by the hand-off check, and no chip-level timing of the block with a link block or pad ring has been run. The budget table measures an input at the first pin inside the partition (often the partition's own hold buffer) and against each instance's mean register arrival, so its margins lean slightly against the top. The partition's scan pins are closed to 6.0 ns while the top gives the tester 10.0 ns, which shows as budget cells over in shift mode with over 34 ns of flat slack. The pin listing takes the partition's pin sides from a table in its script, not from the floorplan script.

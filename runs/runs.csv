@@ -93,3 +93,8 @@ top-signoff-5,2026-12-26,lipari_clct,sign-off,-1.114,,0.045,0,0,452200,41599,"SI
 flat-timing-5,2026-12-26,both,flat timing,-1.185,-1.185,0.045,,,,,"make flat-timing on top-signoff-5 and slice-signoff-4: hold met (+0.147 slow, +0.045 fast); insertion 6.370 ns and skew 1.594 ns as before; partitions 5.551 to 5.791 ns"
 top-route-9,2026-12-26,lipari_clct,placement to post-route repair,0.039,,0.049,,0,,,"readout output registers moved to their pins at placement (trial P, ec75675, in a worktree at eight threads); global route +0.420 ns; route 2,462 s; repair round 1 -0.005 ns (116 slew, 15 capacitance pins), round 2 +0.039 ns, hold +0.049 ns, 77 slew and 5 capacitance pins, 0 markers, 0 antenna nets on the stage's own extraction"
 slice-eco-8,2026-12-26,clct_slice,post-route repair (probes and trial; not kept),-0.060,,0.028,,246,,,"on slice-route-11: the router's ~50 markers between kept wires (clock spacing, port pins) named no routed net and had been counted as the stage's own; repair_antennas and the global route's incremental end took the wires of 33 and 15 unlisted nets; new stage with own diodes and passes in sessions of their own: 252, 246 and 213 markers on routed nets after the first three passes (met1 shorts in the lower best-two sort), so the routed partition is kept"
+ci-16,2026-12-26,both,CI dry run,,,,,,,,".ci/run on a clean clone of a43d555 with an empty HOME and a bare PATH: passed in 19 min 16 s (the top's sign-off ran beside it at seven jobs)"
+scan-shift-8,2026-12-26,both,scan shift,,,,,,,,"make test-scan on the final netlists of slice-route-11 and top-route-9: partition 2 chains of 1,912, top 12 chains (2,079 to 2,080 and 180) pass; make check-targets: top hold buffers 1.42%, 547 of 547 south pins in order"
+top-signoff-6,2026-12-26,lipari_clct,sign-off,0.033,,0.020,0,0,445630,41599,"SIGNOFF OPEN on top-route-9 with the partition views of slice-route-11: 28 checks pass, slack, antennas, DRC and LVS among them; open: electrical (77 slew, 5 capacitance pins), levels; 238.8 mW, IR 0.939%; recorded (a first run failed on stale pending rows and a partition GDS written again; see the record)"
+flat-timing-6,2026-12-26,both,flat timing,0.033,0.000,0.020,,,,,"make flat-timing on top-signoff-6 and slice-signoff-4: setup +0.033 ns and hold (+0.159 slow, +0.020 fast) met in both modes; insertion 6.126 ns and skew 1.375 ns still miss; partitions 5.407 to 5.646 ns"
+handoff-6,2026-12-26,both,hand-off views,,,,,,,,"make handoff (with -o for the partition's stages, whose results were written by hand) on top-route-9 and slice-route-11: every view read back (handoff_check PASS), 691 top and 356 partition pins listed"
