@@ -10,7 +10,7 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed off. The partition's figures come from the flow at commit 04beafb (`slice-route-11`, signed off as `slice-signoff-4`); the top's layout from commit ec75675 (`top-route-9`), signed off as `top-signoff-6` on the partition of slice-route-11. Each figure names its run (records in `runs/`).
 
-The top's placement now moves the 33 readout output registers (`ro_data_o`, `ro_valid_o`) to their pins in the east margin, with a buffer on each data input where band A meets the margin, so that the long wire runs where no partition stands and has the whole cycle (`runs/top-route-9.rst`). Its one setup miss, `ro_data_o[10]` at -1.114 ns, is gone: the top's sign-off passes slack, antennas, DRC and LVS, and its electrical misses fell from 148 slew and 5 capacitance pins to 77 and 5 (`top-signoff-6`). The worst are AXI write data nets whose repair buffers the repair stage sized as if they drove no wire, since the nets that it makes have no parasitics in the extraction that it reads (`wire19290`, a `clkbuf_1` 680 um from its loads, 3.478 ns). TOPSTATUS
+The top's placement now moves the 33 readout output registers (`ro_data_o`, `ro_valid_o`) to their pins in the east margin, with a buffer on each data input where band A meets the margin, so that the long wire runs where no partition stands and has the whole cycle (`runs/top-route-9.rst`). Its one setup miss, `ro_data_o[10]` at -1.114 ns, is gone: the top's sign-off passes slack, antennas, DRC and LVS, and its electrical misses fell from 148 slew and 5 capacitance pins to 77 and 5 (`top-signoff-6`). The worst are AXI write data nets driven by small buffers that the repair stage's rounds made: `wire19290`, a `clkbuf_1` 680 um from its loads, 3.478 ns. The nets that a round makes are not in the extraction that it reads, so their buffers are sized without their wires. Flat across both levels, setup and hold meet; the clock's insertion and skew still miss (`flat-timing-6`).
 
 The partition is unchanged: its route of `slice-route-11` reaches zero markers in one router call, and its sign-off (`slice-signoff-4`) is SIGNOFF OPEN with 26 checks passing, setup (+0.137 ns) and hold (+0.070 ns) among them; electrical (26 slew and 3 capacitance pins) and antennas (74 nets) are open. The repair stage was rebuilt (`runs/slice-eco-8.rst`): probes showed that about 50 of the router's markers after any repair lie between wires that it keeps and had been counted as the stage's own, and that `repair_antennas` and the incremental global route take the wires of nets that the stage did not list, which the router then left unrouted without a marker. The new stage puts a diode beside each pin over the ratio, counts only markers on routed nets, routes every net without a wire, runs each routing pass in a session of its own, and falls back on the routed partition when a pass leaves a marker or an unrouted net. On slice-route-11 its passes stood at 252, 246 and 213 markers on routed nets (met1 shorts in the lower best-two sort), so the partition's final views are still those of the routed partition, written by the commands of `make slice-final` and `make slice-abstract` run by hand; `make` runs the stages again.
 
