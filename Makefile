@@ -196,14 +196,16 @@ test-floorplan: slice-place
 # Full sign-off
 # Both levels from a clean checkout to GDS, then signoff at each level and the
 # project's own checks. Every step runs, and the target fails at the end if
-# any of them failed.
+# any of them failed. The checks are called as plain make: a recipe line that
+# names the MAKE variable runs even under make -n, and a dry run of this target once
+# started both sign-off runs and emptied the top's sign-off folder.
 .PHONY: signoff
 signoff: slice-abstract top-final handoff
 	status=0; \
 	signoff run signoff/clct_slice.toml -j $(THREADS) || status=1; \
 	signoff run signoff/lipari_clct.toml -j $(THREADS) || status=1; \
 	for check in check-targets test-scan flat-timing test-xcheck; do \
-	  $(MAKE) $$check || status=1; \
+	  make --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 

@@ -67,3 +67,38 @@ top-signoff-6.
 The worst slew left is on the AXI register write data (``wire19290`` driving
 ``u_axi_regs/request_data_o[9]`` and its diodes, 3.48 ns), then
 ``cand_o`` output ports (1.25 to 1.29 ns against 1.0 ns).
+
+Trial top-eco-9: repair buffers sized for their wires
+====================================================
+
+The worst slew that top-signoff-6 left is on nets that the repair stage's
+rounds made: their nets are not in the extraction that a round reads, so
+their buffers were sized as if they drove no wire (``wire19290``, a
+``clkbuf_1`` 680 um from its loads). A trial version of the repair stage
+turns every new buffer (``buf_1`` to ``buf_4``, ``clkbuf_1`` to
+``clkbuf_4``) whose output net spans more than 200 um into a ``buf_8``,
+before setup and hold repair. It ran by ``make top-eco`` in the worktree of
+trial P on the same routed top, beside the sign-off, CI and flat-timing runs.
+
+.. list-table:: On the stage's own extraction
+   :header-rows: 1
+
+   * - round
+     - committed stage (top-route-9)
+     - trial (top-eco-9)
+   * - 1
+     - -0.005 ns, hold +0.034 ns, 116 slew / 15 capacitance pins
+     - 14 buffers made buf_8; -0.010 ns, hold +0.043 ns, 56 slew / 4
+       capacitance pins; antenna rounds of 37 and 11 nets
+   * - 2
+     - +0.039 ns, hold +0.049 ns, 77 slew / 5 capacitance pins, 0 antenna
+       nets
+     - 1 buffer made buf_8; +0.040 ns, hold +0.051 ns, 53 slew / 4
+       capacitance pins (worst 1.61 ns at ``wire16055/A``), 1 net left over
+       the antenna ratio after its second antenna round
+
+The trial halves the worst slew and removes 24 slew pins, but leaves one
+antenna net, and it was not signed off. It is not committed: the committed
+repair stage is the one that made top-signoff-6. The remaining slew pins
+are mostly inputs of older repair buffers (``wire16055``, ``wire16576``) and
+``cand_o`` output ports (1.25 to 1.29 ns against 1.0 ns).

@@ -65,3 +65,14 @@ makes are not in the extraction that it reads.
 
 Levels stays open because the partition is not signed off (slice-signoff-4:
 antenna and electrical open).
+
+After this record was written, a dry run of ``make signoff`` (``make -n``)
+executed the target's sign-off line, since that line called the checks
+through the MAKE variable, which make runs even in a dry run: the
+partition's sign-off ran again on the same views (SIGNOFF OPEN, setup
++0.137 ns and hold +0.070 ns, as slice-signoff-4) and the top's was stopped
+after a few minutes, which emptied ``build/signoff/lipari_clct``. The
+figures above come from the log (``build/signoff_top_s16.log``) and
+``runs/signoff.csv``, which that run had written; flat-timing-6 and
+handoff-6 had already read the folder. The Makefile now calls the checks as
+plain make.
