@@ -195,19 +195,38 @@ test-floorplan: slice-place
 
 # Full sign-off
 # Both levels from a clean checkout to GDS, then signoff at each level and the
-# project's own checks. Every step runs, and the target fails at the end if
-# any of them failed. The checks are called as plain make: a recipe line that
-# names the MAKE variable runs even under make -n, and a dry run of this target once
-# started both sign-off runs and emptied the top's sign-off folder.
-.PHONY: signoff
-signoff: slice-abstract top-final handoff
+# project's own checks. The levels are built as two make jobs: the top's
+# stages up to its route run on the partition's views after its clock tree
+# beside the partition's route and repair, and the partition's sign-off
+# beside the top's repair. Every sign-off run and check runs, and the target
+# fails at the end if any of them failed. The checks are called as plain
+# make: a recipe line that names the MAKE variable runs even under make -n,
+# and a dry run of this target once started both sign-off runs and emptied
+# the top's sign-off folder.
+.PHONY: signoff signoff-levels signoff-slice signoff-top
+signoff:
+	rm -f build/signoff_clct_slice.rc build/signoff_lipari_clct.rc
+	make --no-print-directory -j 2 signoff-levels
 	status=0; \
-	signoff run signoff/clct_slice.toml -j $(THREADS) || status=1; \
-	signoff run signoff/lipari_clct.toml -j $(THREADS) || status=1; \
+	for level in clct_slice lipari_clct; do \
+	  [ "$$(cat build/signoff_$$level.rc)" = 0 ] || { echo "signoff run at $$level did not pass"; status=1; }; \
+	done; \
 	for check in check-targets test-scan flat-timing test-xcheck; do \
 	  make --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Each level's sign-off run; its exit status is kept for the signoff target.
+signoff-levels: signoff-slice signoff-top
+
+signoff-slice: slice-abstract
+	status=0; signoff run signoff/clct_slice.toml -j $(THREADS) || status=$$?; \
+	echo $$status > build/signoff_clct_slice.rc
+
+# The top's LVS reads the partition's sign-off, so it runs after it.
+signoff-top: signoff-slice top-final handoff
+	status=0; signoff run signoff/lipari_clct.toml -j $(THREADS) || status=$$?; \
+	echo $$status > build/signoff_lipari_clct.rc
 
 # Pictures of the routed levels for the documents, drawn from their GDS
 .PHONY: routed-pictures

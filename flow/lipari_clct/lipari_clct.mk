@@ -12,8 +12,15 @@ TOP_VIEWS := flow/common/kit.tcl flow/lipari_clct/views.tcl build/kit/kit.hash $
 # The top's stages up to detailed routing may take earlier partition views
 # (SLICE_PLAN_VIEWS), since every view has the same outline, pins and
 # obstructions. Repair after routing, the final views and the hand-off use
-# SLICE_VIEWS.
+# SLICE_VIEWS. On the routed partition's views, the plan stages take the
+# partition's views after its clock tree, so that the top is placed and
+# routed while the partition is routed and repaired (make signoff runs the
+# two levels as two jobs).
+ifeq ($(SLICE_VIEWS),abstract)
+SLICE_PLAN_VIEWS ?= abstract_cts
+else
 SLICE_PLAN_VIEWS ?= $(SLICE_VIEWS)
+endif
 SLICE_PLAN_TARGET := slice-$(subst _,-,$(SLICE_PLAN_VIEWS))
 TOP_PLAN_VIEWS := flow/common/kit.tcl flow/lipari_clct/views.tcl build/kit/kit.hash $(SLICE)/$(SLICE_PLAN_VIEWS).hash
 PLAN_ENV := env SLICE_VIEWS_DIR=$(SLICE)/$(SLICE_PLAN_VIEWS)
