@@ -10,6 +10,8 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed off. The partition's figures come from the flow at commit 04beafb (`slice-route-11`, signed off as `slice-signoff-4`); the top's layout from commit ec75675 (`top-route-9`), signed off as `top-signoff-6` on the partition of slice-route-11. Each figure names its run (records in `runs/`).
 
+The first whole run of `make signoff` from a clean checkout (`clean-signoff-1`, commit 9ef9a2e) took 5 h 29 min against the five-hour target. The partition came out identical to slice-route-11 and its sign-off is SIGNOFF OPEN as in slice-signoff-4 (antenna and electrical open). The top, whose stages up to its route now take the partition's views after its clock tree so that they run beside the partition's route, came out worse than top-route-9: SIGNOFF FAIL on slack (-0.056 ns at the slow corner on the readout path `u_l1_buffer/step4_q[2]` to `ro_data_o[8]`, which spends 4.3 ns in ten wire buffers on its way to the east margin), with 102 slew and 7 capacitance pins over (worst 5.545 ns at `u_slice2/hits_i[138]`); antennas, DRC, LVS, clocks, power and IR pass. Flat, hold meets in both modes, and setup misses by the same path; insertion is 6.117 ns and skew 1.453 ns. The partition's repair stage took 89 minutes and kept nothing. This run is not release 1.0, since the closure issue has not ended (`runs/clean-signoff-1.rst`).
+
 The top's placement now moves the 33 readout output registers (`ro_data_o`, `ro_valid_o`) to their pins in the east margin, with a buffer on each data input where band A meets the margin, so that the long wire runs where no partition stands and has the whole cycle (`runs/top-route-9.rst`). Its one setup miss, `ro_data_o[10]` at -1.114 ns, is gone: the top's sign-off passes slack, antennas, DRC and LVS, and its electrical misses fell from 148 slew and 5 capacitance pins to 77 and 5 (`top-signoff-6`). The worst are AXI write data nets driven by small buffers that the repair stage's rounds made: `wire19290`, a `clkbuf_1` 680 um from its loads, 3.478 ns. The nets that a round makes are not in the extraction that it reads, so their buffers are sized without their wires. Flat across both levels, setup and hold meet; the clock's insertion and skew still miss (`flat-timing-6`).
 
 The partition is unchanged: its route of `slice-route-11` reaches zero markers in one router call, and its sign-off (`slice-signoff-4`) is SIGNOFF OPEN with 26 checks passing, setup (+0.137 ns) and hold (+0.070 ns) among them; electrical (26 slew and 3 capacitance pins) and antennas (74 nets) are open. The repair stage was rebuilt (`runs/slice-eco-8.rst`): probes showed that about 50 of the router's markers after any repair lie between wires that it keeps and had been counted as the stage's own, and that `repair_antennas` and the incremental global route take the wires of nets that the stage did not list, which the router then left unrouted without a marker. The new stage puts a diode beside each pin over the ratio, counts only markers on routed nets, routes every net without a wire, runs each routing pass in a session of its own, and falls back on the routed partition when a pass leaves a marker or an unrouted net. On slice-route-11 its passes stood at 252, 246 and 213 markers on routed nets (met1 shorts in the lower best-two sort), so the partition's final views are still those of the routed partition, written by the commands of `make slice-final` and `make slice-abstract` run by hand; `make` runs the stages again.
@@ -17,10 +19,10 @@ The partition is unchanged: its route of `slice-route-11` reaches zero markers i
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock, partition | 12.475 ns | setup +0.137 ns, hold +0.070 ns (met), on the routed partition without repair | slice-signoff-4 (slice-route-11) |
-| core clock, top | 12.475 ns | setup +0.033 ns, hold +0.020 ns (met) | top-signoff-6 (top-route-9) |
-| flat setup and hold, both levels | met with 0.35 / 0.05 ns uncertainty and 5% OCV | setup +0.033 ns, hold +0.159 ns slow and +0.020 ns fast (met, both modes) | flat-timing-6 |
+| core clock, top | 12.475 ns | setup +0.033 ns, hold +0.020 ns (met) on top-route-9; setup -0.056 ns (miss), hold +0.047 ns in the clean run | top-signoff-6 (top-route-9), clean-signoff-1 |
+| flat setup and hold, both levels | met with 0.35 / 0.05 ns uncertainty and 5% OCV | setup +0.033 ns, hold +0.159 ns slow and +0.020 ns fast (met, both modes) on top-route-9; in the clean run setup -0.056 ns (miss), hold +0.233 / +0.047 ns | flat-timing-6, clean-signoff-1 |
 | clock insertion | at most 6.0 ns | flat, extracted, slow corner: partitions' registers 5.41 to 5.65 ns, SRAM clock pins 4.75 to 5.22 ns, reg_clk registers 5.06 to 5.45 ns, top's own core_clk registers 5.19 to 6.13 ns (miss) | flat-timing-6 |
-| clock skew | at most 0.7 ns | 1.375 ns over all 21,730 sinks of both clocks (miss): SRAM pins from 4.75 ns, the top's latest core_clk registers at 6.13 ns; 0.940 ns over the top's own core_clk registers, 0.225 ns in each partition | flat-timing-6 |
+| clock skew | at most 0.7 ns | 1.375 ns over all 21,730 sinks of both clocks (miss): SRAM pins from 4.75 ns, the top's latest core_clk registers at 6.13 ns; 0.940 ns over the top's own core_clk registers, 0.225 ns in each partition; in the clean run 1.453 ns (insertion 6.117 ns) | flat-timing-6, clean-signoff-1 |
 | clock-pin slew | at most 150 ps at the typical corner | sign-off `clocks` passes at both levels (116.9 ps top, 130.2 ps partition) | top-signoff-6, slice-signoff-4 |
 | throughput | 2 cycles per frame | 2 | bench run workload |
 | trigger latency | at most 18 cycles | 17 | bench run workload |
@@ -34,7 +36,7 @@ The partition is unchanged: its route of `slice-route-11` reaches zero markers i
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
 | mutants | 26 of 30, 14 of 20 | sign-off `mutants` passes at both levels | top-signoff-6, slice-signoff-4 |
 | scan | every chain shifts intact | partition 2 chains of 1,912; top 12 chains (2,079 to 2,080 and 180) on the final netlists of slice-route-11 and top-route-9 | `make test-scan` (scan-shift-8) |
-| `make signoff` from a clean checkout | within 5 hours | not run: the partition's route stage alone took 107 minutes (slice-route-11), and its repair stage's first round and three passes took about 60 minutes before it fell back (slice-eco-8); the top's placement to route took about 75 minutes and its repair stage's two rounds 30 minutes (top-route-9) | |
+| `make signoff` from a clean checkout | within 5 hours | 5 h 29 min at eight threads per stage and two make jobs (miss): the partition's chain to its views 4 h 2 min (detailed route 129 min with the top's stages beside it, repair stage 89 min that fell back), then the top's repair, views and sign-off 1 h 10 min and the own checks 16 min | clean-signoff-1 |
 
 The top's sign-off run (`top-signoff-6`) passes 28 checks, slack, antennas, DRC, LVS, clocks, power and IR among them; electrical (77 slew and 5 capacitance pins) and levels (the partition is not signed off) are open. The partition's run (`slice-signoff-4`) passes 26 checks; electrical and antennas are open. Every miss is listed in `signoff/pending` with its figure and cause. A first run of the top in this session failed LVS and left the partitions out of its power, because the partition's GDS had been written again from the same database after a stopped repair trial and no longer matched the signed-off one; the signed-off GDS was put back and the run repeated (`runs/top-signoff-6.rst`).
 
