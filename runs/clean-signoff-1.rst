@@ -53,10 +53,11 @@ beside the partition's global and detailed route.
        extraction, 102 slew and 7 capacitance pins after round 2
    * - final views, GDS
      - 14 s; views per corner 132 s (05:04:51)
-     - 39 s (05:37:56); hand-off views 223 s (05:41:39)
+     - 39 s (05:37:56); hand-off views 223 s, read back and pins listed
+       in 76 s (05:42:55)
    * - ``signoff run``
      - 606 s (05:14:57), beside the top's repair
-     - 2,014 s (06:15:13)
+     - 1,938 s (06:15:13)
    * - own checks
      - check-targets 18 s, test-scan 258 s, flat-timing 686 s,
        test-xcheck 42 s (06:31:05)
@@ -86,6 +87,9 @@ Verdicts
   (102 slew pins, worst 5.545 ns at ``u_slice2/hits_i[138]``, and 7
   capacitance pins, worst 682.4 fF at ``u_hit_stretcher/_32566_/Y``) and
   levels. Hold +0.047 ns at the fast corner; hold buffers 1.53%.
+* Hand-off: every view of both levels read back by KLayout and OpenSTA
+  (``handoff_check: PASS``); 691 top pins (547 south, 144 west) and 356
+  partition pins listed.
 * Own checks: utilization, channels (39.56 um), hold buffers (1.01% and
   1.53%) and pin order (547 of 547) pass; scan shift passes (2 chains of
   1,912 in the partition; 12 chains of 1,912 to 2,080 and 180 in the top);
