@@ -107,7 +107,14 @@ margin; on top-route-9 (plan views of slice-route-3) the same class of path
 met by +0.033 ns. In this run the top's placement and global route were
 timed on the partition's views after its clock tree, and the global route's
 repair ended at +0.014 ns (top-route-9: +0.420 ns), so less margin was left
-for the route; the repair stage's two rounds did not recover it.
+for the route; the repair stage's two rounds did not recover it. The stages'
+own lines, this run against top-route-9: placement +0.466 / +0.570 ns (hold
+-0.851 / -1.057 ns before the tree), clock tree +0.608 / +0.712 ns, global
+route before repair -0.076 / -0.077 ns with hold -0.270 / -0.053 ns at the
+fast corner, after repair +0.014 / +0.420 ns. The larger hold miss before
+the global route's repair, on the partition's post-tree views (fast
+insertion 0.834 ns against 0.794 ns on the routed views), is the first
+difference found; it was not followed further in this session.
 
 The top's sign-off was run again on the same layout with ``--record`` and
 the pending rows updated for this run (slack and electrical); its result is
