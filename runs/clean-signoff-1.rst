@@ -119,3 +119,15 @@ difference found; it was not followed further in this session.
 The top's sign-off was run again on the same layout with ``--record`` and
 the pending rows updated for this run (slack and electrical); its result is
 in the section below.
+
+Recorded sign-off of the top
+============================
+
+``signoff run signoff/lipari_clct.toml -j 6 --record --out
+build/signoff/lipari_clct_rec`` in the same clone after ``make signoff``
+ended, with ``signoff/pending`` as committed after this run (a slack row for
+the readout path, the electrical row with this run's figures): SIGNOFF OPEN,
+26 checks pass; open: slack, electrical, levels; the figures (setup
+-0.056 ns, hold +0.047 ns, 238.96 mW, 3.797 m of wire, 932 excepted of
+30,750 timed endpoints) are written to ``runs/signoff.csv`` in place of
+top-signoff-6's.

@@ -10,7 +10,7 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 The RTL is frozen at commit 5b40f1c (see the specification). Nothing is signed off. The partition's figures come from the flow at commit 04beafb (`slice-route-11`, signed off as `slice-signoff-4`); the top's layout from commit ec75675 (`top-route-9`), signed off as `top-signoff-6` on the partition of slice-route-11. Each figure names its run (records in `runs/`).
 
-The first whole run of `make signoff` from a clean checkout (`clean-signoff-1`, commit 9ef9a2e) took 5 h 29 min against the five-hour target. The partition came out identical to slice-route-11 and its sign-off is SIGNOFF OPEN as in slice-signoff-4 (antenna and electrical open). The top, whose stages up to its route now take the partition's views after its clock tree so that they run beside the partition's route, came out worse than top-route-9: SIGNOFF FAIL on slack (-0.056 ns at the slow corner on the readout path `u_l1_buffer/step4_q[2]` to `ro_data_o[8]`, which spends 4.3 ns in ten wire buffers on its way to the east margin), with 102 slew and 7 capacitance pins over (worst 5.545 ns at `u_slice2/hits_i[138]`); antennas, DRC, LVS, clocks, power and IR pass. Flat, hold meets in both modes, and setup misses by the same path; insertion is 6.117 ns and skew 1.453 ns. The partition's repair stage took 89 minutes and kept nothing. This run is not release 1.0, since the closure issue has not ended (`runs/clean-signoff-1.rst`).
+The first whole run of `make signoff` from a clean checkout (`clean-signoff-1`, commit 9ef9a2e) took 5 h 29 min against the five-hour target. The partition came out identical to slice-route-11 and its sign-off is SIGNOFF OPEN as in slice-signoff-4 (antenna and electrical open). The top, whose stages up to its route now take the partition's views after its clock tree so that they run beside the partition's route, came out worse than top-route-9: SIGNOFF FAIL on slack (-0.056 ns at the slow corner on the readout path `u_l1_buffer/step4_q[2]` to `ro_data_o[8]`, which spends 4.3 ns in ten wire buffers on its way to the east margin), with 102 slew and 7 capacitance pins over (worst 5.545 ns at `u_slice2/hits_i[138]`); antennas, DRC, LVS, clocks, power and IR pass. Flat, hold meets in both modes, and setup misses by the same path; insertion is 6.117 ns and skew 1.453 ns. The partition's repair stage took 89 minutes and kept nothing. Run again with `--record` and pending rows for its slack and electrical misses, the top's sign-off of that layout is SIGNOFF OPEN (26 checks pass), and `runs/signoff.csv` now holds its figures. This run is not release 1.0, since the closure issue has not ended (`runs/clean-signoff-1.rst`).
 
 The top's placement now moves the 33 readout output registers (`ro_data_o`, `ro_valid_o`) to their pins in the east margin, with a buffer on each data input where band A meets the margin, so that the long wire runs where no partition stands and has the whole cycle (`runs/top-route-9.rst`). Its one setup miss, `ro_data_o[10]` at -1.114 ns, is gone: the top's sign-off passes slack, antennas, DRC and LVS, and its electrical misses fell from 148 slew and 5 capacitance pins to 77 and 5 (`top-signoff-6`). The worst are AXI write data nets driven by small buffers that the repair stage's rounds made: `wire19290`, a `clkbuf_1` 680 um from its loads, 3.478 ns. The nets that a round makes are not in the extraction that it reads, so their buffers are sized without their wires. Flat across both levels, setup and hold meet; the clock's insertion and skew still miss (`flat-timing-6`).
 
