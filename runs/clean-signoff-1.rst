@@ -131,3 +131,38 @@ the readout path, the electrical row with this run's figures): SIGNOFF OPEN,
 -0.056 ns, hold +0.047 ns, 238.96 mW, 3.797 m of wire, 932 excepted of
 30,750 timed endpoints) are written to ``runs/signoff.csv`` in place of
 top-signoff-6's.
+
+Probe: the top's plan stages on the routed partition's views
+============================================================
+
+To tell whether the post-tree views caused the top's smaller margin, the
+top's floorplan to global route were run again by ``make top-grt
+SLICE_PLAN_VIEWS=abstract`` at eight threads in a clone of 20e76f9, on the
+partition views of this run (identical to slice-route-11's), beside a CI dry
+run. Stage lines, this probe against the clean run and top-route-9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - probe (routed views)
+     - clean run (post-tree views)
+     - top-route-9 (views of slice-route-3)
+   * - placement, slow corner
+     - +0.428 ns (hold -0.967 ns)
+     - +0.466 ns (hold -0.851 ns)
+     - +0.570 ns (hold -1.057 ns)
+   * - clock tree, after repair
+     - +0.383 ns
+     - +0.608 ns
+     - +0.712 ns
+   * - global route, before / after repair
+     - -0.305 / +0.101 ns (hold -0.247 / +0.016 ns)
+     - -0.076 / +0.014 ns (hold -0.270 / -0.025 ns)
+     - -0.077 / +0.420 ns (hold -0.053 / -0.100 ns)
+
+The three sets of views give margins that differ by a few tenths of a
+nanosecond at each stage with no order between them, so the post-tree views
+are not shown to be the cause; the top's setup margin after its global route
+is small on any of them, and the readout path to the east margin is where it
+ends. The probe was stopped after its global route and is not routed.

@@ -102,3 +102,4 @@ top-eco-9,2026-12-27,lipari_clct,post-route repair (trial; not kept),0.040,,0.05
 ci-17,2026-12-27,both,CI dry run,,,,,,,,".ci/run on a clean clone of f231769 with an empty HOME and a bare PATH: passed in 19 min 52 s (the top's sign-off ran beside it at eight jobs)"
 ci-18,2026-12-27,both,CI dry run,,,,,,,,".ci/run on a clean clone of 9ef9a2e with an empty HOME and a bare PATH: passed in 22 min 18 s (the release run of make signoff ran beside it at two jobs of eight threads)"
 clean-signoff-1,2026-12-27,both,make signoff from a clean checkout,-0.056,-0.085,0.047,,0,445915,,"make signoff on a clean clone of 9ef9a2e, two make jobs at eight threads: 5 h 29 min (miss); partition identical to slice-route-11 (SIGNOFF OPEN, antenna and electrical open; its repair stage fell back after 89 min); top SIGNOFF FAIL on slack (-0.056 ns, readout path to ro_data_o[8]) with 102 slew and 7 capacitance pins; flat insertion 6.117 ns, skew 1.453 ns"
+ci-19,2026-12-27,both,CI dry run,,,,,,,,".ci/run on a clean clone of 20e76f9 with an empty HOME and a bare PATH: passed in 22 min 47 s (a probe of the top's plan stages ran beside it at eight threads)"

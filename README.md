@@ -52,7 +52,7 @@ The project needs the machine's `signoff` command (version 1.6), which is its si
 
     make test
 
-This runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check, and the four-state reset simulation. CI runs it through `.ci/run` from a clean checkout; the last dry run on a clean clone with an empty HOME and a bare PATH (ci-17, commit f231769; later commits change records and documents only) passed in 19 min 52 s.
+This runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check, and the four-state reset simulation. CI runs it through `.ci/run` from a clean checkout; the last dry run on a clean clone with an empty HOME and a bare PATH (ci-19, commit 20e76f9; later commits change records and documents only) passed in 22 min 47 s, with a probe of the top at eight threads beside it (ci-17 on f231769 took 19 min 52 s).
 
 The tests build the top on the placed partition's views (`SLICE_VIEWS=abstract_placed`), so they need no routing.
 
