@@ -65,10 +65,7 @@ foreach inst [$block getInsts] {
   }
 }
 # The port buffers are kept out of it, since it takes more buffers than it
-# is given (14,027 for 4,394 names in clean-signoff-1). The outputs of
-# ro_data_o[18] and [19] (and [23] to [25] in top-route-11) still reach their
-# pins without a port buffer in top-route-10 and top-route-11, so those buffers
-# are lost before this step (open in signoff/pending).
+# is given (14,027 for 4,394 names in clean-signoff-1).
 set port_buffers {}
 foreach inst [$block getInsts] {
   if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} { lappend port_buffers [$inst getName] }
@@ -78,6 +75,31 @@ set_dont_touch [get_cells $port_buffers]
 puts "place: [llength $placer_buffers] buffers of the placer removed, [llength $port_buffers] port buffers kept"
 remove_buffers {*}$placer_buffers
 unset_dont_touch [get_cells $port_buffers]
+
+# Port buffers put back
+# The timing-driven placement's own repair removes buffers as well as
+# inserting them (3,583 and 6,315 removed in its two rounds in top-route-11),
+# and it took some port buffers with it: 631 of the 675 that buffer_ports
+# inserted were left, and ro_data_o[18], [19] and [23] to [25] reached their
+# pins from a register through no buffer in top-route-10 and top-route-11
+# (port_buffers in top-signoff-7). A port counts as buffered when its net
+# has one cell pin, a buffer's; buffer_ports runs again with those nets
+# held, so that it buffers only the others (it leaves clocks, supplies and
+# unconnected ports alone). On top-route-11's placed database it put back
+# seven output and two input buffers.
+set buffered_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 \
+      && [regexp {__(clk)?buf_[0-9]+$} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    lappend buffered_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $buffered_nets]
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
+unset_dont_touch [get_nets $buffered_nets]
 
 # Only its cells north of the partition row and west of the margin move; the
 # output registers by the candidate pins stay where they are.
