@@ -151,9 +151,12 @@ slice-picture: slice-place
   test-mutants-slice test-mutants-top test-xcheck \
   test-slice-flow test-early-slice test-early-top test-floorplan
 # The tests build the top on the placed partition's views, so that they need
-# no routing.
+# no routing. The steps run as three make jobs: the longest chains (the top's
+# bench and mutants, the partition's synthesis and placement) take about
+# eight minutes each, against 23 min 42 s for all steps one after the other
+# (ci-21).
 test:
-	$(MAKE) test-steps SLICE_VIEWS=abstract_placed
+	$(MAKE) -j 3 test-steps SLICE_VIEWS=abstract_placed
 
 test-steps: test-model test-bench-slice test-bench-top test-coverage-slice test-coverage-top test-mutants-slice \
   test-mutants-top test-xcheck test-slice-flow test-early-slice test-early-top test-floorplan
