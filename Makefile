@@ -223,15 +223,19 @@ signoff:
 	exit $$status
 
 # Each level's sign-off run; its exit status is kept for the signoff target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the run's figures, as
+# the release run does; without it the record check compares them with the
+# committed file.
+SIGNOFF_FLAGS ?=
 signoff-levels: signoff-slice signoff-top
 
 signoff-slice: slice-abstract
-	status=0; signoff run signoff/clct_slice.toml -j $(THREADS) || status=$$?; \
+	status=0; signoff run signoff/clct_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	echo $$status > build/signoff_clct_slice.rc
 
 # The top's LVS reads the partition's sign-off, so it runs after it.
 signoff-top: signoff-slice top-final handoff
-	status=0; signoff run signoff/lipari_clct.toml -j $(THREADS) || status=$$?; \
+	status=0; signoff run signoff/lipari_clct.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	echo $$status > build/signoff_lipari_clct.rc
 
 # Pictures of the routed levels for the documents, drawn from their GDS
