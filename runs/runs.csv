@@ -110,3 +110,4 @@ top-route-11,2026-12-27,lipari_clct,channels kept free and the ghost sort mapped
 ci-20,2026-12-27,both,CI dry run,,,,,,,,".ci/run on a clean clone of 078326d with an empty HOME and a bare PATH: passed in 24 min 50 s (the sign-off of top-route-11 and its checks ran beside it)"
 top-signoff-7,2026-12-27,lipari_clct,signoff run --record on top-route-11,0.006,,0.007,,0,448458,,"SIGNOFF OPEN, 27 checks pass; open: electrical (54 slew pins, 1 capacitance pin, 5 outputs without a port buffer), levels; figures written to runs/signoff.csv"
 ci-21,2026-12-27,both,CI dry run,,,,,,,,".ci/run on a clean clone of 6b1f1e4 with an empty HOME and a bare PATH: passed in 23 min 42 s, alone on the machine"
+ci-22,2026-12-27,both,CI dry run,,,,,,,,".ci/run on a clean clone of 8bc915e with an empty HOME and a bare PATH, the test steps as three make jobs: passed in 9 min 4 s (544 s), alone on the machine; every step ran (model tests, benches, coverage, mutants, four-state reset, the partition through placement, both early runs, the floorplan check)"

@@ -48,7 +48,7 @@ The project needs the machine's `signoff` command (version 1.6), which is its si
 
     make test
 
-This runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check, and the four-state reset simulation. CI runs it through `.ci/run` from a clean checkout; the last dry run on a clean clone with an empty HOME and a bare PATH (ci-21, commit 6b1f1e4; later commits change records and documents only) passed in 23 min 42 s alone on the machine (ci-20 on 078326d took 24 min 50 s beside two flow runs).
+This runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check, and the four-state reset simulation. The steps run as three make jobs. CI runs it through `.ci/run` from a clean checkout; the dry run on a clean clone of commit 8bc915e with an empty HOME and a bare PATH (ci-22) passed in 9 min 4 s alone on the machine, against 23 min 42 s with the steps one after the other (ci-21 on 6b1f1e4).
 
 The tests build the top on the placed partition's views (`SLICE_VIEWS=abstract_placed`), so they need no routing.
 
