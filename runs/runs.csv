@@ -111,3 +111,6 @@ ci-20,2026-12-27,both,CI dry run,,,,,,,,".ci/run on a clean clone of 078326d wit
 top-signoff-7,2026-12-27,lipari_clct,signoff run --record on top-route-11,0.006,,0.007,,0,448458,,"SIGNOFF OPEN, 27 checks pass; open: electrical (54 slew pins, 1 capacitance pin, 5 outputs without a port buffer), levels; figures written to runs/signoff.csv"
 ci-21,2026-12-27,both,CI dry run,,,,,,,,".ci/run on a clean clone of 6b1f1e4 with an empty HOME and a bare PATH: passed in 23 min 42 s, alone on the machine"
 ci-22,2026-12-27,both,CI dry run,,,,,,,,".ci/run on a clean clone of 8bc915e with an empty HOME and a bare PATH, the test steps as three make jobs: passed in 9 min 4 s (544 s), alone on the machine; every step ran (model tests, benches, coverage, mutants, four-state reset, the partition through placement, both early runs, the floorplan check)"
+clean-signoff-2,2026-12-27,both,make signoff from a clean checkout,-0.070,-0.070,0.036,,0,449442,,"make signoff SIGNOFF_FLAGS=--record on a clean clone of 37f6dea, two make jobs at eight threads: 3 h 17 min (met); partition identical to slice-route-11 (SIGNOFF OPEN: antenna 74 nets, electrical 26 slew and 3 capacitance pins); top SIGNOFF FAIL: slack (ro_data_o[8], fanout buffers for 40 antenna diodes), clocks (reg_clk port skew 0.809 ns), electrical 99 slew and 4 capacitance pins open; every port buffered; flat insertion 6.202 ns and skew 2.032 ns"
+top-eco-9,2026-12-27,lipari_clct,repair stage without a fanout bound on clean-signoff-2's routed top,0.061,,0.033,,0,448700,,"make top-eco top-final handoff, signoff run --record, flat-timing, check-targets, test-scan in a clone of a228fff with the changed eco.tcl and clean-signoff-2's build: SIGNOFF FAIL, 26 checks pass; failed: clocks (reg_clk port skew 0.816 ns at u_axi_regs/cfg_distance_o[7], the last flop of scan chain 11); open: electrical (95 slew, 4 capacitance pins), levels; figures written to runs/signoff.csv"
+flat-timing-8,2026-12-27,both,flat timing on top-eco-9,0.061,,0.033,,,,,"setup and hold met in both modes; insertion 6.208 ns at the top's own core_clk registers (miss), skew 2.040 ns slow and 0.744 ns fast over all 21,730 sinks (miss); 14 of 240 budget rows over"

@@ -21,7 +21,13 @@ read_db [expr {$round == 1 ? "build/lipari_clct/routed.odb" : "build/lipari_clct
 set_dont_use [get_lib_cells $dont_use_cells]
 set ::clock_tree_built 1
 source flow/common/read_constraints.tcl
-set_max_fanout 24 [current_design]
+# No fanout bound after routing: the loads that it counts here are mostly
+# antenna diodes, which the route's and the repair's antenna rounds add to
+# long nets. In clean-signoff-2 the readout register ro_data_o[8] had 40
+# diodes on its data net, and the repair put two fanout buffers in front of
+# it (0.56 ns, setup -0.067 ns after round 2). Slew and capacitance repair
+# still see the diodes' load, and sign-off counts diodes as capacitance,
+# not as fanout.
 source $platform_dir/setRC.tcl
 set report build/lipari_clct/reports/eco
 set block [ord::get_db_block]
