@@ -48,6 +48,42 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+
+# Late reg_clk port register
+# u_axi_regs/cfg_distance_o[7] is the last flop of scan chain 11 and so a
+# port register of reg_clk (to scan_out[11]). It sits two cluster buffers
+# below the AXI register file's clock gate and reached 5.236 ns against a
+# mean of 4.419 ns over the 106 reg_clk port registers at sign-off, 0.816 ns
+# against a bar of 0.7485 ns (top-eco-9; 0.671 ns in top-signoff-7). In
+# round 1 its clock pin moves from its lower cluster buffer's net to the net
+# of the cluster buffer above it, one buffer stage (0.33 ns) earlier; hold
+# is repaired below as for every path.
+set clock_eco_nets {}
+if {$round == 1} {
+  set late_register [$block findInst {u_axi_regs/cfg_distance_o\[7\]$_SDFFE_PN0P_}]
+  if {$late_register eq "NULL"} { error "eco: no register u_axi_regs/cfg_distance_o\[7\]" }
+  set clock_pin [$late_register findITerm CLK]
+  set lower_net [$clock_pin getNet]
+  set lower_buffer NULL
+  foreach iterm [$lower_net getITerms] {
+    if {[$iterm isOutputSignal]} { set lower_buffer [$iterm getInst] }
+  }
+  if {$lower_buffer eq "NULL" || ![string match clock_cluster_* [$lower_buffer getName]]} {
+    error "eco: the clock of [$late_register getName] does not come from a cluster buffer"
+  }
+  set upper_net [[$lower_buffer findITerm A] getNet]
+  set upper_buffer NULL
+  foreach iterm [$upper_net getITerms] {
+    if {[$iterm isOutputSignal]} { set upper_buffer [$iterm getInst] }
+  }
+  if {$upper_buffer eq "NULL" || ![string match clock_cluster_* [$upper_buffer getName]]} {
+    error "eco: [$lower_buffer getName] is not driven by a cluster buffer"
+  }
+  $clock_pin disconnect
+  $clock_pin connect $upper_net
+  set clock_eco_nets [list $lower_net $upper_net]
+  puts "eco: clock of [$late_register getName] moved from [$lower_buffer getName] to [$upper_buffer getName]"
+}
 repair_design -slew_margin 10 -cap_margin 10
 
 # Fanout buffers
@@ -112,6 +148,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $clock_eco_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name unused} $marker_nets {
   set net [$block findNet $name]
