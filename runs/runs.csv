@@ -59,8 +59,8 @@ scan-shift-4,2026-12-25,lipari_clct,scan shift,,,,,,,,"make test-scan-top on the
 ci-9,2026-12-25,both,CI dry run,,,,,,,,".ci/run on a clean clone of 2d43ffd with an empty HOME: passed in 18 min 10 s"
 handoff-2,2026-12-25,both,hand-off views,,,,,,,,"make handoff on top-route-7 (partition views and GDS of slice-route-3): views of both levels under build/handoff, every view read back by KLayout and OpenSTA (handoff_check PASS), pin listing of 691 top and 356 partition pins"
 ci-9b,2026-12-25,both,CI dry run,,,,,,,,".ci/run on a clean clone of 1d46120 with an empty HOME: passed in 15 min 59 s"
-slice-route-7,2026-12-25,clct_slice,detailed route (trial A, stopped),,,,0,565,,,"one site of padding either side of the sort's cells in detailed placement only; markers as slice-route-6 (565 at iteration 12); stopped for slice-route-9"
-slice-route-8,2026-12-25,clct_slice,detailed route (trial B, stopped),,,,0,255,,,"a site of padding right of every cell in global and detailed placement, density 0.65; 10% to 20% fewer markers early, the same tail (255 at iterations 16 and 17); stopped after 3 h 26 min"
+slice-route-7,2026-12-25,clct_slice,"detailed route (trial A, stopped)",,,,0,565,,,"one site of padding either side of the sort's cells in detailed placement only; markers as slice-route-6 (565 at iteration 12); stopped for slice-route-9"
+slice-route-8,2026-12-25,clct_slice,"detailed route (trial B, stopped)",,,,0,255,,,"a site of padding right of every cell in global and detailed placement, density 0.65; 10% to 20% fewer markers early, the same tail (255 at iterations 16 and 17); stopped after 3 h 26 min"
 slice-route-9,2026-12-26,clct_slice,detailed route,-0.198,,0.122,0,0,,,"partial blockage (70% of sites) over the crossing region during global placement, density 0.62; global route 2.258 m without overflow; zero markers at iteration 21, about 60 min at 8 threads; 69 antenna nets left"
 slice-eco-2,2026-12-26,clct_slice,post-route repair (stopped),-0.586,,0.038,,22041,,,"repair on extracted parasitics of slice-route-9 (735 slew, 65 capacitance, 69 antenna nets): its capped route began again at 39,654 markers and stood at 22,041 after iteration 2; stopped"
 slice-signoff-2,2026-12-26,clct_slice,sign-off,-0.577,,0.075,0,0,278273,40329,"full signoff run on the routed partition of slice-route-9 without its repair: routing, DRC and LVS pass (once their stale pending rows were removed, confirmed by an --only run with --record); open: slack, electrical (743 slew, 65 capacitance), antenna (69 nets)"
@@ -114,3 +114,7 @@ ci-22,2026-12-27,both,CI dry run,,,,,,,,".ci/run on a clean clone of 8bc915e wit
 clean-signoff-2,2026-12-27,both,make signoff from a clean checkout,-0.070,-0.070,0.036,,0,449442,,"make signoff SIGNOFF_FLAGS=--record on a clean clone of 37f6dea, two make jobs at eight threads: 3 h 17 min (met); partition identical to slice-route-11 (SIGNOFF OPEN: antenna 74 nets, electrical 26 slew and 3 capacitance pins); top SIGNOFF FAIL: slack (ro_data_o[8], fanout buffers for 40 antenna diodes), clocks (reg_clk port skew 0.809 ns), electrical 99 slew and 4 capacitance pins open; every port buffered; flat insertion 6.202 ns and skew 2.032 ns"
 top-eco-9,2026-12-27,lipari_clct,repair stage without a fanout bound on clean-signoff-2's routed top,0.061,,0.033,,0,448700,,"make top-eco top-final handoff, signoff run --record, flat-timing, check-targets, test-scan in a clone of a228fff with the changed eco.tcl and clean-signoff-2's build: SIGNOFF FAIL, 26 checks pass; failed: clocks (reg_clk port skew 0.816 ns at u_axi_regs/cfg_distance_o[7], the last flop of scan chain 11); open: electrical (95 slew, 4 capacitance pins), levels; figures written to runs/signoff.csv"
 flat-timing-8,2026-12-27,both,flat timing on top-eco-9,0.061,,0.033,,,,,"setup and hold met in both modes; insertion 6.208 ns at the top's own core_clk registers (miss), skew 2.040 ns slow and 0.744 ns fast over all 21,730 sinks (miss); 14 of 240 budget rows over"
+top-eco-10,2026-12-27,lipari_clct,repair stage moves the late reg_clk port register's clock up one cluster buffer (c84f6c9),0.057,,0.038,,0,448688,,"make top-eco top-final handoff, signoff run --record, flat-timing, check-targets, test-scan on top-eco-9's build: reg_clk port skew 0.515 ns (0.816 ns before); the sign-off's only failure was the pending row that no longer had anything under it, which was then removed"
+flat-timing-9,2026-12-27,both,flat timing on top-eco-10,0.057,,0.038,,,,,"setup and hold met in both modes (hold +0.204 ns slow, +0.038 ns fast); insertion 6.207 ns at the top's own core_clk registers (miss), skew 2.040 ns slow and 0.743 ns fast over all 21,730 sinks (miss); 14 of 240 budget rows over"
+top-signoff-8,2026-12-27,lipari_clct,signoff run --record on top-eco-10 at 6f90729,0.057,,0.038,,0,448688,,"SIGNOFF OPEN, 27 checks pass (slack and clocks among them); open: electrical (94 slew, 4 capacitance pins), levels; figures written to runs/signoff.csv"
+ci-23,2026-12-27,both,CI dry run,,,,,,,,".ci/run on a clean clone of 6f90729 with an empty HOME and a bare PATH: passed in 6 min 22 s (382 s), beside the end of top-signoff-8; every step ran"

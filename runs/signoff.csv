@@ -15,16 +15,16 @@ clct_slice,timed_endpoints,15382
 clct_slice,wire_length_um,1.81387e+06
 lipari_clct,bench_cycles_per_frame,2
 lipari_clct,bench_latency_cycles,17
-lipari_clct,cell_area_um2,448700
+lipari_clct,cell_area_um2,448688
 lipari_clct,core_area_um2,7.35403e+06
 lipari_clct,die_area_um2,7.48031e+06
 lipari_clct,excepted_endpoints,1472
 lipari_clct,exceptions,8
-lipari_clct,hold_slack_ns,0.032811
+lipari_clct,hold_slack_ns,0.037582
 lipari_clct,max_delays_ns,31
 lipari_clct,period_ns,12.475
-lipari_clct,power_mw,239.134
-lipari_clct,setup_slack_ns,0.060822
+lipari_clct,power_mw,239.132
+lipari_clct,setup_slack_ns,0.056801
 lipari_clct,synth_cells,41599
 lipari_clct,timed_endpoints,31020
-lipari_clct,wire_length_um,3.77232e+06
+lipari_clct,wire_length_um,3.77228e+06

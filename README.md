@@ -2,43 +2,44 @@
 
 Lipari-CLCT is the cathode segment trigger core of a CSC chamber motherboard ASIC. Every bunch crossing it takes six layers by 160 half-strips of comparator hits from five links, stretches them, scores every key half-strip against a set of templates in four hardened partitions (`clct_slice`), fits the position of each partition's best two candidates with layer weights held in SRAM, cancels ghosts across partitions, sends the chamber's best two candidates, and buffers all candidates for 256 crossings until a Level-1 accept reads them out. It is built in sky130 with the `sky130_fd_sc_hd` cells and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, at 80.16 MHz.
 
-![routed top lipari_clct, run top-route-11](doc/lipari_clct_routed.png)
+![routed top lipari_clct, run top-eco-10](doc/lipari_clct_routed.png)
 
 The design is described in `doc/`: the specification (`specification.rst`), the ports and registers (`interface.rst`), the floorplan (`floorplan.rst`), the test plan (`verification.rst`), the review table (`design_review.rst`) and the integration notes (`integration.rst`). Runs and their records are in `runs/`, and the sign-off items that are still open in `signoff/pending`.
 
 ## Status
 
-The RTL is frozen at commit 5b40f1c. Nothing is signed off yet. The figures below come from the flow at commit 078326d: the partition as routed in `slice-route-11` (its repair stage still falls back on the routed partition) and the top of `top-route-11`, built by `make signoff` in a clone that held the partition's build. Later commits change comments, records and documents only.
+The RTL is frozen at commit 5b40f1c. Nothing is signed off yet. The figures below come from the flow at commit c84f6c9 (later commits change records, documents and `signoff/pending` only). `make signoff` ran whole from a clean checkout of 37f6dea in 3 h 17 min (`clean-signoff-2`, within the five-hour target). The commits after it change only the top's repair stage among the flow's inputs, so they were run from that stage on, on clean-signoff-2's build: without the fanout bound that counted antenna diodes (`top-eco-9`), and with the late reg_clk port register's clock moved up one cluster buffer (`top-eco-10`). Every stage before the repair stage has the same inputs at c84f6c9 as at 37f6dea, and the flow repeats exactly at a fixed thread count (the partition's route in clean-signoff-1 and clean-signoff-2 has the same markers at every iteration as slice-route-11), but `make signoff` has not been run whole at c84f6c9.
 
-The top now meets setup and hold in its sign-off (`top-signoff-7`: +0.006 ns setup at the slow corner, +0.007 ns hold at the fast corner), with antennas, DRC, LVS, clocks, power and IR passing. Its global route repairs setup to a 0.4 ns margin, the slack that the route took from the readout path in earlier runs. The channels between the partitions are kept free of cells, which removed the long partition input nets that had the worst slews (5.8 ns down to 1.581 ns), and the ghost sort is placed in the east margin by rank, so that its placement no longer depends on the placer's extremes. The margins are thin. The flow repeats exactly at a fixed thread count, but a change to any input of the top's stages can move them by tenths of a nanosecond (top-route-10 against top-route-11).
+The partition (`clct_slice`) is SIGNOFF OPEN with 25 checks passing: antennas (74 nets) and electrical (26 slew, 3 capacitance pins) are open, because its repair stage's route does not converge (six ways recorded), and it stands as routed. The top (`lipari_clct`) of top-eco-10 meets setup (+0.057 ns) and hold (+0.038 ns), passes clocks, antennas, DRC, LVS, power and IR, and has a buffer at every port; its electrical row (94 slew, 4 capacitance pins, on long nets in band B that the router takes mostly on met1 and met2) and the levels row are open, so its sign-off reads SIGNOFF OPEN (`top-signoff-8`). Flat timing across both levels meets setup and hold in both modes; the flat clock insertion (6.207 ns) and skew (2.040 ns) miss.
 
-Open at the top: 54 slew pins over 1 ns at the slow corner, one SRAM output over its capacitance limit, and five readout outputs (`ro_data_o[18]`, `[19]`, `[23]` to `[25]`) whose port buffers are gone after placement, for a cause not yet found. Open in the partition: 74 antenna nets and 26 slew and 3 capacitance pins, since its repair stage's route does not converge (six ways recorded). The flat clock insertion and skew still miss. The partition's repair stage now stops its passes once they stop converging (30 minutes against 89 in the clean run), but the five-hour target for `make signoff` from a clean checkout has not been run again since `clean-signoff-1` (5 h 29 min).
+Release 1.0 has not been made: it needs one more `make signoff` from a clean checkout, at the commit that is released.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, partition | 12.475 ns | setup +0.137 ns, hold +0.070 ns (met) | slice-signoff-4 (slice-route-11) |
-| core clock, top | 12.475 ns | setup +0.006 ns, hold +0.007 ns at the fast corner (met) | top-signoff-7 (top-route-11) |
-| flat setup and hold, both levels | met with 0.35 / 0.05 ns uncertainty and 5% OCV | setup +0.006 ns, hold +0.049 ns slow and +0.001 ns fast (met, both modes) | flat-timing-7 |
-| clock insertion | at most 6.0 ns | flat, extracted, slow corner: partitions 5.224 to 5.490 ns, SRAM clock pins 4.577 to 4.963 ns, reg_clk registers 4.236 to 5.205 ns, the top's own core_clk registers 4.853 to 6.188 ns (miss) | flat-timing-7 |
-| clock skew | at most 0.7 ns | 1.952 ns over all 21,730 sinks of both clocks (miss), 0.225 ns inside each partition | flat-timing-7 |
-| clock-pin slew | at most 150 ps at the typical corner | 120.1 ps top, 130.2 ps partition (sign-off `clocks` passes) | top-signoff-7, slice-signoff-4 |
-| electrical, top | slew 1 ns, Liberty capacitance, a buffer at every port | 54 slew pins (worst 1.581 ns), 1 capacitance pin (an SRAM output, 29.18 fF against 27.56 fF), 5 outputs without a port buffer (open) | top-signoff-7 |
-| electrical and antennas, partition | slew 1.5 ns, Liberty capacitance, antenna ratios | 26 slew and 3 capacitance pins, 74 antenna nets (open) | slice-signoff-4 |
+| core clock, partition | 12.475 ns | setup +0.137 ns, hold +0.070 ns (met) | clean-signoff-2 (as slice-signoff-4) |
+| core clock, top | 12.475 ns | setup +0.057 ns, hold +0.038 ns at the fast corner (met) | top-signoff-8 (top-eco-10) |
+| flat setup and hold, both levels | met with 0.35 / 0.05 ns uncertainty and 5% OCV | setup +0.057 ns, hold +0.204 ns slow and +0.038 ns fast (met, both modes) | flat-timing-9 |
+| clock insertion | at most 6.0 ns | flat, extracted, slow corner: partitions 5.252 to 5.510 ns, SRAM clock pins 4.620 to 4.880 ns, reg_clk registers 4.167 to 5.260 ns, the top's own core_clk registers 4.888 to 6.207 ns (miss) | flat-timing-9 |
+| clock skew | at most 0.7 ns | 2.040 ns at the slow corner and 0.743 ns at the fast one over all 21,730 sinks of both clocks (miss), 0.225 ns inside each partition | flat-timing-9 |
+| port register skew (sign-off `clocks`) | 0.5 ns core_clk, 0.7485 ns reg_clk at the slow corner | 0.321 ns core_clk, 0.515 ns reg_clk (met; 0.816 ns in top-eco-9) | top-signoff-8 |
+| clock-pin slew | at most 150 ps at the typical corner | 116.1 ps top, 130.2 ps partition (met) | top-signoff-8, clean-signoff-2 |
+| electrical, top | slew 1 ns, Liberty capacitance, a buffer at every port | 94 slew pins (worst 2.395 ns at an SRAM address pin), 4 capacitance pins (worst 462.7 fF), every port buffered (open) | top-signoff-8 |
+| electrical and antennas, partition | slew 1.5 ns, Liberty capacitance, antenna ratios | 26 slew and 3 capacitance pins, 74 antenna nets (open) | clean-signoff-2 |
 | throughput | 2 cycles per frame | 2 | bench run workload |
 | trigger latency | at most 18 cycles | 17 | bench run workload |
-| partition cells | 16,000 planned, 32,000 ceiling; the sign-off size check's bar is 1.5 times the ceiling, 48,000 | 35,172 at synthesis (33,867 logic cells as the size check counts them) | slice-signoff-4 |
-| top's own cells | 14,000 planned, 28,000 ceiling; bar 42,000 | 41,599 at synthesis, 40,528 as the size check counts them | top-signoff-7 |
-| partition outline | 4:3 at 50%, met1 to met4, die 495,000 to 525,000 um2 | 811.90 x 609.28 um core, 49.95% at the floorplan; die 509,213 um2 | `make check-utilization`, slice-signoff-4 |
-| top outline | 2:1, channels at most 40 um, met1 to met5, die at most 7,630,000 um2 | 3,835.02 x 1,917.60 um core, 39.56 um channels, die 7,480,305 um2 | `make check-channels`, top-signoff-7 |
-| south pin order | link block's order | 547 of 547 pins in order | `make check-pin-order` (top-route-11) |
-| hold buffers | under 8% of cell area | partition 1.01%, top 1.91% | `make check-hold-buffers` (slice-route-11, top-route-11) |
-| static IR drop | 1% in the partition, 2% in the top | top 0.937% fed at the met5 straps' pins on the die edge, partition 0.016%; 239.1 mW on the workload | top-signoff-7, slice-signoff-4 |
+| partition cells | 16,000 planned, 32,000 ceiling; the sign-off size check's bar is 1.5 times the ceiling, 48,000 | 35,172 at synthesis (33,867 logic cells as the size check counts them) | clean-signoff-2 |
+| top's own cells | 14,000 planned, 28,000 ceiling; bar 42,000 | 41,599 at synthesis, 40,528 as the size check counts them | clean-signoff-2 |
+| partition outline | 4:3 at 50%, met1 to met4, die 495,000 to 525,000 um2 | 811.90 x 609.28 um core, 49.95% at the floorplan; die 509,213 um2 | `make check-utilization`, clean-signoff-2 |
+| top outline | 2:1, channels at most 40 um, met1 to met5, die at most 7,630,000 um2 | 3,835.02 x 1,917.60 um core, 39.56 um channels, die 7,480,305 um2 | `make check-channels`, top-signoff-8 |
+| south pin order | link block's order | 547 of 547 pins in order | `make check-pin-order` (top-eco-10) |
+| hold buffers | under 8% of cell area | partition 1.01%, top 1.67% | `make check-hold-buffers` (clean-signoff-2, top-eco-10) |
+| static IR drop | 1% in the partition, 2% in the top | top 0.937% fed at the met5 straps' pins on the die edge, partition 0.016%; 239.1 mW on the workload | top-signoff-8, clean-signoff-2 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
-| mutants | 26 of 30, 14 of 20 | sign-off `mutants` passes at both levels | top-signoff-7, slice-signoff-4 |
-| scan | every chain shifts intact | partition 2 chains of 1,912; top 12 chains (1,912, 2,079 to 2,080 and 180) on the final netlists | `make test-scan` (top-route-11) |
-| `make signoff` from a clean checkout | within 5 hours | 5 h 29 min at eight threads per stage and two make jobs (miss), before the repair stage's passes were bounded | clean-signoff-1 |
+| mutants | 26 of 30, 14 of 20 | sign-off `mutants` passes at both levels | top-signoff-8, clean-signoff-2 |
+| scan | every chain shifts intact | partition 2 chains of 1,912; top 12 chains (1,912, 2,079 to 2,080 and 180) on the final netlists | `make test-scan` (top-eco-10) |
+| `make signoff` from a clean checkout | within 5 hours | 3 h 17 min at eight threads per stage and two make jobs (met; 5 h 29 min in clean-signoff-1) | clean-signoff-2 |
 
-The partition's sign-off (`slice-signoff-4`, repeated with the same figures in the runs of top-route-10 and top-route-11) is SIGNOFF OPEN with 26 checks passing. The top's sign-off of top-route-11 with `--record` (`top-signoff-7`) is SIGNOFF OPEN with 27 checks passing; electrical and levels are open. Every miss is listed in `signoff/pending` with its figure and cause, and `doc/design_review.rst` gives each finding's status.
+The partition's sign-off in clean-signoff-2 repeats slice-signoff-4's figures. The top's sign-off in clean-signoff-2 failed on slack (-0.070 ns at the readout register `ro_data_o[8]`, two fanout buffers that the repair stage put before 40 antenna diodes) and on the reg_clk port skew (0.809 ns); both are fixed in the repair stage since (top-eco-9, top-eco-10). Every open item is listed in `signoff/pending` with its figure and cause, and `doc/design_review.rst` gives each finding's status.
 
 ## Tools
 
@@ -48,7 +49,7 @@ The project needs the machine's `signoff` command (version 1.6), which is its si
 
     make test
 
-This runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check, and the four-state reset simulation. The steps run as three make jobs. CI runs it through `.ci/run` from a clean checkout; the dry run on a clean clone of commit 8bc915e with an empty HOME and a bare PATH (ci-22) passed in 9 min 4 s alone on the machine, against 23 min 42 s with the steps one after the other (ci-21 on 6b1f1e4).
+This runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check, and the four-state reset simulation. The steps run as three make jobs. CI runs it through `.ci/run` from a clean checkout; the last dry run on a clean clone with an empty HOME and a bare PATH (ci-23, commit 6f90729; later commits change records and documents only) passed in 6 min 22 s beside the end of a sign-off run, and ci-22 on 8bc915e in 9 min 4 s alone on the machine, against 23 min 42 s with the steps one after the other (ci-21 on 6b1f1e4).
 
 The tests build the top on the placed partition's views (`SLICE_VIEWS=abstract_placed`), so they need no routing.
 
