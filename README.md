@@ -57,7 +57,7 @@ Other targets:
 
 | target | what it does |
 | --- | --- |
-| `make signoff` | both levels from a clean checkout to GDS as two make jobs (the top's stages up to its route on the partition's views after its clock tree, beside the partition's route and repair), `signoff run` at each level, then the project's own checks (targets, scan shift, flat timing, four-state reset); takes hours |
+| `make signoff` | both levels from a clean checkout to GDS as two make jobs (the top's stages up to its route on the partition's views after its clock tree, beside the partition's route and repair), `signoff run` at each level, then the project's own checks (targets, scan shift, flat timing, four-state reset); 3 h 17 min at eight threads in clean-signoff-2; `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` with the run's figures |
 | `make handoff` | the hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC) |
 | `make slice-abstract`, `make top-final` | one level to its views or GDS; the top's stages up to its route take the partition's views after its tree (`SLICE_PLAN_VIEWS=abstract_cts`, the default), its repair and final views the routed partition's |
 | `make check-targets` | partition utilization, channel widths, hold-buffer area and south pin order; each has a `-fault` target that shows it failing |
