@@ -118,3 +118,4 @@ top-eco-10,2026-12-27,lipari_clct,repair stage moves the late reg_clk port regis
 flat-timing-9,2026-12-27,both,flat timing on top-eco-10,0.057,,0.038,,,,,"setup and hold met in both modes (hold +0.204 ns slow, +0.038 ns fast); insertion 6.207 ns at the top's own core_clk registers (miss), skew 2.040 ns slow and 0.743 ns fast over all 21,730 sinks (miss); 14 of 240 budget rows over"
 top-signoff-8,2026-12-27,lipari_clct,signoff run --record on top-eco-10 at 6f90729,0.057,,0.038,,0,448688,,"SIGNOFF OPEN, 27 checks pass (slack and clocks among them); open: electrical (94 slew, 4 capacitance pins), levels; figures written to runs/signoff.csv"
 ci-23,2026-12-27,both,CI dry run,,,,,,,,".ci/run on a clean clone of 6f90729 with an empty HOME and a bare PATH: passed in 6 min 22 s (382 s), beside the end of top-signoff-8; every step ran"
+ci-24,2026-12-27,both,CI dry run,,,,,,,,".ci/run on a clean clone of 805282d with an empty HOME and a bare PATH: passed in 6 min 17 s (377 s), alone on the machine; every step ran"
