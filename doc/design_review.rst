@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan of Lipari-CLCT was reviewed against the statement of work before any design work, by working concrete cases through it: ordinary operation, limits and mode changes, and the area, timing, clock and power budgets. Each fault that could be shown with a failing case is listed below with the fix that the specification now holds and the test or run that covers it. A row stays open until its test or run exists and passes. The status column names the run that last showed it.
+The plan of Lipari-CLCT was reviewed against the statement of work before any design work, by working concrete cases through it: ordinary operation, limits and mode changes, and the area, timing, clock and power budgets. Each fault that could be shown with a failing case is listed below with the fix that the specification now holds and the test or run that covers it. A row stays open until its test or run exists and passes. The status column names the run that last showed it. The release run ``release-1`` (release 1.0) ran every bench run named below again, on the RTL and on the final netlists of both levels, and each passed.
 
 Findings on the plan
 ====================
@@ -139,26 +139,26 @@ Reading the first full pass (RTL frozen at 5b40f1c) gave six more findings. Each
      - The partition's detailed route began at 47,482 markers, mostly met1 shorts at cell pins, and took 36 iterations and over four hours, and every later router call began again from thousands of markers. The global route had put 72,393 of its demand on met1 and left met3 and met4 half empty.
      - high
      - The global route holds met1 to half its tracks and offers met3 and met4 whole (0.5, 0.2, 0.0, 0.0), repairs before and again after the diodes with margins of 30% on slew and capacitance and 0.35 ns on setup, holding every net to 24 loads and every wire to 600 um, and the router is called once. The global placer leaves 70% of the sites over the region where the nets between the key matchers, the ghost filter and the best-two sort cross (a partial blockage, taken away before legalization). The repair stage routes the changed nets alone first (every other net keeps its wires and loses its guides, since the router routes every net that has one), then every net from the same session.
-     - the partition's route, repair stage and sign-off (``slice-route-7`` to ``slice-route-11``, ``slice-eco-2`` to ``slice-eco-7``, ``slice-signoff-3``, ``slice-signoff-4``), and the clean runs of ``make signoff`` (``clean-signoff-1``, ``clean-signoff-2``)
-     - closed for the route: one router call to zero markers (iteration 16 in 75 minutes at eight threads, ``slice-route-10``; iteration 22 in 107 minutes with another run beside it, ``slice-route-11``), and sign-off passes routing, DRC, LVS and, on slice-route-11, slack (+0.137 ns setup, +0.070 ns hold, ``slice-signoff-4``). Open: the repair stage's route does not end clean after five ways (slice-eco-3 to slice-eco-8). Probes of ``slice-eco-8`` found that about 50 of the router's markers lie between wires that it keeps (clock spacing, port pins) and had been counted as the stage's own, and that ``repair_antennas`` and the incremental global route take the wires of nets that the stage did not list; with both fixed, routing the changed nets still stands at 213 markers on routed nets (met1 shorts in the lower best-two sort) after three passes, so the routed partition stands with 26 slew and 3 capacitance pins and 74 antenna nets open. The first whole ``make signoff`` from a clean checkout (``clean-signoff-1``) reproduced slice-route-11 line for line, its route taking 129 minutes with the top's stages beside it and the repair stage 89 minutes before it fell back; the run took 5 h 29 min against five hours. The repair stage now stops its passes when a pass leaves more than half as many nets to route again as it routed; on the same partition it stopped after the first pass and fell back in 30 minutes (``top-route-10``). The second whole ``make signoff`` from a clean checkout (``clean-signoff-2``, commit 37f6dea) took 3 h 17 min at eight threads and two make jobs, within five hours: the partition's route 104 minutes with the top's stages beside it and its repair stage 18 minutes before it fell back, with the same figures as slice-route-11
+     - the partition's route, repair stage and sign-off (``slice-route-7`` to ``slice-route-11``, ``slice-eco-2`` to ``slice-eco-7``, ``slice-signoff-3``, ``slice-signoff-4``), and the clean runs of ``make signoff`` (``clean-signoff-1``, ``clean-signoff-2``), and the release run (``release-1``)
+     - closed for the route: one router call to zero markers (iteration 16 in 75 minutes at eight threads, ``slice-route-10``; iteration 22 in 107 minutes with another run beside it, ``slice-route-11``), and sign-off passes routing, DRC, LVS and, on slice-route-11, slack (+0.137 ns setup, +0.070 ns hold, ``slice-signoff-4``). Open: the repair stage's route does not end clean after five ways (slice-eco-3 to slice-eco-8). Probes of ``slice-eco-8`` found that about 50 of the router's markers lie between wires that it keeps (clock spacing, port pins) and had been counted as the stage's own, and that ``repair_antennas`` and the incremental global route take the wires of nets that the stage did not list; with both fixed, routing the changed nets still stands at 213 markers on routed nets (met1 shorts in the lower best-two sort) after three passes, so the routed partition stands with 26 slew and 3 capacitance pins and 74 antenna nets open. The first whole ``make signoff`` from a clean checkout (``clean-signoff-1``) reproduced slice-route-11 line for line, its route taking 129 minutes with the top's stages beside it and the repair stage 89 minutes before it fell back; the run took 5 h 29 min against five hours. The repair stage now stops its passes when a pass leaves more than half as many nets to route again as it routed; on the same partition it stopped after the first pass and fell back in 30 minutes (``top-route-10``). The second whole ``make signoff`` from a clean checkout (``clean-signoff-2``, commit 37f6dea) took 3 h 17 min at eight threads and two make jobs, within five hours: the partition's route 104 minutes with the top's stages beside it and its repair stage 18 minutes before it fell back, with the same figures as slice-route-11. The release run of ``make signoff`` (``release-1``, commit df368ae) took 2 h 53 min alone on the machine, the partition's route 90 minutes with the same markers at every iteration and its repair stage falling back as before, with the same figures
    * - F2
      - The top's clock missed skew (1.312 ns), insertion (6.322 ns) and clock-pin slew (271.7 ps): single-net trunks, 29 of 35 leaf nets without leaf buffers, groups matched by delay-buffer chains.
      - high
      - Balanced trunks along each band (hub, halves, taps), a tap of its own for each partition pin, leaf trees built by median splits with a buffer per cluster, gates at the strongest drive with a strong buffer after them.
-     - clock groups at the tree stage and on the global route, and the flat clock report (``top-route-7``, ``top-route-8``, ``flat-timing-9``); port register skew at sign-off (``top-signoff-8``)
-     - open: a branch buffer beside each tap, leaf drivers at their sinks' centre with the strongest drive, and a balance on the first global route's parasitics (``top-route-8``) brought the top's own registers to a mean of 5.79 ns against the partitions' 5.66 ns and the worst insertion from 6.687 to 6.370 ns; clock-pin slew and port register skew pass (``top-signoff-3``). Skew over all sinks is 1.594 ns: the SRAM pins and reg_clk registers come out 0.2 to 0.9 ns early on extracted parasitics, and one hit capture gate late (``flat-timing-3``; unchanged in ``flat-timing-4`` and ``flat-timing-5`` on the partitions of slice-route-10 and slice-route-11). On the new placement of ``top-route-9``, built and balanced with the same structure, the worst insertion is 6.126 ns and skew over all sinks 1.375 ns (SRAM pins from 4.751 ns, the top's own core_clk registers 5.185 to 6.126 ns, ``flat-timing-6``); in the clean run of ``make signoff`` the worst insertion is 6.117 ns and skew 1.453 ns (SRAM pins from 4.663 ns, ``clean-signoff-1``); on the placement with the channels kept free the reg_clk registers come earlier (4.236 ns, ``flat-timing-7``), and on the placement of ``clean-signoff-2`` the worst insertion is 6.207 ns and skew 2.040 ns at the slow corner and 0.743 ns at the fast one (``flat-timing-9``, top-eco-10). The top's reg_clk port registers missed their skew bar there by one register, the last flop of scan chain 11 under the AXI register file's clock gate (0.816 ns against 0.7485 ns, ``top-eco-9``); the repair stage now moves its clock pin up one cluster buffer, and the port skew is 0.515 ns (``top-signoff-8``)
+     - clock groups at the tree stage and on the global route, and the flat clock report (``top-route-7``, ``top-route-8``, ``flat-timing-9``); port register skew at sign-off (``top-signoff-8``), and the release run (``release-1``)
+     - open: a branch buffer beside each tap, leaf drivers at their sinks' centre with the strongest drive, and a balance on the first global route's parasitics (``top-route-8``) brought the top's own registers to a mean of 5.79 ns against the partitions' 5.66 ns and the worst insertion from 6.687 to 6.370 ns; clock-pin slew and port register skew pass (``top-signoff-3``). Skew over all sinks is 1.594 ns: the SRAM pins and reg_clk registers come out 0.2 to 0.9 ns early on extracted parasitics, and one hit capture gate late (``flat-timing-3``; unchanged in ``flat-timing-4`` and ``flat-timing-5`` on the partitions of slice-route-10 and slice-route-11). On the new placement of ``top-route-9``, built and balanced with the same structure, the worst insertion is 6.126 ns and skew over all sinks 1.375 ns (SRAM pins from 4.751 ns, the top's own core_clk registers 5.185 to 6.126 ns, ``flat-timing-6``); in the clean run of ``make signoff`` the worst insertion is 6.117 ns and skew 1.453 ns (SRAM pins from 4.663 ns, ``clean-signoff-1``); on the placement with the channels kept free the reg_clk registers come earlier (4.236 ns, ``flat-timing-7``), and on the placement of ``clean-signoff-2`` the worst insertion is 6.207 ns and skew 2.040 ns at the slow corner and 0.743 ns at the fast one (``flat-timing-9``, top-eco-10). The top's reg_clk port registers missed their skew bar there by one register, the last flop of scan chain 11 under the AXI register file's clock gate (0.816 ns against 0.7485 ns, ``top-eco-9``); the repair stage now moves its clock pin up one cluster buffer, and the port skew is 0.515 ns (``top-signoff-8``). The release run repeats these figures: insertion 6.207 ns and skew 2.040 ns slow and 0.743 ns fast, port skew 0.515 ns (``release-1``)
    * - F3
      - Flat setup missed by 0.875 ns on the configuration paths: synthesis had merged the four copies of the configuration registers, 2 mm from the far partition. Hold missed by 0.035 ns at ``s_axi_arvalid``.
      - high
      - The copies are kept by a synthesis attribute and placed beside each partition's pins; every port has a buffer.
-     - routed flat timing (``top-route-7``, ``flat-timing-9``) and the top's sign-off (``top-signoff-8``)
-     - closed for the configuration paths (+2.24 ns flat at the worst instance, ``flat-timing-3``) and for hold (+0.147 ns slow, +0.045 ns fast, ``flat-timing-3``); the last setup miss, ``ro_data_o[10]`` (-1.114 ns at the top, ``top-signoff-5``), is gone since the readout registers stand at their pins from placement on (``top-route-9``); flat setup +0.033 ns and hold +0.159 ns (slow) and +0.020 ns (fast) in both modes (``flat-timing-6``). Open again: in the clean run of ``make signoff`` the readout path ``u_l1_buffer/step4_q[2]`` to ``ro_data_o[8]`` misses setup by 0.056 ns at the top and flat (4.3 ns in ten wire buffers to the east margin; hold met, ``clean-signoff-1``). The top's global route now repairs setup to a 0.4 ns margin, the slack that the route and repair stage took from that path, and the top meets setup at +0.052 ns (``top-route-10``) and with the channels kept free and the ghost sort mapped by rank (``top-route-11``). Moving the readout multiplexer into the east margin was tried and not kept (615 mm more wire, ``top-place-trial4``). Found on the way: the ghost sort's move into the east margin by the extremes of its placed arrangement cost over 2 ns on its paths when the global placement changed (``top-place-trial5``); it is now mapped by rank. In ``clean-signoff-2`` the readout register ``ro_data_o[8]`` missed by 0.070 ns because the repair stage's fanout bound counted 40 antenna diodes on its data net and put two fanout buffers before it; without the bound the top meets setup at +0.061 ns and hold at +0.033 ns, flat as well (``top-eco-9``, ``flat-timing-8``), and +0.057 ns and +0.038 ns with the moved clock pin (``top-signoff-8``, ``flat-timing-9``)
+     - routed flat timing (``top-route-7``, ``flat-timing-9``) and the top's sign-off (``top-signoff-8``), and the release run (``release-1``)
+     - closed for the configuration paths (+2.24 ns flat at the worst instance, ``flat-timing-3``) and for hold (+0.147 ns slow, +0.045 ns fast, ``flat-timing-3``); the last setup miss, ``ro_data_o[10]`` (-1.114 ns at the top, ``top-signoff-5``), is gone since the readout registers stand at their pins from placement on (``top-route-9``); flat setup +0.033 ns and hold +0.159 ns (slow) and +0.020 ns (fast) in both modes (``flat-timing-6``). Open again: in the clean run of ``make signoff`` the readout path ``u_l1_buffer/step4_q[2]`` to ``ro_data_o[8]`` misses setup by 0.056 ns at the top and flat (4.3 ns in ten wire buffers to the east margin; hold met, ``clean-signoff-1``). The top's global route now repairs setup to a 0.4 ns margin, the slack that the route and repair stage took from that path, and the top meets setup at +0.052 ns (``top-route-10``) and with the channels kept free and the ghost sort mapped by rank (``top-route-11``). Moving the readout multiplexer into the east margin was tried and not kept (615 mm more wire, ``top-place-trial4``). Found on the way: the ghost sort's move into the east margin by the extremes of its placed arrangement cost over 2 ns on its paths when the global placement changed (``top-place-trial5``); it is now mapped by rank. In ``clean-signoff-2`` the readout register ``ro_data_o[8]`` missed by 0.070 ns because the repair stage's fanout bound counted 40 antenna diodes on its data net and put two fanout buffers before it; without the bound the top meets setup at +0.061 ns and hold at +0.033 ns, flat as well (``top-eco-9``, ``flat-timing-8``), and +0.057 ns and +0.038 ns with the moved clock pin (``top-signoff-8``, ``flat-timing-9``). The release run repeats them: setup +0.057 ns, hold +0.038 ns fast, at the top and flat (``release-1``)
    * - F4
      - The top's repair after routing rerouted ``u_slice3/hits_i[78]`` from 517 to 2,965 um (4.31 ns slew), and the top had 209 slew and 11 capacitance misses.
      - medium
      - The repair stage swaps delay cells that electrical repair had taken as fanout buffers for real buffers, and runs a second round on its own extraction. Cause found in ``top-route-8``: repair places buffers of a net that crosses the partition row on the straight line across the partitions, and legalization moves them into the channels and bands hundreds of um away, so the net zigzags (``ro_data_o[10]``: ten buffers between y 35 and 770 um). The readout registers are placed at their pins in the east margin from placement on, as the architecture plans, with a buffer where band A meets the margin on each data input (``top-route-9``); moving buffers into the channels after routing was tried and not kept (``top-eco-trial``).
-     - the top's electrical check after repair (``top-route-7``, ``top-route-8``, ``top-eco-trial``, ``top-route-9``, ``top-signoff-6``, ``clean-signoff-2``, ``top-signoff-8``)
-     - open, narrowed: the readout registers now move to their pins at placement (``top-route-9``), which closed ``ro_data_o[10]`` (top slack +0.033 ns, ``top-signoff-6``), and the repair stage no longer moves registers or buffers after routing (the versions of ``top-eco-trial`` and ``top-eco-8`` are recorded and were not kept). The top's electrical misses fell from 148 slew and 5 capacitance pins to 77 and 5 (``top-signoff-6``); the worst are AXI write data nets whose repair buffers the rounds made for nets that are not in the extraction they read (``wire19290``, a ``clkbuf_1`` 680 um from its loads, 3.478 ns), and nets that cross the partition row still zigzag through the channels. In the clean run of ``make signoff`` (``clean-signoff-1``), whose top was placed and routed on the partition's views after its clock tree, the top has 102 slew and 7 capacitance pins over (worst 5.545 ns at ``u_slice2/hits_i[138]``) and misses setup by 0.056 ns on the readout path to ``ro_data_o[8]``. Keeping the channels between partitions free of cells (soft blockages) removed the long partition input nets from cells there: 54 slew pins, worst 1.581 ns, and one capacitance pin (an SRAM output, 29.18 fF against 27.56 fF) in ``top-route-11``, against 134 and 8 (worst 5.802 ns) in ``top-route-10``. Five readout outputs had reached their pins without a port buffer (``ro_data_o[18]``, ``[19]``, ``[23]`` to ``[25]``): the timing-driven placement's own repair removes buffers, port buffers among them, and the placement now puts a buffer back on every port left without one (43 outputs at that step in ``clean-signoff-2``, whose sign-off passes ``port_buffers``). On that placement the top has 94 slew pins over 1 ns (worst 2.395 ns at an SRAM address pin) and 4 capacitance pins (``top-signoff-8``); the worst are long nets in band B routed mostly on met1 and met2 with about four times the wire of a straight route, which the repair sizes with the average wire resistance and capacitance (open)
+     - the top's electrical check after repair (``top-route-7``, ``top-route-8``, ``top-eco-trial``, ``top-route-9``, ``top-signoff-6``, ``clean-signoff-2``, ``top-signoff-8``, ``release-1``)
+     - open, narrowed: the readout registers now move to their pins at placement (``top-route-9``), which closed ``ro_data_o[10]`` (top slack +0.033 ns, ``top-signoff-6``), and the repair stage no longer moves registers or buffers after routing (the versions of ``top-eco-trial`` and ``top-eco-8`` are recorded and were not kept). The top's electrical misses fell from 148 slew and 5 capacitance pins to 77 and 5 (``top-signoff-6``); the worst are AXI write data nets whose repair buffers the rounds made for nets that are not in the extraction they read (``wire19290``, a ``clkbuf_1`` 680 um from its loads, 3.478 ns), and nets that cross the partition row still zigzag through the channels. In the clean run of ``make signoff`` (``clean-signoff-1``), whose top was placed and routed on the partition's views after its clock tree, the top has 102 slew and 7 capacitance pins over (worst 5.545 ns at ``u_slice2/hits_i[138]``) and misses setup by 0.056 ns on the readout path to ``ro_data_o[8]``. Keeping the channels between partitions free of cells (soft blockages) removed the long partition input nets from cells there: 54 slew pins, worst 1.581 ns, and one capacitance pin (an SRAM output, 29.18 fF against 27.56 fF) in ``top-route-11``, against 134 and 8 (worst 5.802 ns) in ``top-route-10``. Five readout outputs had reached their pins without a port buffer (``ro_data_o[18]``, ``[19]``, ``[23]`` to ``[25]``): the timing-driven placement's own repair removes buffers, port buffers among them, and the placement now puts a buffer back on every port left without one (43 outputs at that step in ``clean-signoff-2``, whose sign-off passes ``port_buffers``). On that placement the top has 94 slew pins over 1 ns (worst 2.395 ns at an SRAM address pin) and 4 capacitance pins (``top-signoff-8``); the worst are long nets in band B routed mostly on met1 and met2 with about four times the wire of a straight route, which the repair sizes with the average wire resistance and capacitance. The release run has the same 94 slew and 4 capacitance pins (``release-1``) (open)
    * - F5
      - The top's second global route ran for over two hours without a log line (``top-route-6``).
      - medium

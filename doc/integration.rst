@@ -4,7 +4,7 @@ Lipari-CLCT integration notes
 
 Lipari-CLCT is delivered to the chip as one hard block, ``lipari_clct``. It holds four instances of the hardened partition ``clct_slice`` and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, all placed and routed inside it, so the chip sees a single macro with its own power grid and clock trees. Its long south edge faces the link deserializers and the pad ring, and carries every wide interface in the link block's order. Clocks, resets, AXI4-Lite and scan enter on the west edge. The supply enters from the chip's ring at the ends of the block's met5 straps on the west and east edges.
 
-These notes give what the chip team needs to place, power, clock and time the block. Functions, registers and the link format are specified in the Lipari-CLCT specification and the Lipari-CLCT interface document. Every figure below names the run that produced it, and the runs are recorded in ``runs/``. The views are made by ``make handoff``. The latest views were built and read back by the top's ``make top-eco top-final handoff`` of run ``top-eco-10``, on the build of the clean run ``clean-signoff-2`` (the partition as in ``slice-route-11``, whose repair stage falls back on the routed partition, see the README). The outline and pin tables below were read from the LEF of the earlier run ``handoff-1`` (top-route-5), whose floorplan and pins every later run keeps (``make check-pin-order`` and the floorplan check pass on top-eco-10). The block is not signed off yet: its latest sign-off run ``top-signoff-8`` ended with SIGNOFF OPEN, and the README lists what is still open.
+These notes give what the chip team needs to place, power, clock and time the block. Functions, registers and the link format are specified in the Lipari-CLCT specification and the Lipari-CLCT interface document. Every figure below names the run that produced it, and the runs are recorded in ``runs/``. The views are made by ``make handoff``. Release 1.0 (commit df368ae) was built, read back and put through sign-off by ``make signoff`` from a clean checkout in the release run ``release-1``, and the outline and pin tables below were read from that run's LEF (its pin listing is committed as ``runs/release-1.pins.rst``). The block is not signed off: both levels ended that run with SIGNOFF OPEN, and the README lists what is still open.
 
 Views
 =====
@@ -45,7 +45,7 @@ Outline and pins
 
 The block is a 2:1 rectangle with its long side to the south. Inside it the data flows from the south edge up through the partition row, the weight SRAM row and the buffer SRAM row, which the Lipari-CLCT floorplan document describes. Its LEF blocks li1 to met5 over the whole block but a strip 10.08 um high along the north edge, which holds no shapes (checked on the GDS of run ``handoff-1``), so the chip routes nothing across it. The only layers that the chip connects to are met2 and met3 at the signal pins and met5 at the supply pins.
 
-.. list-table:: Outline (LEF of run ``handoff-1``, core from run ``top-signoff-1``)
+.. list-table:: Outline (LEF of the release run ``release-1``)
    :header-rows: 1
 
    * - figure
@@ -61,7 +61,7 @@ The block is a 2:1 rectangle with its long side to the south. Inside it the data
 
 The south edge holds its pins from west to east in the link block's order: ``hits_i[0]`` to ``hits_i[479]``, then ``cand_o[0]`` to ``cand_o[31]``, ``ro_data_o[0]`` to ``ro_data_o[31]``, ``ro_valid_o``, ``l1a_i`` and ``bc0_i``. Link ``L`` carries ``hits_i[96L]`` to ``hits_i[96L+95]``, and its pins are spread over the span of the half-strips that it carries, so the link block's outputs for one link should sit under that span. ``make check-pin-order`` checks the order on the database and ``make pin-listing`` on the LEF.
 
-.. list-table:: South edge, met2 pins 0.28 um wide and 1 um deep (LEF of run ``handoff-1``)
+.. list-table:: South edge, met2 pins 0.28 um wide and 1 um deep (LEF of run ``release-1``)
    :header-rows: 1
 
    * - pins
@@ -92,7 +92,7 @@ The south edge holds its pins from west to east in the link block's order: ``hit
      - 3,826.51, 3,830.19, 3,834.33
      -
 
-.. list-table:: West edge, met3 pins 0.3 um wide and 1 um deep, south to north (LEF of run ``handoff-1``)
+.. list-table:: West edge, met3 pins 0.3 um wide and 1 um deep, south to north (LEF of run ``release-1``)
    :header-rows: 1
 
    * - pins
@@ -111,7 +111,7 @@ The pin listing gives the position of every pin. The north and east edges carry 
 Supply
 ======
 
-The block has one supply, ``VDD`` at 1.8 V nominal, and its ground ``VSS``. Its met5 straps run across the whole core to the die edge, 1.6 um wide, each net every 27.2 um with the two nets 13.6 um apart (LEF of run ``handoff-1``). Each strap ends in a pin shape 2 um deep at both the west and the east edge. The chip's ring should join every strap end on both edges, because the drop figures below assume that every pin shape is fed. There are no other supply pins, and no supply enters through the south edge.
+The block has one supply, ``VDD`` at 1.8 V nominal, and its ground ``VSS``. Its met5 straps run across the whole core to the die edge, 1.6 um wide, each net every 27.2 um with the two nets 13.6 um apart (LEF of run ``release-1``). Each strap ends in a pin shape 2 um deep at both the west and the east edge. The chip's ring should join every strap end on both edges, because the drop figures below assume that every pin shape is fed. There are no other supply pins, and no supply enters through the south edge.
 
 .. list-table:: Static IR drop and power
    :header-rows: 1
@@ -123,19 +123,19 @@ The block has one supply, ``VDD`` at 1.8 V nominal, and its ground ``VSS``. Its 
    * - drop in the top's grid, worst rail
      - 0.937% (16.9 mV)
      - 2%
-     - ``top-signoff-8``
+     - ``release-1``
    * - drop inside a partition, worst rail
      - 0.02%
      - 1%
-     - ``clean-signoff-2``
+     - ``release-1``
    * - power on the sustained workload, typical corner
      - 239.1 mW (about 133 mA at 1.8 V), estimate
      -
-     - ``top-signoff-8``
+     - ``release-1``
    * - of which each partition
      - 32.06 mW from its own workload run
      -
-     - ``clean-signoff-2``
+     - ``release-1``
    * - of which each SRAM
      - about 4.45 mW from its Liberty, estimate
      -
@@ -162,32 +162,32 @@ Each clock has its own tree inside the block, from a root buffer at its west pin
      - 5.475
      - 3.067
      - 2.013
-     - ``flat-timing-9``, ``top-signoff-8``
+     - ``release-1``
    * - ``reg_clk``, mean arrival
      - 4.419
      - 2.416
      - 1.588
-     - ``flat-timing-9``, ``top-signoff-8``
+     - ``release-1``
    * - largest offset of a ``core_clk`` port register from the mean
      - 0.321 (limit 0.5)
      - 0.136
      - 0.086
-     - ``top-signoff-8``
+     - ``release-1``
    * - largest offset of a ``reg_clk`` port register from the mean
      - 0.515 (limit 0.7485)
      - 0.236
      - 0.144
-     - ``top-signoff-8``
+     - ``release-1``
    * - insertion over all sinks of both clocks, flat across both levels (SRAM clock pins are estimates)
      - 4.167 to 6.207
      -
      - 1.498 to 2.241
-     - ``flat-timing-9``
+     - ``release-1``
    * - skew over all sinks of both clocks, flat (estimate, as above)
      - 2.040
      -
      - 0.743
-     - ``flat-timing-9``
+     - ``release-1``
 
 The flat figures miss the specification's 6.0 ns of insertion (at the top's latest own registers) at the slow corner, and its 0.7 ns of skew at both corners (the SRAM pins and the reg_clk registers come early). The README carries their status.
 
@@ -221,7 +221,7 @@ Scan
 
 The block is full scan with twelve chains, each within one clock domain, so no lockup latches are needed. ``scan_en`` high selects shift, and ``test_mode`` high bypasses the reset synchronizers so that the tester controls the resets. Both are held low in functional operation, and the constraints of each mode hold them constant, so they carry no timing budget. Shift runs at 20 MHz on both clocks.
 
-.. list-table:: Chains (netlist of run ``top-eco-10``, shifted intact by its ``make test-scan``)
+.. list-table:: Chains (netlist of run ``release-1``, shifted intact by its ``make test-scan``)
    :header-rows: 1
 
    * - chains
@@ -297,7 +297,7 @@ The block was closed to the outside delays below, from the constraint files, in 
      - at most 6.0 ns of wire inside (shift 25.0 ns)
      -
 
-For example, at the slow corner the mean ``core_clk`` arrival is 5.475 ns (``top-signoff-8``), so a hit launched at a ``core_clk`` edge must be stable at its pin 5.475 + 5.0 = 10.475 ns after that edge reaches the ``core_clk`` pin. The minimum of 0.0 ns means that the next hit may not reach the pin before 5.475 ns after the next edge (2.013 ns at the fast corner). A link block flop clocked at the block's mean arrival meets both with 5.0 ns for its clock-to-output and wire. An output's 5.6 ns is the time that the chip may take from the pin to its capturing flop, setup included, against the same reference.
+For example, at the slow corner the mean ``core_clk`` arrival is 5.475 ns (``release-1``), so a hit launched at a ``core_clk`` edge must be stable at its pin 5.475 + 5.0 = 10.475 ns after that edge reaches the ``core_clk`` pin. The minimum of 0.0 ns means that the next hit may not reach the pin before 5.475 ns after the next edge (2.013 ns at the fast corner). A link block flop clocked at the block's mean arrival meets both with 5.0 ns for its clock-to-output and wire. An output's 5.6 ns is the time that the chip may take from the pin to its capturing flop, setup included, against the same reference.
 
 Estimates
 =========
@@ -315,14 +315,14 @@ Status of the views
      - run
    * - worst setup, slow corner
      - +0.057 ns (met)
-     - ``top-signoff-8``
+     - ``release-1``
    * - worst hold, all corners
      - +0.038 ns (fast corner)
-     - ``top-signoff-8``
+     - ``release-1``
    * - flat across both levels, worst setup and hold
      - setup +0.057 ns (slow); hold +0.204 ns (slow) and +0.038 ns (fast)
-     - ``flat-timing-9``
+     - ``release-1``
 
-The readout output registers stand at their pins in the east margin (``top-route-9`` to ``top-eco-10``), so ``ro_data_o`` and ``ro_valid_o`` leave the block within their output budget. The per-partition budgets against flat timing are written by ``make flat-timing`` to ``build/flat/budgets.rst``.
+The readout output registers stand at their pins in the east margin (``top-route-9`` to ``top-eco-10``), so ``ro_data_o`` and ``ro_valid_o`` leave the block within their output budget. The per-partition budgets against flat timing are written by ``make flat-timing`` to ``build/flat/budgets.rst``, and the release run's table is committed as ``runs/release-1.budgets.rst``.
 
 Not covered here: the SDC files were not read back by the hand-off check, and no chip-level timing of the block with a link block or pad ring has been run. The budget table measures an input at the first pin inside the partition (often the partition's own hold buffer) and against each instance's mean register arrival, so its margins lean slightly against the top. The partition's scan pins are closed to 6.0 ns while the top gives the tester 10.0 ns, which shows as budget cells over in shift mode with over 34 ns of flat slack. The pin listing takes the partition's pin sides from a table in its script, not from the floorplan script.

@@ -119,3 +119,4 @@ flat-timing-9,2026-12-27,both,flat timing on top-eco-10,0.057,,0.038,,,,,"setup 
 top-signoff-8,2026-12-27,lipari_clct,signoff run --record on top-eco-10 at 6f90729,0.057,,0.038,,0,448688,,"SIGNOFF OPEN, 27 checks pass (slack and clocks among them); open: electrical (94 slew, 4 capacitance pins), levels; figures written to runs/signoff.csv"
 ci-23,2026-12-27,both,CI dry run,,,,,,,,".ci/run on a clean clone of 6f90729 with an empty HOME and a bare PATH: passed in 6 min 22 s (382 s), beside the end of top-signoff-8; every step ran"
 ci-24,2026-12-27,both,CI dry run,,,,,,,,".ci/run on a clean clone of 805282d with an empty HOME and a bare PATH: passed in 6 min 17 s (377 s), alone on the machine; every step ran"
+release-1,2026-12-27,both,make signoff from a clean checkout (release 1.0),0.057,,0.038,,0,448688,,"release run: make signoff SIGNOFF_FLAGS=--record on a clean clone of df368ae, two make jobs at eight threads, alone: 2 h 53 min (met); partition SIGNOFF OPEN, 25 pass (antenna 74 nets, electrical 26 slew and 3 capacitance pins open); top SIGNOFF OPEN, 27 pass (electrical 94 slew and 4 capacitance pins, levels open); flat setup and hold met, insertion 6.207 ns and skew 2.040 ns slow and 0.743 ns fast miss; runs/signoff.csv unchanged"

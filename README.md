@@ -2,44 +2,55 @@
 
 Lipari-CLCT is the cathode segment trigger core of a CSC chamber motherboard ASIC. Every bunch crossing it takes six layers by 160 half-strips of comparator hits from five links, stretches them, scores every key half-strip against a set of templates in four hardened partitions (`clct_slice`), fits the position of each partition's best two candidates with layer weights held in SRAM, cancels ghosts across partitions, sends the chamber's best two candidates, and buffers all candidates for 256 crossings until a Level-1 accept reads them out. It is built in sky130 with the `sky130_fd_sc_hd` cells and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, at 80.16 MHz.
 
-![routed top lipari_clct, run top-eco-10](doc/lipari_clct_routed.png)
+![routed top lipari_clct, release run release-1](doc/lipari_clct_routed.png)
 
 The design is described in `doc/`: the specification (`specification.rst`), the ports and registers (`interface.rst`), the floorplan (`floorplan.rst`), the test plan (`verification.rst`), the review table (`design_review.rst`) and the integration notes (`integration.rst`). Runs and their records are in `runs/`, and the sign-off items that are still open in `signoff/pending`.
 
 ## Status
 
-The RTL is frozen at commit 5b40f1c. Nothing is signed off yet. The figures below come from the flow at commit c84f6c9 (later commits change records, documents and `signoff/pending` only). `make signoff` ran whole from a clean checkout of 37f6dea in 3 h 17 min (`clean-signoff-2`, within the five-hour target). The commits after it change only the top's repair stage among the flow's inputs, so they were run from that stage on, on clean-signoff-2's build: without the fanout bound that counted antenna diodes (`top-eco-9`), and with the late reg_clk port register's clock moved up one cluster buffer (`top-eco-10`). Every stage before the repair stage has the same inputs at c84f6c9 as at 37f6dea, and the flow repeats exactly at a fixed thread count (the partition's route in clean-signoff-1 and clean-signoff-2 has the same markers at every iteration as slice-route-11), but `make signoff` has not been run whole at c84f6c9.
+Release 1.0 is commit df368ae. Its `make signoff` ran whole from a clean checkout in 2 h 53 min (run `release-1`, recorded in `runs/release-1.rst`), and the figures below come from that run unless a row names another; the commits after it change records, documents and the picture's caption only. The RTL is frozen at commit 5b40f1c.
 
-The partition (`clct_slice`) is SIGNOFF OPEN with 25 checks passing: antennas (74 nets) and electrical (26 slew, 3 capacitance pins) are open, because its repair stage's route does not converge (six ways recorded), and it stands as routed. The top (`lipari_clct`) of top-eco-10 meets setup (+0.057 ns) and hold (+0.038 ns), passes clocks, antennas, DRC, LVS, power and IR, and has a buffer at every port; its electrical row (94 slew, 4 capacitance pins, on long nets in band B that the router takes mostly on met1 and met2) and the levels row are open, so its sign-off reads SIGNOFF OPEN (`top-signoff-8`). Flat timing across both levels meets setup and hold in both modes; the flat clock insertion (6.207 ns) and skew (2.040 ns) miss.
+Neither level is signed off. The partition (`clct_slice`) is SIGNOFF OPEN with 25 checks passing, and the top (`lipari_clct`) is SIGNOFF OPEN with 27 checks passing, among them slack at both levels, clocks, DRC, LVS, power and IR. Flat timing across both levels meets setup and hold in both modes, but the flat clock report misses its insertion and skew targets. Because nothing may be open for it, `signoff run --release` was not run at either level. The hand-off views are built and read back from this run's routed databases (`make handoff`).
 
-Release 1.0 has not been made: it needs one more `make signoff` from a clean checkout, at the commit that is released.
+These items are open. Each is a row of `signoff/pending` with its figure and cause, and each has at least three recorded attempts.
 
-| target | limit | measured | run |
+| item | figure (release-1) | cause |
+| --- | --- | --- |
+| partition antennas | 74 nets over the ratio | most of them have no diode, since the global route's antenna repair saw them within its margin, and the repair stage's route does not converge (six ways recorded, slice-eco-3 to slice-eco-8), so the partition stands as routed |
+| partition electrical | 26 slew pins over 1.5 ns (worst 3.073 ns), 3 capacitance pins | flop outputs with several diodes on long nets, left by the same repair stage |
+| top electrical | 94 slew pins over 1 ns (worst 2.395 ns at `u_wram2/u_macro/addr0[6]`), 4 capacitance pins (worst 462.7 fF) | long nets in band B that the router takes mostly on met1 and met2, with about four times the wire of a straight route |
+| top levels | the partition is not signed off | the two partition rows |
+| flat clock insertion | 6.207 ns at the top's latest core_clk registers, against 6.0 ns | the top's leaf trees in band B come later than the partitions' taps (five clock structures recorded) |
+| flat clock skew | 2.040 ns at the slow corner, 0.743 ns at the fast one, against 0.7 ns | the reg_clk registers and SRAM clock pins come early and the top's latest core_clk registers late |
+
+Also not fully checked: the top's equivalence check passes, but 4 of its 21,258 compare points (bits of the ghost sort's word register) rest on 20,000 random cycles and not on a proof. Timing figures of paths at the SRAM pins are estimates, because the SRAM has only a typical timing view.
+
+| target | limit | measured (release-1 unless named) | run |
 | --- | --- | --- | --- |
-| core clock, partition | 12.475 ns | setup +0.137 ns, hold +0.070 ns (met) | clean-signoff-2 (as slice-signoff-4) |
-| core clock, top | 12.475 ns | setup +0.057 ns, hold +0.038 ns at the fast corner (met) | top-signoff-8 (top-eco-10) |
-| flat setup and hold, both levels | met with 0.35 / 0.05 ns uncertainty and 5% OCV | setup +0.057 ns, hold +0.204 ns slow and +0.038 ns fast (met, both modes) | flat-timing-9 |
-| clock insertion | at most 6.0 ns | flat, extracted, slow corner: partitions 5.252 to 5.510 ns, SRAM clock pins 4.620 to 4.880 ns, reg_clk registers 4.167 to 5.260 ns, the top's own core_clk registers 4.888 to 6.207 ns (miss) | flat-timing-9 |
-| clock skew | at most 0.7 ns | 2.040 ns at the slow corner and 0.743 ns at the fast one over all 21,730 sinks of both clocks (miss), 0.225 ns inside each partition | flat-timing-9 |
-| port register skew (sign-off `clocks`) | 0.5 ns core_clk, 0.7485 ns reg_clk at the slow corner | 0.321 ns core_clk, 0.515 ns reg_clk (met; 0.816 ns in top-eco-9) | top-signoff-8 |
-| clock-pin slew | at most 150 ps at the typical corner | 116.1 ps top, 130.2 ps partition (met) | top-signoff-8, clean-signoff-2 |
-| electrical, top | slew 1 ns, Liberty capacitance, a buffer at every port | 94 slew pins (worst 2.395 ns at an SRAM address pin), 4 capacitance pins (worst 462.7 fF), every port buffered (open) | top-signoff-8 |
-| electrical and antennas, partition | slew 1.5 ns, Liberty capacitance, antenna ratios | 26 slew and 3 capacitance pins, 74 antenna nets (open) | clean-signoff-2 |
-| throughput | 2 cycles per frame | 2 | bench run workload |
-| trigger latency | at most 18 cycles | 17 | bench run workload |
-| partition cells | 16,000 planned, 32,000 ceiling; the sign-off size check's bar is 1.5 times the ceiling, 48,000 | 35,172 at synthesis (33,867 logic cells as the size check counts them) | clean-signoff-2 |
-| top's own cells | 14,000 planned, 28,000 ceiling; bar 42,000 | 41,599 at synthesis, 40,528 as the size check counts them | clean-signoff-2 |
-| partition outline | 4:3 at 50%, met1 to met4, die 495,000 to 525,000 um2 | 811.90 x 609.28 um core, 49.95% at the floorplan; die 509,213 um2 | `make check-utilization`, clean-signoff-2 |
-| top outline | 2:1, channels at most 40 um, met1 to met5, die at most 7,630,000 um2 | 3,835.02 x 1,917.60 um core, 39.56 um channels, die 7,480,305 um2 | `make check-channels`, top-signoff-8 |
-| south pin order | link block's order | 547 of 547 pins in order | `make check-pin-order` (top-eco-10) |
-| hold buffers | under 8% of cell area | partition 1.01%, top 1.67% | `make check-hold-buffers` (clean-signoff-2, top-eco-10) |
-| static IR drop | 1% in the partition, 2% in the top | top 0.937% fed at the met5 straps' pins on the die edge, partition 0.016%; 239.1 mW on the workload | top-signoff-8, clean-signoff-2 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
-| mutants | 26 of 30, 14 of 20 | sign-off `mutants` passes at both levels | top-signoff-8, clean-signoff-2 |
-| scan | every chain shifts intact | partition 2 chains of 1,912; top 12 chains (1,912, 2,079 to 2,080 and 180) on the final netlists | `make test-scan` (top-eco-10) |
-| `make signoff` from a clean checkout | within 5 hours | 3 h 17 min at eight threads per stage and two make jobs (met; 5 h 29 min in clean-signoff-1) | clean-signoff-2 |
+| core clock, partition | 12.475 ns | setup +0.137 ns, hold +0.070 ns at the fast corner (met) | release-1 |
+| core clock, top | 12.475 ns | setup +0.057 ns, hold +0.038 ns at the fast corner (met) | release-1 |
+| flat setup and hold, both levels | met with 0.35 / 0.05 ns uncertainty and 5% OCV | setup +0.057 ns, hold +0.204 ns slow and +0.038 ns fast (met, both modes) | release-1 (`make flat-timing`) |
+| clock insertion | at most 6.0 ns | flat, extracted, slow corner: partitions 5.252 to 5.510 ns, SRAM clock pins 4.620 to 4.880 ns, reg_clk registers 4.167 to 5.260 ns, the top's own core_clk registers 4.888 to 6.207 ns (miss) | release-1 (`make flat-timing`) |
+| clock skew | at most 0.7 ns | 2.040 ns at the slow corner and 0.743 ns at the fast one over all 21,730 sinks of both clocks (miss), 0.225 ns inside each partition | release-1 (`make flat-timing`) |
+| port register skew (sign-off `clocks`) | 0.5 ns core_clk, 0.7485 ns reg_clk at the slow corner | 0.321 ns core_clk, 0.515 ns reg_clk (met) | release-1 |
+| clock-pin slew | at most 150 ps at the typical corner | 116.1 ps top, 130.2 ps partition (met) | release-1 |
+| electrical, top | slew 1 ns, Liberty capacitance, a buffer at every port | 94 slew pins (worst 2.395 ns at an SRAM address pin), 4 capacitance pins (worst 462.7 fF), every port buffered (open) | release-1 |
+| electrical and antennas, partition | slew 1.5 ns, Liberty capacitance, antenna ratios | 26 slew and 3 capacitance pins, 74 antenna nets (open) | release-1 |
+| throughput | 2 cycles per frame | 2 | release-1 (bench run workload) |
+| trigger latency | at most 18 cycles | 17 | release-1 (bench run workload) |
+| partition cells | 16,000 planned, 32,000 ceiling; the sign-off size check's bar is 1.5 times the ceiling, 48,000 | 35,172 at synthesis (33,867 logic cells as the size check counts them) | release-1 |
+| top's own cells | 14,000 planned, 28,000 ceiling; bar 42,000 | 41,599 at synthesis, 40,528 as the size check counts them | release-1 |
+| partition outline | 4:3 at 50%, met1 to met4, die 495,000 to 525,000 um2 | 811.90 x 609.28 um core, 49.95% at the floorplan; die 509,213 um2 | release-1 (`make check-utilization`) |
+| top outline | 2:1, channels at most 40 um, met1 to met5, die at most 7,630,000 um2 | 3,835.02 x 1,917.60 um core, 39.56 um channels, die 7,480,305 um2 | release-1 (`make check-channels`) |
+| south pin order | link block's order | 547 of 547 pins in order | release-1 (`make check-pin-order`) |
+| hold buffers | under 8% of cell area | partition 1.01%, top 1.67% | release-1 (`make check-hold-buffers`) |
+| static IR drop | 1% in the partition, 2% in the top | top 0.937% fed at the met5 straps' pins on the die edge, partition 0.016%; 239.1 mW on the workload | release-1 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | release-1 |
+| mutants | 26 of 30, 14 of 20 | 96.7% of all and 85.0% of control mutants killed in the partition, 96.7% and 95.0% in the top (pass) | release-1 |
+| scan | every chain shifts intact | partition 2 chains of 1,912; top 12 chains (1,912, 2,079 to 2,080 and 180) on the final netlists | release-1 (`make test-scan`) |
+| `make signoff` from a clean checkout | within 5 hours | 2 h 53 min at eight threads per stage and two make jobs (met; 3 h 17 min in clean-signoff-2, 5 h 29 min in clean-signoff-1) | release-1 |
 
-The partition's sign-off in clean-signoff-2 repeats slice-signoff-4's figures. The top's sign-off in clean-signoff-2 failed on slack (-0.070 ns at the readout register `ro_data_o[8]`, two fanout buffers that the repair stage put before 40 antenna diodes) and on the reg_clk port skew (0.809 ns); both are fixed in the repair stage since (top-eco-9, top-eco-10). Every open item is listed in `signoff/pending` with its figure and cause, and `doc/design_review.rst` gives each finding's status.
+The release run repeats the figures of the runs before it: the partition's are those of slice-signoff-4 and clean-signoff-2, and the top's and the flat ones those of top-signoff-8 and flat-timing-9, which ran the release's repair stage on clean-signoff-2's build. The generated clock report, partition budget table and pin listing of the release run are committed beside its record (`runs/release-1.clock_report.tsv`, `runs/release-1.budgets.rst`, `runs/release-1.pins.rst`). `doc/design_review.rst` gives each finding's status.
 
 ## Tools
 
@@ -57,7 +68,7 @@ Other targets:
 
 | target | what it does |
 | --- | --- |
-| `make signoff` | both levels from a clean checkout to GDS as two make jobs (the top's stages up to its route on the partition's views after its clock tree, beside the partition's route and repair), `signoff run` at each level, then the project's own checks (targets, scan shift, flat timing, four-state reset); 3 h 17 min at eight threads in clean-signoff-2; `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` with the run's figures |
+| `make signoff` | both levels from a clean checkout to GDS as two make jobs (the top's stages up to its route on the partition's views after its clock tree, beside the partition's route and repair), `signoff run` at each level, then the project's own checks (targets, scan shift, flat timing, four-state reset); 2 h 53 min at eight threads in release-1; `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` with the run's figures |
 | `make handoff` | the hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC) |
 | `make slice-abstract`, `make top-final` | one level to its views or GDS; the top's stages up to its route take the partition's views after its tree (`SLICE_PLAN_VIEWS=abstract_cts`, the default), its repair and final views the routed partition's |
 | `make check-targets` | partition utilization, channel widths, hold-buffer area and south pin order; each has a `-fault` target that shows it failing |
