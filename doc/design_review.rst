@@ -82,7 +82,7 @@ Findings on the plan
      - medium
      - Planned arrival offsets: south band flops about 0.1 ns after the partition input registers, SRAM clock pins about 0.1 ns before the partition output registers, within the 0.7 ns skew.
      - flat clock report and hold-buffer area after the first full pass
-     - tree built with the offsets (``top-cts-3``): group means within 0.08 ns of plan; hold buffers 2.12% of the top's cell area after post-route repair (``make check-hold-buffers`` on ``top-route-5``); the flat clock report misses (``flat-timing-1``): 1.312 ns of skew over all sinks and 6.322 ns of insertion at the top's own registers, the partitions within 0.2 ns
+     - tree built with the offsets (``top-cts-3``): group means within 0.08 ns of plan. In the release run ``release-1`` flat hold across both levels is met (+0.038 ns at the fast corner), hold buffers are 1.67% of the routed top's cell area and 1.01% of the partition's (``make check-targets``), and the flat clock report misses: 2.040 ns of skew over all sinks at the slow corner and 6.207 ns of insertion at the top's own ``core_clk`` registers, with the partitions' registers at 5.252 to 5.510 ns; open, as the README's Status section lists
 
 Checked by the review and found sound: the link bit mapping and the 300-bit windows, one frame per crossing through every unit, the weight address width at 8 templates, the SRAM read path into a flop (about 4.9 ns spare), clock insertion (about 4 to 4.5 ns), the IR budget on a met5 grid fed from the edge, and pin counts on each edge. No finding eased a requirement.
 
@@ -118,7 +118,7 @@ A second reading of the plan found three more cases. Each is given with what the
      - medium
      - Port budgets count from the mean clock arrival at the registers, not from the port, so the tree's insertion does not appear in the hold requirement. Only a capture flop's offset from the mean does, which the clock plan keeps to about 0.1 ns, so the hold need is about one small buffer per pin. Falling-edge capture was not needed.
      - hold slack at ``hits_i`` at the fast corner and hold-buffer area after the clock tree is built
-     - after the tree the top has no hold miss at the fast corner on placement parasitics (+0.024 ns worst, ``top-cts-3``); on the routed top's extracted parasitics no ``hits_i`` path misses hold, and the only hold miss is ``s_axi_arvalid`` (-0.035 ns at the fast corner, ``top-signoff-1``), with 2.12% hold buffers
+     - after the tree the top has no hold miss at the fast corner on placement parasitics (+0.024 ns worst, ``top-cts-3``). In the release run ``release-1`` the routed top has no hold miss on its extracted parasitics (+0.038 ns worst, fast corner), flat hold across both levels is met in both modes, and hold buffers are 1.67% of the top's cell area
 
 Findings from the first full pass
 =================================

@@ -157,7 +157,7 @@ Power grid
 
 The grid has met1 rails on every row, met4 straps (1.6 um every 27.14 um) between the macros and met5 straps (1.6 um every 27.2 um) across the whole core, joined met1 to met4 and met4 to met5. The SRAMs' ``vccd1`` and ``vssd1`` rings and the partitions' met4 straps are joined from the met5 straps by a macro grid. The met5 straps run to the die edge, and each has a supply pin at both ends (``VDD`` and ``VSS``), since the supply enters there from the chip's ring. No other shape is a supply pin, so the drop analysis feeds the grid only at the edge.
 
-A first estimate of the static drop: a met5 strap is fed from both ends, so its middle is about 1,860 um from a feed, and the supply current of about 60 mA (four partitions, eight SRAMs at 4 mW and the top's own logic) is shared by about 68 straps of each net. With met5 at about 0.03 ohm per square a strap drops about 7 mV at its middle, 0.4% of 1.8 V, and the met4 straps in parallel lower that further. This is against the 2% that the specification gives the top's grid. The drop has not been analyzed yet.
+A first estimate of the static drop: a met5 strap is fed from both ends, so its middle is about 1,860 um from a feed, and the supply current of about 60 mA (four partitions, eight SRAMs at 4 mW and the top's own logic) is shared by about 68 straps of each net. With met5 at about 0.03 ohm per square a strap drops about 7 mV at its middle, 0.4% of 1.8 V, and the met4 straps in parallel lower that further. This is against the 2% that the specification gives the top's grid. Sign-off's drop analysis of the routed top in the release run ``release-1``, fed only at the strap pins on the die edge, gave 0.937% at the worst rail, and 0.016% inside the partition.
 
 Keep-outs, rows and taps
 ========================

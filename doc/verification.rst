@@ -297,7 +297,7 @@ The crowded part also has key 13 of partition 3 leading with template 2 or 3 at 
 Checks after the clock tree
 ===========================
 
-Some cases of the design review depend on the clock tree and cannot be run on the trial placement. They are planned for the first full pass:
+Two cases of the design review depend on the clock tree and could not be run on the trial placement. They have run on every full pass since the first, and the design review gives their figures from the release run ``release-1``:
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +341,7 @@ Four short OpenROAD scripts measure the targets that sign-off does not, and ``ma
      - every pin of the south edge's list in the Lipari-CLCT interface (Top-level ports) on the south edge, each strictly east of the one before, and no other pin there
      - ``hits_i[0]`` and ``hits_i[1]`` swapped
 
-In the first full pass all four passed: partition 49.95% at the floorplan in an 811.90 x 609.28 um core, channels of 39.56 um, hold buffers at 1.10% of the routed partition's cell area and 1.83% of the top's after its tree, and 547 south pins in order.
+In the first full pass all four passed: partition 49.95% at the floorplan in an 811.90 x 609.28 um core, channels of 39.56 um, hold buffers at 1.10% of the routed partition's cell area and 1.83% of the top's after its tree, and 547 south pins in order. In the release run ``release-1`` all four passed again: the same core and channels, hold buffers at 1.01% of the routed partition's cell area and 1.67% of the routed top's, and 547 south pins in order.
 
 ``flow/common/gds_check.py`` checks each streamed GDS: the layers that the DEF brought are in the platform's layer map, and the layout holds via1 and via2 cuts. It was seen to fail on a copy of the partition's GDS without those cuts (``make check-gds-fault``).
 
@@ -352,7 +352,7 @@ Scan shift
 
 ``make test-scan-fault`` shows the check failing on a chain table with a chain that the netlist lacks, on a partition netlist in which one scan flop takes its scan data from ``scan_in[0]``, and on the unstitched floorplan database, where every flop holds its value in shift.
 
-In the first full pass both levels passed (run ``scan-shift-1``): the partition's two chains of 1,912 flops on its routed netlist, and the top's twelve chains on its netlist after the clock tree, read with the routed partition netlist. The top's routed netlist does not exist yet.
+In the first full pass both levels passed (run ``scan-shift-1``): the partition's two chains of 1,912 flops on its routed netlist, and the top's twelve chains on its netlist after the clock tree, read with the routed partition netlist. In the release run ``release-1`` both levels passed on their final netlists: the partition's two chains of 1,912 flops, and the top's twelve chains (eight of 1,912, two of 2,079, one of 2,080 and one of 180), from every start state.
 
 Flat timing
 ===========
@@ -379,7 +379,7 @@ Each report gives setup slack (slow corner) and hold slack (both corners), the w
 
 ``make flat-timing-fault`` shows the check failing on netlists and estimated parasitics written from the placed databases, which have no clock tree (every session misses insertion and skew), and on the same views with the partition's parasitics cut after 1,000 nets (annotation miss).
 
-The check has been run only on such stand-ins. It needs the sign-off runs of both levels, and the top has not been routed yet, so no flat figure exists.
+In the release run ``release-1`` the check failed on its clock targets and passed the rest: setup +0.057 ns, and hold +0.204 ns at the slow corner and +0.038 ns at the fast corner, in both modes. Insertion reached 6.207 ns at the top's own ``core_clk`` registers, and the 21,730 sinks of both clocks spread by 2.040 ns at the slow corner and 0.743 ns at the fast corner. Both misses are open items, listed in the README's Status section.
 
 Unit tests
 ==========
