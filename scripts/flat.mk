@@ -11,8 +11,9 @@ FLAT_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 flat-timing:
 	scripts/flat_timing.sh $(FLAT_SLICE) $(FLAT_TOP) $(FLAT)
 
-# The check must fail on the placed databases, which have no clock tree, and
-# on a partition whose parasitics were cut short.
+# The check must fail on the placed databases, which have no clock tree, on a
+# partition whose parasitics were cut short, and on a top DEF that lost one
+# register.
 FLAT_SLICE_ODB ?= $(SLICE)/placed.odb
 FLAT_TOP_ODB ?= $(TOP)/placed.odb
 FLAT_FAULT := $(FLAT)/fault
@@ -37,7 +38,15 @@ flat-timing-fault: $(FLAT_SLICE_ODB) $(FLAT_TOP_ODB)
 	  > $(FLAT_FAULT)/cut/clct_slice/parasitics/ss_100C_1v60.spef
 	! scripts/flat_timing.sh $(FLAT_FAULT)/cut/clct_slice $(FLAT_FAULT)/placed/lipari_clct $(FLAT_FAULT)/cut func:slow
 	grep -q '^MISS parasitics: [0-9]* unannotated drivers, loaded ones' $(FLAT_FAULT)/cut/func_slow.rpt
-	@echo "flat-timing-fault: both faulty inputs failed as expected"
+
+	mkdir -p $(FLAT_FAULT)/lost/lipari_clct/layout
+	ln -s $(abspath $(FLAT_FAULT)/placed/lipari_clct/parasitics) $(FLAT_FAULT)/lost/lipari_clct/parasitics
+	ln -s $(abspath $(FLAT_FAULT)/placed/lipari_clct/layout/final.v) $(FLAT_FAULT)/lost/lipari_clct/layout/final.v
+	awk '!lost && /^ *- [^ ]+ sky130_fd_sc_hd__s?df/ { lost = 1; next } 1' $(FLAT_FAULT)/placed/lipari_clct/layout/final.def \
+	  > $(FLAT_FAULT)/lost/lipari_clct/layout/final.def
+	! scripts/flat_timing.sh $(FLAT_FAULT)/placed/clct_slice $(FLAT_FAULT)/lost/lipari_clct $(FLAT_FAULT)/lost func:slow
+	grep -q "^MISS clock report: .*/final.def does not place 1 of the top's registers" $(FLAT_FAULT)/lost/func_slow.rpt
+	@echo "flat-timing-fault: the three faulty inputs failed as expected"
 
 # The budget table must fail on partition constraints whose configuration
 # inputs lost their input delays, and on a session's figures that lost their

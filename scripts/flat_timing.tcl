@@ -23,6 +23,12 @@ proc fixed {value {none ""}} {
   return [format %.3f $value]
 }
 
+# A DEF coordinate of the top in um, or a placeholder
+proc microns {value} {
+  if {$value eq ""} { return - }
+  format %.2f [expr {double($value) / $::units}]
+}
+
 # Settings
 foreach name {FLAT_SLICE FLAT_TOP FLAT_MODE FLAT_SDC FLAT_CORNER FLAT_REPORT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { error "flat_timing: $name is not set" }
@@ -181,6 +187,7 @@ proc arrivals {vertex edge side} {
 }
 
 set sinks {}
+set top_arrivals {}
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
   set instance [get_full_name [$pin instance]]
@@ -203,10 +210,157 @@ foreach pin [all_registers -clock_pins] {
   set late [arrivals $vertex $edge max]
   dict for {clock time} $early {
     if {![dict exists $late $clock]} continue
-    dict lappend sinks [list $clock $group] [ns [expr {($time + [dict get $late $clock]) / 2}]]
+    set arrival [ns [expr {($time + [dict get $late $clock]) / 2}]]
+    dict lappend sinks [list $clock $group] $arrival
+    if {$group eq "top"} { lappend top_arrivals [list $instance $clock $arrival] }
   }
 }
 if {$unclocked} { miss "clock report: $unclocked register clock pins have no clock-to-output arc" }
+
+# Floorplan regions of the top
+# The rows are bounded by their macros as placed in the top's final DEF. The
+# margins lie west and east of the outermost macro edges at every height, so
+# the strips beside the end SRAMs belong to their rows. Reading stops at the
+# end of the COMPONENTS section, ahead of the nets that make up most of the
+# top's 100 MB.
+set top_def [need $::env(FLAT_TOP)/layout/final.def]
+set slice_def [need $::env(FLAT_SLICE)/layout/final.def]
+set sram_lef [need $kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef]
+
+set handle [open $slice_def]
+set slice_units ""
+set slice_size ""
+while {[gets $handle line] >= 0} {
+  regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> slice_units
+  if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> x0 y0 x1 y1]} {
+    set slice_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    break
+  }
+  if {[string match COMPONENTS* $line]} break
+}
+close $handle
+if {$slice_units eq "" || $slice_size eq ""} { error "flat_timing: $slice_def gives no units and rectangular die area ahead of its components" }
+
+set handle [open $sram_lef]
+set sram_size ""
+set in_macro 0
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s*MACRO (\S+)} $line -> name]} { set in_macro [expr {$name eq "sky130_sram_2kbyte_1rw1r_32x512_8"}] }
+  if {$in_macro && [regexp {^\s*SIZE ([0-9.]+) BY ([0-9.]+) ;} $line -> width height]} {
+    set sram_size [list $width $height]
+    break
+  }
+}
+close $handle
+if {$sram_size eq ""} { error "flat_timing: $sram_lef gives no size for sky130_sram_2kbyte_1rw1r_32x512_8" }
+
+# DEF escapes the brackets of a flat name and STA does not, so both sides
+# are compared without backslashes.
+set wanted {}
+foreach entry $top_arrivals {
+  set instance [lindex $entry 0]
+  set key [string map {\\ {}} $instance]
+  if {[dict exists $wanted $key] && [dict get $wanted $key] ne $instance} {
+    error "flat_timing: $instance and [dict get $wanted $key] have the same name without escapes"
+  }
+  dict set wanted $key $instance
+}
+set macro_rows {}
+for {set column 0} {$column < 4} {incr column} {
+  dict set macro_rows u_slice$column {clct_slice partition}
+  dict set macro_rows u_wram$column/u_macro {sky130_sram_2kbyte_1rw1r_32x512_8 weight}
+  dict set macro_rows u_bram$column/u_macro {sky130_sram_2kbyte_1rw1r_32x512_8 buffer}
+}
+
+set handle [open $top_def]
+set units ""
+set section ""
+set places {}
+set macros {}
+while {[gets $handle line] >= 0} {
+  if {$section eq ""} {
+    regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> units
+    if {[string match "COMPONENTS *" $line]} { set section components }
+    continue
+  }
+  if {[string match "END COMPONENTS*" $line]} {
+    set section end
+    break
+  }
+  if {![regexp {^\s*- (\S+) (\S+)} $line -> name master]} continue
+  set key [string map {\\ {}} $name]
+  set macro [dict exists $macro_rows $key]
+  if {!$macro && ![dict exists $wanted $key]} continue
+  if {[dict exists $places $key]} { error "flat_timing: $top_def holds $key twice" }
+  if {![regexp {\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} continue
+  dict set places $key [list $x $y]
+  if {$macro} { dict set macros $key [list $master $x $y $orient] }
+}
+close $handle
+if {$units eq "" || $section ne "end"} { error "flat_timing: $top_def has no units or no complete COMPONENTS section" }
+
+# Row edges from the macros
+set unit_scale [expr {double($units) / $slice_units}]
+set row_edges {}
+set macro_west ""
+set macro_east ""
+dict for {name expected} $macro_rows {
+  lassign $expected master row
+  if {![dict exists $macros $name]} { error "flat_timing: $top_def does not place $name" }
+  lassign [dict get $macros $name] found x y orient
+  if {$found ne $master} { error "flat_timing: $name in $top_def is a $found, not a $master" }
+  if {$row eq "partition"} {
+    lassign [lmap size $slice_size { expr {round($size * $unit_scale)} }] width height
+  } else {
+    lassign [lmap size $sram_size { expr {round($size * $units)} }] width height
+  }
+  if {$orient in {E W FE FW}} { lassign [list $height $width] width height }
+  if {$macro_west eq "" || $x < $macro_west} { set macro_west $x }
+  if {$macro_east eq "" || $x + $width > $macro_east} { set macro_east [expr {$x + $width}] }
+  if {![dict exists $row_edges $row]} { dict set row_edges $row [list $y [expr {$y + $height}]] }
+  lassign [dict get $row_edges $row] bottom top
+  dict set row_edges $row [list [expr {min($bottom, $y)}] [expr {max($top, $y + $height)}]]
+}
+lassign [dict get $row_edges partition] partition_bottom partition_top
+lassign [dict get $row_edges weight] weight_bottom weight_top
+lassign [dict get $row_edges buffer] buffer_bottom buffer_top
+if {!($partition_top <= $weight_bottom && $weight_top <= $buffer_bottom)} {
+  error "flat_timing: the macro rows of $top_def are not partitions, weight SRAMs and buffer SRAMs from south to north"
+}
+set stack [list "south band" $partition_bottom "partition row" $partition_top "band A" $weight_bottom \
+  "weight SRAM row" $weight_top "band B" $buffer_bottom "buffer SRAM row" $buffer_top]
+set regions [concat [lmap {region edge} $stack { set region }] {{north band} {west margin} {east margin}}]
+
+# Registers by region
+# A register counts where its placement point, the lower left corner, lies.
+set region_sinks {}
+set lost {}
+foreach entry $top_arrivals {
+  lassign $entry instance clock arrival
+  set key [string map {\\ {}} $instance]
+  if {![dict exists $places $key]} {
+    dict set lost $instance 1
+    continue
+  }
+  lassign [dict get $places $key] x y
+  if {$x < $macro_west} {
+    set region "west margin"
+  } elseif {$x >= $macro_east} {
+    set region "east margin"
+  } else {
+    set region "north band"
+    foreach {name edge} $stack {
+      if {$y < $edge} {
+        set region $name
+        break
+      }
+    }
+  }
+  dict lappend region_sinks [list $clock $region] $arrival
+}
+if {[dict size $lost]} {
+  miss "clock report: $top_def does not place [dict size $lost] of the top's registers, such as [join [lrange [dict keys $lost] 0 2] {, }]"
+}
 
 proc summary {times} {
   set low [tcl::mathfunc::min {*}$times]
@@ -232,6 +386,16 @@ foreach clock {core_clk reg_clk} {
     }
     lappend clock_rows [list $clock $group $count $low $mean $high $skew $status]
     lappend everything {*}$times
+    if {$group ne "top"} continue
+
+    # The top row has already counted an insertion miss, so a region row
+    # over the target is marked but not counted again.
+    foreach region $regions {
+      if {![dict exists $region_sinks [list $clock $region]]} continue
+      lassign [summary [dict get $region_sinks [list $clock $region]]] count low mean high skew
+      set status [expr {$high > $insertion_target ? "MISS" : "pass"}]
+      lappend clock_rows [list $clock "top $region" $count $low $mean $high $skew $status]
+    }
   }
 }
 foreach key {{core_clk u_slice0} {core_clk u_slice1} {core_clk u_slice2} {core_clk u_slice3} {core_clk top} {reg_clk top}} {
@@ -441,6 +605,16 @@ foreach row $clock_rows {
 puts $report ""
 puts $report [format "Targets: insertion at most %.1f ns to any sink, skew at most %.1f ns over all sinks of both clocks" \
   $insertion_target $skew_target]
+puts $report ""
+puts $report "Regions of the top's own registers (um, edges from the macros in $top_def)"
+puts $report [format "%-16s %10s %10s %10s %10s" region "west" "east" "south" "north"]
+set bottom ""
+foreach {region edge} [concat $stack {{north band} {}}] {
+  puts $report [format "%-16s %10s %10s %10s %10s" $region [microns $macro_west] [microns $macro_east] [microns $bottom] [microns $edge]]
+  set bottom $edge
+}
+puts $report [format "%-16s %10s %10s %10s %10s" "west margin" - [microns $macro_west] - -]
+puts $report [format "%-16s %10s %10s %10s %10s" "east margin" [microns $macro_east] - - -]
 puts $report ""
 puts $report "Partition port budgets (ns, outside delay after the instance's mean register arrival)"
 puts $report [format "%-9s %-17s %-6s %-6s %7s %8s %8s %8s  %-7s %s" partition group dir check budget outside margin slack status "boundary pin"]

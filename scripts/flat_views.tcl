@@ -1,4 +1,4 @@
-# Netlist and estimated parasitics of a placed level, laid out as a sign-off run folder
+# Netlist, DEF and estimated parasitics of a placed level, laid out as a sign-off run folder
 # The parasitics are placement estimates, so these views only stand in for a routed level.
 
 foreach name {FLAT_LEVEL FLAT_ODB FLAT_OUT} {
@@ -32,6 +32,9 @@ foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]]
 }
 file mkdir $out/layout $out/parasitics
 write_verilog -remove_cells $physical $out/layout/final.v
+
+# Placement
+write_def $out/layout/final.def
 
 # Parasitics
 # The estimate writes one file per corner, renamed here to the sign-off corner
