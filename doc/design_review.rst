@@ -146,7 +146,7 @@ Reading the first full pass (RTL frozen at 5b40f1c) gave six more findings. Each
      - high
      - Balanced trunks along each band (hub, halves, taps), a tap of its own for each partition pin, leaf trees built by median splits with a buffer per cluster, gates at the strongest drive with a strong buffer after them.
      - clock groups at the tree stage and on the global route, and the flat clock report (``top-route-7``, ``top-route-8``, ``flat-timing-9``); port register skew at sign-off (``top-signoff-8``), and the release run (``release-1``)
-     - open: a branch buffer beside each tap, leaf drivers at their sinks' centre with the strongest drive, and a balance on the first global route's parasitics (``top-route-8``) brought the top's own registers to a mean of 5.79 ns against the partitions' 5.66 ns and the worst insertion from 6.687 to 6.370 ns; clock-pin slew and port register skew pass (``top-signoff-3``). Skew over all sinks is 1.594 ns: the SRAM pins and reg_clk registers come out 0.2 to 0.9 ns early on extracted parasitics, and one hit capture gate late (``flat-timing-3``; unchanged in ``flat-timing-4`` and ``flat-timing-5`` on the partitions of slice-route-10 and slice-route-11). On the new placement of ``top-route-9``, built and balanced with the same structure, the worst insertion is 6.126 ns and skew over all sinks 1.375 ns (SRAM pins from 4.751 ns, the top's own core_clk registers 5.185 to 6.126 ns, ``flat-timing-6``); in the clean run of ``make signoff`` the worst insertion is 6.117 ns and skew 1.453 ns (SRAM pins from 4.663 ns, ``clean-signoff-1``); on the placement with the channels kept free the reg_clk registers come earlier (4.236 ns, ``flat-timing-7``), and on the placement of ``clean-signoff-2`` the worst insertion is 6.207 ns and skew 2.040 ns at the slow corner and 0.743 ns at the fast one (``flat-timing-9``, top-eco-10). The top's reg_clk port registers missed their skew bar there by one register, the last flop of scan chain 11 under the AXI register file's clock gate (0.816 ns against 0.7485 ns, ``top-eco-9``); the repair stage now moves its clock pin up one cluster buffer, and the port skew is 0.515 ns (``top-signoff-8``). The release run repeats these figures: insertion 6.207 ns and skew 2.040 ns slow and 0.743 ns fast, port skew 0.515 ns (``release-1``)
+     - open: a branch buffer beside each tap, leaf drivers at their sinks' centre with the strongest drive, and a balance on the first global route's parasitics (``top-route-8``) brought the top's own registers to a mean of 5.79 ns against the partitions' 5.66 ns and the worst insertion from 6.687 to 6.370 ns; clock-pin slew and port register skew pass (``top-signoff-3``). Skew over all sinks is 1.594 ns: the SRAM pins and reg_clk registers come out 0.2 to 0.9 ns early on extracted parasitics, and one hit capture gate late (``flat-timing-3``; unchanged in ``flat-timing-4`` and ``flat-timing-5`` on the partitions of slice-route-10 and slice-route-11). On the new placement of ``top-route-9``, built and balanced with the same structure, the worst insertion is 6.126 ns and skew over all sinks 1.375 ns (SRAM pins from 4.751 ns, the top's own core_clk registers 5.185 to 6.126 ns, ``flat-timing-6``); in the clean run of ``make signoff`` the worst insertion is 6.117 ns and skew 1.453 ns (SRAM pins from 4.663 ns, ``clean-signoff-1``); on the placement with the channels kept free the reg_clk registers come earlier (4.236 ns, ``flat-timing-7``), and on the placement of ``clean-signoff-2`` the worst insertion is 6.207 ns and skew 2.040 ns at the slow corner and 0.743 ns at the fast one (``flat-timing-9``, top-eco-10). The top's reg_clk port registers missed their skew bar there by one register, the last flop of scan chain 11 under the AXI register file's clock gate (0.816 ns against 0.7485 ns, ``top-eco-9``); the repair stage now moves its clock pin up one cluster buffer, and the port skew is 0.515 ns (``top-signoff-8``). The release run repeats these figures: insertion 6.207 ns and skew 2.040 ns slow and 0.743 ns fast, port skew 0.515 ns (``release-1``). The clock report's rows by region (``flat-timing-10``, on the sign-off runs of a clean rebuild equal to ``release-1``) put the latest core_clk registers in the south band and the east margin (6.207 ns in both), while band B's reach 5.423 ns at most
    * - F3
      - Flat setup missed by 0.875 ns on the configuration paths: synthesis had merged the four copies of the configuration registers, 2 mm from the far partition. Hold missed by 0.035 ns at ``s_axi_arvalid``.
      - high

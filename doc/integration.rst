@@ -189,7 +189,7 @@ Each clock has its own tree inside the block, from a root buffer at its west pin
      - 0.743
      - ``release-1``
 
-The flat figures miss the specification's 6.0 ns of insertion (at the top's latest own registers) at the slow corner, and its 0.7 ns of skew at both corners (the SRAM pins and the reg_clk registers come early). The README carries their status.
+The flat figures miss the specification's 6.0 ns of insertion (at the top's latest own registers, which lie in the south band's east end and the east margin, run ``flat-timing-10``) at the slow corner, and its 0.7 ns of skew at both corners (the SRAM pins and the reg_clk registers come early). The README carries their status.
 
 Resets
 ======

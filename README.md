@@ -8,7 +8,7 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 ## Status
 
-Release 1.0 is commit df368ae. Its `make signoff` ran whole from a clean checkout in 2 h 53 min (run `release-1`, recorded in `runs/release-1.rst`), and the figures below come from that run unless a row names another; the commits after it change records, documents and the picture's caption only. The RTL is frozen at commit 5b40f1c.
+Release 1.0 is commit df368ae. Its `make signoff` ran whole from a clean checkout in 2 h 53 min (run `release-1`, recorded in `runs/release-1.rst`), and the figures below come from that run unless a row names another; the commits after it change records, documents and the picture's caption, and add the clock report's rows by region (scripts of `make flat-timing`, run `flat-timing-10` on the sign-off runs of `clean-signoff-3`, a clean rebuild of the release's inputs in 4 h 24 min whose figures equal the release's). The RTL is frozen at commit 5b40f1c.
 
 Neither level is signed off. The partition (`clct_slice`) is SIGNOFF OPEN with 25 checks passing, and the top (`lipari_clct`) is SIGNOFF OPEN with 27 checks passing, among them slack at both levels, clocks, DRC, LVS, power and IR. Flat timing across both levels meets setup and hold in both modes, but the flat clock report misses its insertion and skew targets. Because nothing may be open for it, `signoff run --release` was not run at either level. The hand-off views are built and read back from this run's routed databases (`make handoff`).
 
@@ -20,7 +20,7 @@ These items are open. Each is a row of `signoff/pending` with its figure and cau
 | partition electrical | 26 slew pins over 1.5 ns (worst 3.073 ns), 3 capacitance pins | flop outputs with several diodes on long nets, left by the same repair stage |
 | top electrical | 94 slew pins over 1 ns (worst 2.395 ns at `u_wram2/u_macro/addr0[6]`), 4 capacitance pins (worst 462.7 fF) | long nets in band B that the router takes mostly on met1 and met2, with about four times the wire of a straight route |
 | top levels | the partition is not signed off | the two partition rows |
-| flat clock insertion | 6.207 ns at the top's latest core_clk registers, against 6.0 ns | the top's leaf trees in band B come later than the partitions' taps (five clock structures recorded) |
+| flat clock insertion | 6.207 ns at the top's latest core_clk registers, against 6.0 ns | the latest are the hit stretcher's column 3 registers in the south band's east end and the east margin (6.207 ns in both regions, band B at most 5.423 ns, run flat-timing-10), whose leaf trees come later than the partitions' taps (five clock structures recorded) |
 | flat clock skew | 2.040 ns at the slow corner, 0.743 ns at the fast one, against 0.7 ns | the reg_clk registers and SRAM clock pins come early and the top's latest core_clk registers late |
 
 Also not fully checked: the top's equivalence check passes, but 4 of its 21,258 compare points (bits of the ghost sort's word register) rest on 20,000 random cycles and not on a proof. Timing figures of paths at the SRAM pins are estimates, because the SRAM has only a typical timing view.
@@ -30,7 +30,7 @@ Also not fully checked: the top's equivalence check passes, but 4 of its 21,258 
 | core clock, partition | 12.475 ns | setup +0.137 ns, hold +0.070 ns at the fast corner (met) | release-1 |
 | core clock, top | 12.475 ns | setup +0.057 ns, hold +0.038 ns at the fast corner (met) | release-1 |
 | flat setup and hold, both levels | met with 0.35 / 0.05 ns uncertainty and 5% OCV | setup +0.057 ns, hold +0.204 ns slow and +0.038 ns fast (met, both modes) | release-1 (`make flat-timing`) |
-| clock insertion | at most 6.0 ns | flat, extracted, slow corner: partitions 5.252 to 5.510 ns, SRAM clock pins 4.620 to 4.880 ns, reg_clk registers 4.167 to 5.260 ns, the top's own core_clk registers 4.888 to 6.207 ns (miss) | release-1 (`make flat-timing`) |
+| clock insertion | at most 6.0 ns | flat, extracted, slow corner: partitions 5.252 to 5.510 ns, SRAM clock pins 4.620 to 4.880 ns, reg_clk registers 4.167 to 5.260 ns, the top's own core_clk registers 4.888 to 6.207 ns (miss); by region, south band 5.391 to 6.207 ns and east margin 5.123 to 6.207 ns (miss), every other region at most 5.774 ns | release-1 (`make flat-timing`); regions flat-timing-10 |
 | clock skew | at most 0.7 ns | 2.040 ns at the slow corner and 0.743 ns at the fast one over all 21,730 sinks of both clocks (miss), 0.225 ns inside each partition | release-1 (`make flat-timing`) |
 | port register skew (sign-off `clocks`) | 0.5 ns core_clk, 0.7485 ns reg_clk at the slow corner | 0.321 ns core_clk, 0.515 ns reg_clk (met) | release-1 |
 | clock-pin slew | at most 150 ps at the typical corner | 116.1 ps top, 130.2 ps partition (met) | release-1 |
@@ -50,7 +50,7 @@ Also not fully checked: the top's equivalence check passes, but 4 of its 21,258 
 | scan | every chain shifts intact | partition 2 chains of 1,912; top 12 chains (1,912, 2,079 to 2,080 and 180) on the final netlists | release-1 (`make test-scan`) |
 | `make signoff` from a clean checkout | within 5 hours | 2 h 53 min at eight threads per stage and two make jobs (met; 3 h 17 min in clean-signoff-2, 5 h 29 min in clean-signoff-1) | release-1 |
 
-The release run repeats the figures of the runs before it: the partition's are those of slice-signoff-4 and clean-signoff-2, and the top's and the flat ones those of top-signoff-8 and flat-timing-9, which ran the release's repair stage on clean-signoff-2's build. The generated clock report, partition budget table and pin listing of the release run are committed beside its record (`runs/release-1.clock_report.tsv`, `runs/release-1.budgets.rst`, `runs/release-1.pins.rst`). `doc/design_review.rst` gives each finding's status.
+The release run repeats the figures of the runs before it: the partition's are those of slice-signoff-4 and clean-signoff-2, and the top's and the flat ones those of top-signoff-8 and flat-timing-9, which ran the release's repair stage on clean-signoff-2's build. The generated clock report, partition budget table and pin listing of the release run are committed beside its record (`runs/release-1.clock_report.tsv`, `runs/release-1.budgets.rst`, `runs/release-1.pins.rst`). The clock report with the rows by region is `runs/flat-timing-10.clock_report.tsv`. `doc/design_review.rst` gives each finding's status.
 
 ## Tools
 
