@@ -122,3 +122,4 @@ ci-24,2026-12-27,both,CI dry run,,,,,,,,".ci/run on a clean clone of 805282d wit
 release-1,2026-12-27,both,make signoff from a clean checkout (release 1.0),0.057,,0.038,,0,448688,,"release run: make signoff SIGNOFF_FLAGS=--record on a clean clone of df368ae, two make jobs at eight threads, alone: 2 h 53 min (met); partition SIGNOFF OPEN, 25 pass (antenna 74 nets, electrical 26 slew and 3 capacitance pins open); top SIGNOFF OPEN, 27 pass (electrical 94 slew and 4 capacitance pins, levels open); flat setup and hold met, insertion 6.207 ns and skew 2.040 ns slow and 0.743 ns fast miss; runs/signoff.csv unchanged"
 clean-signoff-3,2026-12-28,both,make signoff from a clean checkout (rebuild of the release inputs),0.057,,0.038,,0,448688,,"make signoff on a clean clone of f8ed2c2 on a new machine, two make jobs at eight threads: 4 h 24 min (met; partition route 8,173 s); partition SIGNOFF OPEN 26 pass, top SIGNOFF OPEN 28 pass (record check equal to runs/signoff.csv at both levels); own checks and clock report equal to release-1"
 flat-timing-10,2026-12-28,both,flat timing with the clock report by region (bba2abf) on clean-signoff-3,0.057,,0.038,,,,,"rows of release-1 unchanged; latest core_clk registers in the south band (5.391 to 6.207 ns) and the east margin (5.123 to 6.207 ns), band B at most 5.423 ns; a probe found 574 registers over 6.0 ns, all hit stretcher column 3 at the south-east corner; make flat-timing-fault failed on all three faults"
+ci-25,2026-12-28,both,CI dry run,,,,,,,,".ci/run on a clean clone of 051681e with an empty HOME and a bare PATH on this session's machine: passed in 10 min 29 s (629 s), alone on the machine; every step ran (pip refused the system Python and pytest came from Debian's package, as the script provides)"
