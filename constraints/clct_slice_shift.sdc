@@ -2,6 +2,6 @@
 
 set core_period 50.0
 
-# Shift mode holds the scan enable and test mode high.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds test mode high. The scan enable is free and takes its port
+# budget (clct_slice.sdc), so that its paths to every scan enable pin are timed.
 set_case_analysis 1 [get_ports test_mode]

@@ -19,3 +19,4 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # The scan pins carry no data here and take the south edge budget.
 set scan_outside 5.0
+set scan_enable_timed 0

@@ -99,7 +99,17 @@ output_ns = [0.0, 5.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
-# Clocks, resets and test pins have no budget, only the link block's driver.
+# scan_en switches between shift and capture, and the tester drives it in the
+# window of the scan inputs, against both clocks.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# Clocks, resets and test pins have no budget, only the link block's driver;
+# scan_en has none in functional mode, which holds it at 0.
 [[timing.port]]
 name = "core_clk"
 driver = "sky130_fd_sc_hd__buf_4"
