@@ -212,7 +212,7 @@ Each clock domain has its own active-low reset pin, ``core_rst_n`` for ``core_cl
      - ``axi_regs``: configuration to its reset values, AXI responses
      - everything in the core domain
 
-A shorter pulse may be missed or may reset part of the logic. After ``core_rst_n`` the outputs stay invalid until a ``bc0_i`` has been seen and the ``run`` bit is set, and an AXI access may start in the first ``reg_clk`` cycle after either reset ends.
+A shorter pulse may be missed or may reset part of the logic. After ``core_rst_n`` the outputs stay invalid until a ``bc0_i`` has been seen and the ``run`` bit is set, and an AXI access may start in the first ``reg_clk`` cycle after either reset pin rises. Where that reset blocks the access, its handshake waits until the synchronized reset has ended.
 
 In functional mode each reset pin only feeds the first stage of its synchronizer, and the constraints bound that wire at 6.0 ns with no hold check. In ``test_mode`` the synchronizers are bypassed and each pin drives every flop of its domain, bounded at 25.0 ns. The tester must then hold the reset pins steady around every shift edge.
 

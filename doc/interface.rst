@@ -254,14 +254,14 @@ Responses
 Ordering and collisions
 =======================
 
-* The slave takes one write (address and data together) and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` are registered and rise together, one ``reg_clk`` cycle after both valids are high, when no write response is waiting. ``s_axi_arready`` is registered in the same way. A plain register access is answered in the cycle after it is accepted. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until taken.
+* The slave takes one write (address and data together) and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` are registered and rise together, one ``reg_clk`` cycle after both valids are high, when no write response is waiting. ``s_axi_arready`` is registered in the same way. A plain register access is answered in the second ``reg_clk`` cycle after its handshake: a handshake in cycle n gives ``s_axi_bvalid`` or ``s_axi_rvalid`` from cycle n+2. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until taken.
 * A read and a write of the same plain register accepted in the same cycle: the read returns the value from before the write.
 * Weight accesses go to the core one at a time. A read and a write accepted in the same cycle are served write first, so a read of the same word returns the new value.
 * A weight write and a lookup of the same word in the same core cycle: the lookup returns the new word (bypass).
 * An L1A that finds the queue full is dropped and counted. The readout is not disturbed.
 * ``LATENCY`` at 8 or at 212 is accepted and served like any other value.
 * ``bc0_i`` in the wrong phase, early or late: counted in ``BC0_ERRORS`` and the phase and crossing number realign to it. Missing: counted, no realignment.
-* A configuration register written while frames run takes effect in the core within one core cycle. A crossing in flight may see the old value in earlier stages and the new one in later stages.
+* A configuration register written while frames run takes effect in the core from the core cycle after the one in which its ``s_axi_bvalid`` rises. A crossing in flight may see the old value in earlier stages and the new one in later stages.
 
 Resets
 ======
@@ -269,5 +269,5 @@ Resets
 * While ``reg_rst_n`` is in effect every AXI ready and valid output is low, so no transfer is accepted. After it ends the registers hold their reset values, ``run`` is clear, and the core carries on with these values.
 * While ``core_rst_n`` is in effect hits and L1As are ignored, ``cand_o`` and ``ro_*`` are zero, and a weight access is not accepted: its address handshake waits until the core reset has ended. A weight access in progress when the core reset asserts ends with SLVERR. Plain registers stay accessible.
 * After a core reset ``phase_known`` is clear until the next ``bc0_i`` edge, and ``run_active`` needs both ``phase_known`` and ``run``. Until then candidate words are invalid and L1As are ignored (not counted).
-* An access may start in the first ``reg_clk`` cycle after either reset ends.
+* An access may start in the first ``reg_clk`` cycle after either reset pin rises. Where that reset blocks the access, its handshake waits until the synchronized reset has ended.
 * Minimum lengths: ``core_rst_n`` low for 4 ``core_clk`` cycles, ``reg_rst_n`` low for 3 ``reg_clk`` cycles. A shorter pulse may be missed or may reset part of the logic.

@@ -95,7 +95,7 @@ Link ``L`` (0 to 4) carries half-strips ``32L`` to ``32L+31``. In phase A bit ``
 Crossing timing
 ===============
 
-``bx_timing`` registers ``bc0_i`` and ``l1a_i`` in the same stage as the hits, so the registered phase and crossing number describe the hits held in the ``hit_capture`` input register. A rising edge of the registered ``bc0_i`` (high now, low in the cycle before) means that the input register holds phase A of crossing 0.
+``bx_timing`` registers ``bc0_i`` and ``l1a_i`` in the same stage as the hits, so the registered phase and crossing number describe the hits held in the ``hit_capture`` input register. A rising edge of the registered ``bc0_i`` (high now, low in the cycle before) means that the input register holds phase A of crossing 0. The ``bc0_i`` sample register is not reset, so a ``bc0_i`` that is already high when the core reset ends is no edge.
 
 * After a core reset the phase is unknown. The first ``bc0_i`` rising edge sets the phase to A and the crossing number to 0, and sets ``phase_known``. Nothing else clears ``phase_known`` but a core reset.
 * Without a ``bc0_i`` edge the phase alternates every cycle, and the crossing number advances in every phase A cycle, from 3563 back to 0.
@@ -277,9 +277,9 @@ L1 buffer and readout
 
 Buffer SRAM ``i`` holds partition ``i``'s two words of frame ``f`` at address ``{slot, index}`` with ``slot = f mod 256`` and index 0 for the best. Every frame is written, valid or not, so a frame in which ``run_active`` was clear holds zeros.
 
-An L1A sampled in the frame ``f`` of crossing ``c`` is ignored while ``run_active`` is clear. Otherwise it requests frame ``f - L`` and crossing ``(c - L) mod 3564``, where ``L`` is ``LATENCY`` (8 to 212). When ``f < L`` the requested frame was never written since the core reset and its eight words read as zero. The L1A queue holds 8 requests, counting the one being read out until its last word is on the pins. A request that finds room is accepted: it is counted in ``L1A_ACCEPTED`` and numbered in its header. A request that finds the queue full is dropped: it is counted in ``L1A_DROPPED`` only, and takes no header number. Both counters saturate at 65535.
+An L1A sampled in the frame ``f`` of crossing ``c`` is ignored while ``run_active`` is clear. Otherwise it requests frame ``f - L`` and crossing ``(c - L) mod 3564``, where ``L`` is ``LATENCY`` (8 to 212). When ``f < L`` the requested frame was never written since the core reset and its eight words read as zero. The L1A queue holds 8 requests, counting the one being read out until its last word is on the pins. An L1A whose frame is the cycle of that last word still finds the request in the queue. A request that finds room is accepted: it is counted in ``L1A_ACCEPTED`` and numbered in its header. A request that finds the queue full is dropped: it is counted in ``L1A_DROPPED`` only, and takes no header number. Both counters saturate at 65535.
 
-Each request is read out as nine words on ``ro_data_o`` with ``ro_valid_o`` high: a header and then the words of SRAM 0 index 0, SRAM 0 index 1, SRAM 1 index 0, and so on to SRAM 3 index 1. Requests in the queue follow each other with no idle cycle. The header of a request that finds the queue empty is on the pins at most 6 cycles after its frame. ``ro_data_o`` is zero when ``ro_valid_o`` is low.
+Each request is read out as nine words on ``ro_data_o`` with ``ro_valid_o`` high: a header and then the words of SRAM 0 index 0, SRAM 0 index 1, SRAM 1 index 0, and so on to SRAM 3 index 1. The header of a request is on the pins at most 6 cycles after its frame, or in the cycle after the last word of the request ahead of it where that is later. ``ro_data_o`` is zero when ``ro_valid_o`` is low.
 
 .. list-table:: Header word
    :header-rows: 1
