@@ -359,7 +359,7 @@ Flat timing
 
 Sign-off times the top with the partition's Liberty view, so the partition's own paths and clock tree are missing from the top's figures. ``scripts/flat_timing.tcl`` times the design flat in ``sta``, in one session for each mode (``func``, ``shift``) and corner (``ss_100C_1v60`` with maximum RC, ``ff_n40C_1v95`` with minimum RC). It reads the final netlists of both levels from their sign-off runs and links every ``clct_slice`` instance as the partition's netlist. The top's extracted parasitics are read once and the partition's once for each instance. The SRAM uses its typical view at both corners with the constraints' 10% derate, so figures that depend on it are estimates. ``make flat-timing`` runs the four sessions and writes ``build/flat/MODE_CORNER.rpt`` and ``build/flat/clock_report.tsv``.
 
-Each report gives setup slack (slow corner) and hold slack (both corners), the worst path into and out of each partition instance, and the clock report: insertion delay (min, mean, max) and skew for each partition instance, each SRAM clock pin and the top's own flops, for both clocks. A sink's arrival is the midpoint of its early and late arrival from the clock port.
+Each report gives setup slack (slow corner) and hold slack (both corners), the worst path into and out of each partition instance, the paths from the test pins ``scan_en`` and ``test_mode`` (for a pin that the mode leaves free: the number of endpoints that it reaches, the worst slack and its endpoint for each check, and the worst path in full; for a held pin: its value), and the clock report: insertion delay (min, mean, max) and skew for each partition instance, each SRAM clock pin and the top's own flops, for both clocks. A sink's arrival is the midpoint of its early and late arrival from the clock port.
 
 The top's own flops of each clock are also split by region of the floorplan (Lipari-CLCT floorplan, Stack from south to north), in extra rows named after the region, such as ``top south band`` or ``top east margin``. The regions come from the macros in the top's final DEF. The partition row and the two SRAM rows span their macros from south to north, and the bands lie between them. The west and east margins lie beyond the outermost macro edges at every height, so the strips beside the end SRAMs count with their row. A flop counts where its placement point lies, and a region without a flop of that clock has no row. A region row over the insertion target is marked MISS, but the miss is counted once, in the ``top`` row.
 
@@ -378,10 +378,12 @@ The top's own flops of each clock are also split by region of the floorplan (Lip
      - the sinks of both clocks together spread by more than 0.7 ns
    * - coverage
      - a partition instance, the top's flops of either clock, one of the 16 SRAM clock pins or a partition boundary has no sink or path
+   * - test pins
+     - the shift mode holds ``scan_en`` by case analysis, or a test pin that the mode leaves free starts no path for a check of the session
    * - regions
      - a flop of the top is not placed in the top's final DEF (a DEF without the partitions and SRAMs, or a partition DEF without its die area, stops the session)
 
-``make flat-timing-fault`` shows the check failing on netlists, DEFs and estimated parasitics written from the placed databases, which have no clock tree (every session misses insertion and skew), on the same views with the partition's parasitics cut after 1,000 nets (annotation miss), and on the same views with the first flop taken out of the top's DEF (regions miss). All three failed as required on the placed databases of the clean rebuild ``clean-signoff-3``.
+``make flat-timing-fault`` shows the check failing on netlists, DEFs and estimated parasitics written from the placed databases, which have no clock tree (every session misses insertion and skew), on the same views with the partition's parasitics cut after 1,000 nets (annotation miss), on the same views with the first flop taken out of the top's DEF (regions miss), and in the shift mode at the slow corner on the same views with constraints that hold ``scan_en`` at 1 or that leave it free without an input delay (test pins miss). All five failed as required on the placed databases of this build (run ``flat-timing-fault-1``).
 
 In the release run ``release-1`` the check failed on its clock targets and passed the rest: setup +0.057 ns, and hold +0.204 ns at the slow corner and +0.038 ns at the fast corner, in both modes. Insertion reached 6.207 ns at the top's own ``core_clk`` registers, and the 21,730 sinks of both clocks spread by 2.040 ns at the slow corner and 0.743 ns at the fast corner. Both misses are open items, listed in the README's Status section. The rows by region were first written by ``flat-timing-10``, on the sign-off runs of ``clean-signoff-3``, whose other rows equal those of ``release-1``. At the slow corner the latest core_clk registers lie in the south band (3,145 registers, 5.391 to 6.207 ns) and the east margin (720 registers, 5.123 to 6.207 ns), and no other region passes 5.774 ns.
 

@@ -123,3 +123,4 @@ release-1,2026-12-27,both,make signoff from a clean checkout (release 1.0),0.057
 clean-signoff-3,2026-12-28,both,make signoff from a clean checkout (rebuild of the release inputs),0.057,,0.038,,0,448688,,"make signoff on a clean clone of f8ed2c2 on a new machine, two make jobs at eight threads: 4 h 24 min (met; partition route 8,173 s); partition SIGNOFF OPEN 26 pass, top SIGNOFF OPEN 28 pass (record check equal to runs/signoff.csv at both levels); own checks and clock report equal to release-1"
 flat-timing-10,2026-12-28,both,flat timing with the clock report by region (bba2abf) on clean-signoff-3,0.057,,0.038,,,,,"rows of release-1 unchanged; latest core_clk registers in the south band (5.391 to 6.207 ns) and the east margin (5.123 to 6.207 ns), band B at most 5.423 ns; a probe found 574 registers over 6.0 ns, all hit stretcher column 3 at the south-east corner; make flat-timing-fault failed on all three faults"
 ci-25,2026-12-28,both,CI dry run,,,,,,,,".ci/run on a clean clone of 051681e with an empty HOME and a bare PATH on this session's machine: passed in 10 min 29 s (629 s), alone on the machine; every step ran (pip refused the system Python and pytest came from Debian's package, as the script provides)"
+flat-timing-fault-1,2026-12-28,both,make flat-timing-fault (SLICE_VIEWS=abstract_cts) on the placed databases of this session's build of 7d5d7a9,,,,,,,,"the five faulty inputs failed as required: no clock tree (insertion and skew in every session), partition parasitics cut after 1,000 nets, a top DEF without one register, shift constraints holding scan_en at 1 (test pins miss), and shift constraints leaving scan_en free without an input delay (no setup or hold path from it); on the placed views the shift sessions list scan_en as timed to 21,727 endpoints, func as held at 0; 10 min 40 s at four threads beside the flow"

@@ -12,8 +12,9 @@ flat-timing:
 	scripts/flat_timing.sh $(FLAT_SLICE) $(FLAT_TOP) $(FLAT)
 
 # The check must fail on the placed databases, which have no clock tree, on a
-# partition whose parasitics were cut short, and on a top DEF that lost one
-# register.
+# partition whose parasitics were cut short, on a top DEF that lost one
+# register, and on shift constraints that hold scan_en or leave it without an
+# input delay.
 FLAT_SLICE_ODB ?= $(SLICE)/placed.odb
 FLAT_TOP_ODB ?= $(TOP)/placed.odb
 FLAT_FAULT := $(FLAT)/fault
@@ -46,7 +47,18 @@ flat-timing-fault: $(FLAT_SLICE_ODB) $(FLAT_TOP_ODB)
 	  > $(FLAT_FAULT)/lost/lipari_clct/layout/final.def
 	! scripts/flat_timing.sh $(FLAT_FAULT)/placed/clct_slice $(FLAT_FAULT)/lost/lipari_clct $(FLAT_FAULT)/lost func:slow
 	grep -q "^MISS clock report: .*/final.def does not place 1 of the top's registers" $(FLAT_FAULT)/lost/func_slow.rpt
-	@echo "flat-timing-fault: the three faulty inputs failed as expected"
+
+	mkdir -p $(FLAT_FAULT)/held $(FLAT_FAULT)/undelayed
+	{ cat constraints/lipari_clct_shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(FLAT_FAULT)/held/shift.sdc
+	! FLAT_MODE_SDC="$(FLAT_FAULT)/held/shift.sdc constraints/lipari_clct.sdc constraints/lipari_clct_scan.sdc" \
+	  scripts/flat_timing.sh $(FLAT_FAULT)/placed/clct_slice $(FLAT_FAULT)/placed/lipari_clct $(FLAT_FAULT)/held shift:slow
+	grep -q '^MISS test pins: scan_en is held at 1 in mode shift, which must time it' $(FLAT_FAULT)/held/shift_slow.rpt
+	sed 's/^set scan_enable_timed 1$$/set scan_enable_timed 0/' constraints/lipari_clct_shift.sdc > $(FLAT_FAULT)/undelayed/shift.sdc
+	! cmp -s constraints/lipari_clct_shift.sdc $(FLAT_FAULT)/undelayed/shift.sdc
+	! FLAT_MODE_SDC="$(FLAT_FAULT)/undelayed/shift.sdc constraints/lipari_clct.sdc constraints/lipari_clct_scan.sdc" \
+	  scripts/flat_timing.sh $(FLAT_FAULT)/placed/clct_slice $(FLAT_FAULT)/placed/lipari_clct $(FLAT_FAULT)/undelayed shift:slow
+	grep -q '^MISS test pins: scan_en is free in mode shift but starts no setup path' $(FLAT_FAULT)/undelayed/shift_slow.rpt
+	@echo "flat-timing-fault: the five faulty inputs failed as expected"
 
 # The budget table must fail on partition constraints whose configuration
 # inputs lost their input delays, and on a session's figures that lost their

@@ -12,7 +12,7 @@ CHECKS = {"slow": ("setup", "hold"), "fast": ("hold",)}
 SLICES = ("u_slice0", "u_slice1", "u_slice2", "u_slice3")
 GROUP_ORDER = ("hits_i", "frame_i", "rst_n", "cfg_min_layers_i", "cfg_tmpl_en_i", "cand_o",
                "scan_in", "scan_out", "scan_en", "test_mode")
-STATUSES = ("within", "over", "untimed", "MISS")
+STATUSES = ("within", "over", "untimed", "held", "MISS")
 
 BUDGET_COLUMNS = ("mode", "group", "direction", "bits", "clock", "period_ns", "setup_uncertainty_ns",
                   "hold_uncertainty_ns", "budget_max_ns", "budget_min_ns", "timed_setup", "timed_hold")
@@ -161,6 +161,8 @@ for group in groups:
             used_text = "not run"
         elif used:
             used_text = f"{max(used):.3f}"
+        elif budget["timed_setup"] == "held":
+            used_text = "held"
         else:
             used_text = "untimed"
         rows.append([group, budget["direction"], budget["bits"], mode,
@@ -174,8 +176,9 @@ lines += [
     textwrap.fill(
         "Each cell below gives the margin against the budget and, in brackets, the flat slack of the worst "
         "path through the group (ns). A negative margin means that the top's path takes more than the budget, "
-        "which the partition's own slack covers only while the flat slack stays positive. Untimed groups have "
-        "no path in that mode, as in the partition's own constraints.", 100),
+        "which the partition's own slack covers only while the flat slack stays positive. Held groups are held "
+        "constant by the mode's case analysis; untimed groups have no path in that mode, as in the partition's "
+        "own constraints.", 100),
     "",
 ]
 over = 0
@@ -195,7 +198,7 @@ for corner, check in (("slow", "setup"), ("slow", "hold"), ("fast", "hold")):
                     over += 1
                 if row["status"] == "MISS":
                     misses += 1
-                if row["status"] in ("untimed", "MISS") and row["margin_ns"] is None:
+                if row["status"] in ("untimed", "held", "MISS") and row["margin_ns"] is None:
                     cells.append(row["status"])
                 else:
                     cells.append(f"{signed(row['margin_ns'])} ({signed(row['flat_slack_ns'])})")

@@ -46,7 +46,8 @@ done
 for session in $sessions; do
   mode=${session%:*}
   corner=${session#*:}
-  sdc=$(mode_sdc "$mode")
+  # FLAT_MODE_SDC replaces the mode's list in every session, for the fault runs.
+  sdc=${FLAT_MODE_SDC:-$(mode_sdc "$mode")}
   if FLAT_SLICE=$slice FLAT_TOP=$top FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=$sdc \
       FLAT_REPORT=$out/${mode}_$corner FLAT_BUDGETS=$out/budgets_$mode.tsv \
       sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1; then

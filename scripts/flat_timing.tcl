@@ -153,6 +153,40 @@ foreach slice $slices {
   }
 }
 
+# Test pins
+# The shift mode must leave scan_en free, so that its paths to every scan
+# enable pin are timed, and a test pin that a mode leaves free must start a
+# path for each check of the session. A pin that the mode's case analysis
+# holds is reported with its value.
+set timed_test_pins {shift {scan_en}}
+set test_pin_rows {}
+foreach port {scan_en test_mode} {
+  set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
+  if {$value in {0 1}} {
+    if {[dict exists $timed_test_pins $mode] && $port in [dict get $timed_test_pins $mode]} {
+      miss "test pins: $port is held at $value in mode $mode, which must time it"
+    }
+    lappend test_pin_rows [list $port - "held at $value" "" "" ""]
+    continue
+  }
+  foreach side $checks {
+    set kind [dict get {max setup min hold} $side]
+    set ends [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {![llength $ends]} {
+      miss "test pins: $port is free in mode $mode but starts no $kind path"
+      lappend test_pin_rows [list $port $kind "no path" "" "" ""]
+      continue
+    }
+    set worst [lindex $ends 0]
+    foreach end $ends {
+      if {[get_property $end slack] < [get_property $worst slack]} { set worst $end }
+    }
+    lappend test_pin_rows [list $port $kind timed [llength $ends] [get_property $worst slack] \
+      [get_full_name [get_property $worst endpoint]]]
+  }
+}
+
 # Clock arrivals at the sinks
 # The arrival at a sink is the midpoint of its early and late arrival, which
 # with the symmetric 5% derate on the tree is its underated insertion delay.
@@ -504,7 +538,7 @@ foreach slice $slices {
       # A port that the partition leaves unread has no budget to keep.
       foreach side $checks {
         set kind [dict get {max setup min hold} $side]
-        set status untimed
+        set status [expr {[dict get $budget timed_$kind] eq "held" ? "held" : "untimed"}]
         if {[dict get $budget timed_$kind] eq "yes"} {
           set status MISS
           miss "budgets: $group of $slice has a $kind budget but reaches no $direction pin inside the partition"
@@ -525,6 +559,8 @@ foreach slice $slices {
         if {[dict get $budget timed_$kind] eq "yes"} {
           set status MISS
           miss "budgets: $group of $slice has a $kind budget but no flat $kind path"
+        } elseif {[dict get $budget timed_$kind] eq "held"} {
+          set status held
         } else {
           set status untimed
         }
@@ -597,6 +633,13 @@ foreach row $boundary_rows {
   puts $report [format "%-9s %-7s %-6s %10.3f  %s -> %s" $slice $direction $kind $slack $from $to]
 }
 puts $report ""
+puts $report "Paths from the test pins"
+puts $report [format "%-10s %-6s %-10s %9s %10s  %s" pin check state endpoints "slack (ns)" "worst endpoint"]
+foreach row $test_pin_rows {
+  lassign $row port kind state count slack endpoint
+  puts $report [format "%-10s %-6s %-10s %9s %10s  %s" $port $kind $state $count [fixed $slack -] $endpoint]
+}
+puts $report ""
 puts $report "Clock insertion and skew (ns, midpoint of early and late arrival)"
 puts $report [format "%-8s %-22s %6s %7s %7s %7s %7s  %s" clock sinks count min mean max skew status]
 foreach row $clock_rows {
@@ -633,6 +676,12 @@ foreach side $checks {
   puts "Worst [dict get {max setup min hold} $side] paths"
   report_checks -path_delay $side -group_path_count 3 -format end
   report_checks -path_delay $side -fields {slew cap fanout} -format full_clock_expanded
+  foreach row $test_pin_rows {
+    lassign $row port kind state
+    if {$state ne "timed" || $kind ne [dict get {max setup min hold} $side]} continue
+    puts "Worst $kind path from $port"
+    report_checks -path_delay $side -from [get_ports $port] -fields {slew cap fanout} -format full_clock_expanded
+  }
   foreach slice $slices {
     puts "Worst [dict get {max setup min hold} $side] path into $slice"
     report_checks -path_delay $side -through [get_pins [dict get $boundary_pins $slice input]] \

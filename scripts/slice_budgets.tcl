@@ -87,10 +87,15 @@ dict for {group ports} $groups {
   }
 
   # Timed in this mode
-  # Case analysis, or a scan enable that blocks a data pin, leaves a port
-  # with a budget but no path.
+  # A port that the mode's case analysis holds is "held". Otherwise a scan
+  # enable that blocks a data pin can leave a port with a budget but no path.
+  set held [lsort -unique [lmap port $ports { sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]] }]]
   set timed {}
   foreach side {max min} {
+    if {$held in {0 1}} {
+      lappend timed held
+      continue
+    }
     set option [expr {$direction eq "input" ? "-from" : "-to"}]
     set ends [find_timing_paths $option [get_ports $ports] -path_delay $side -group_path_count 1]
     lappend timed [expr {[llength $ends] ? "yes" : "no"}]
