@@ -219,7 +219,7 @@ In functional mode each reset pin only feeds the first stage of its synchronizer
 Scan
 ====
 
-The block is full scan with twelve chains, each within one clock domain, so no lockup latches are needed. ``scan_en`` high selects shift, and ``test_mode`` high bypasses the reset synchronizers so that the tester controls the resets. Both are held low in functional operation, and the constraints of each mode hold them constant, so they carry no timing budget. Shift runs at 20 MHz on both clocks.
+The block is full scan with twelve chains, each within one clock domain, so no lockup latches are needed. ``scan_en`` high selects shift, and ``test_mode`` high bypasses the reset synchronizers so that the tester controls the resets. Both are held low in functional operation. ``test_mode`` is static: the tester must set it before a test starts and hold it throughout the test, and the constraints hold it constant in each mode, so it carries no timing budget. ``scan_en`` switches between shift and capture within a test, so the shift mode times it against both clocks. Shift runs at 20 MHz on both clocks.
 
 .. list-table:: Chains (netlist of run ``release-1``, shifted intact by its ``make test-scan``)
    :header-rows: 1
@@ -242,6 +242,8 @@ The block is full scan with twelve chains, each within one clock domain, so no l
      - the top's own flops
 
 The longest chain takes 2,080 shift cycles, about 104 us at 20 MHz. In shift mode the tester drives and samples the scan pins with 10.0 ns outside, against the mean arrival of each chain's clock. In functional mode the scan pins take the south edge's 5.0 ns.
+
+The tester switches ``scan_en`` in the same window as the scan inputs: from 0.0 ns to 10.0 ns after a shift edge, counted from the mean arrival of either clock at the block's registers. That leaves it at least 40.0 ns to settle before the next edge, which is the first edge that must see the new value. In run ``clean-signoff-4`` the latest path from ``scan_en`` (flat, slow corner) met the next edge with 22.502 ns to spare, so the new value needs 17.5 ns to settle, and hold was met with 1.810 ns at the fast corner over all 21,727 scan enable pins.
 
 Port budgets
 ============
@@ -291,6 +293,11 @@ The block was closed to the outside delays below, from the constraint files, in 
      - ``reg_clk``
      - 5.0 ns (shift 10.0 ns), 0.0 ns
      - 5.0 ns (shift 10.0 ns), 0.0 ns
+   * - ``scan_en``
+     - west
+     - ``core_clk`` and ``reg_clk``
+     - shift 10.0 ns, 0.0 ns (held low in functional mode)
+     -
    * - ``core_rst_n``, ``reg_rst_n``
      - west
      - asynchronous
@@ -325,4 +332,4 @@ Status of the views
 
 The readout output registers stand at their pins in the east margin (``top-route-9`` to ``top-eco-10``), so ``ro_data_o`` and ``ro_valid_o`` leave the block within their output budget. The per-partition budgets against flat timing are written by ``make flat-timing`` to ``build/flat/budgets.rst``, and the release run's table is committed as ``runs/release-1.budgets.rst``.
 
-Not covered here: the SDC files were not read back by the hand-off check, and no chip-level timing of the block with a link block or pad ring has been run. The budget table measures an input at the first pin inside the partition (often the partition's own hold buffer) and against each instance's mean register arrival, so its margins lean slightly against the top. The partition's scan pins are closed to 6.0 ns while the top gives the tester 10.0 ns, which shows as budget cells over in shift mode with over 34 ns of flat slack. The pin listing takes the partition's pin sides from a table in its script, not from the floorplan script.
+Not covered here: the SDC files were not read back by the hand-off check, and no chip-level timing of the block with a link block or pad ring has been run. The budget table measures an input at the first pin inside the partition (often the partition's own hold buffer) and against each instance's mean register arrival, so its margins lean slightly against the top. The partition's scan pins and scan enable are closed to 6.0 ns while the top gives the tester 10.0 ns, which shows as budget cells over in shift mode with much flat slack left (``scan_en``: 20.899 ns outside against 6.0 ns, with +22.502 ns of flat setup slack, run ``clean-signoff-4``). The pin listing takes the partition's pin sides from a table in its script, not from the floorplan script.

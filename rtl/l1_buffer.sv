@@ -1,9 +1,9 @@
 // Candidate buffer writes, L1A queue and readout sequencer
 //
-// Every frame's eight fitted words are written to the buffer SRAMs at their slot.
-// An accepted L1A queues the slot and crossing L frames back, and the sequencer
-// reads each request out as a header and eight words with no gap between requests.
-// The SRAM reads run three cycles ahead of the readout register.
+// Every frame's eight fitted words go to the buffer SRAMs at their slot. An accepted L1A queues the
+// slot and crossing L frames back, and the sequencer reads each request out as a header and eight words,
+// the header at most 6 cycles after its frame, or in the cycle after the last word of the request ahead
+// of it where that is later. The SRAM reads run three cycles ahead of the readout register.
 
 module l1_buffer (
   input  logic             clk_i,

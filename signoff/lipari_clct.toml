@@ -164,6 +164,17 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by the two-flop reset_sync of its own clock domain"
 
+# In the shift mode test_mode bypasses the reset synchronizers, and with
+# scan_en free the capture paths from each reset pin reach the data pins of the
+# flops that its domain resets synchronously. The tester drives the pins as
+# data, steady around every shift edge, and the shift mode bounds their paths
+# at 25.0 ns. This scheme is taken on its reason, not checked in the netlist.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers and the tester drives each reset pin as data, held steady around every shift edge; the shift mode bounds the pins' paths at 25.0 ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -8,9 +8,9 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 ## Status
 
-Release 1.0 is commit df368ae. Its `make signoff` ran whole from a clean checkout in 2 h 53 min (run `release-1`, recorded in `runs/release-1.rst`), and the figures below come from that run unless a row names another; the commits after it change records, documents and the picture's caption, and add the clock report's rows by region (scripts of `make flat-timing`, run `flat-timing-10` on the sign-off runs of `clean-signoff-3`, a clean rebuild of the release's inputs in 4 h 24 min whose figures equal the release's). The RTL is frozen at commit 5b40f1c.
+The current sign-off is run `clean-signoff-4` (`runs/clean-signoff-4.rst`): `make signoff` at commit 7d5d7a9 with an empty build folder, 4 h 9 min of run time, in which the shift mode of both levels times `scan_en`. Its top-level sign-off failed `crossings` in the shift mode, and after the top's configuration gained a crossing entry for the reset pins in that mode, the top's sign-off ran again on the same build as `top-signoff-9`. The layout's figures equal those of release 1.0 (commit df368ae, run `release-1`, `runs/release-1.rst`, whose `make signoff` ran whole from a clean checkout in 2 h 53 min), so the figures below are given as release-1's unless a row names another run. The RTL is frozen at commit 5b40f1c; later commits change only comments in it (the opening comment of `l1_buffer`, after `clean-signoff-4`, with the same synthesized netlist byte for byte).
 
-Neither level is signed off. The partition (`clct_slice`) is SIGNOFF OPEN with 25 checks passing, and the top (`lipari_clct`) is SIGNOFF OPEN with 27 checks passing, among them slack at both levels, clocks, DRC, LVS, power and IR. Flat timing across both levels meets setup and hold in both modes, but the flat clock report misses its insertion and skew targets. Because nothing may be open for it, `signoff run --release` was not run at either level. The hand-off views are built and read back from this run's routed databases (`make handoff`).
+Neither level is signed off. In clean-signoff-4 and top-signoff-9 the partition (`clct_slice`) is SIGNOFF OPEN with 26 checks passing, and the top (`lipari_clct`) is SIGNOFF OPEN with 28 checks passing, among them slack in both modes at both levels, clocks, crossings, DRC, LVS, power and IR (each one check more than in release-1, whose clone outside the project could not run `lock`). Flat timing across both levels meets setup and hold in both modes, but the flat clock report misses its insertion and skew targets. Because nothing may be open for it, `signoff run --release` was not run at either level. The hand-off views are built and read back from this run's routed databases (`make handoff`).
 
 These items are open. Each is a row of `signoff/pending` with its figure and cause, and each has at least three recorded attempts.
 
@@ -23,7 +23,7 @@ These items are open. Each is a row of `signoff/pending` with its figure and cau
 | flat clock insertion | 6.207 ns at the top's latest core_clk registers, against 6.0 ns | the latest are the hit stretcher's column 3 registers in the south band's east end and the east margin (6.207 ns in both regions, band B at most 5.423 ns, run flat-timing-10), whose leaf trees come later than the partitions' taps (five clock structures recorded) |
 | flat clock skew | 2.040 ns at the slow corner, 0.743 ns at the fast one, against 0.7 ns | the reg_clk registers and SRAM clock pins come early and the top's latest core_clk registers late |
 
-Also not fully checked: the top's equivalence check passes, but 4 of its 21,258 compare points (bits of the ghost sort's word register) rest on 20,000 random cycles and not on a proof. Timing figures of paths at the SRAM pins are estimates, because the SRAM has only a typical timing view.
+Also not fully checked: the top's equivalence check passes, but 4 of its 21,258 compare points (bits of the ghost sort's word register) rest on 20,000 random cycles and not on a proof. Timing figures of paths at the SRAM pins are estimates, because the SRAM has only a typical timing view. In the shift mode the reset pins' paths past the bypassed synchronizers to the flops that their domains reset synchronously are listed as a crossing of the scheme `other`, which `signoff` takes on its reason and does not check in the netlist. The top's `scan_en` tree starts with six hold delay cells (7.1 ns), since the flow's clock file times `scan_en` from the clock's edge at the pin rather than from the mean register arrival; every `scan_en` path still meets setup by 22.5 ns.
 
 | target | limit | measured (release-1 unless named) | run |
 | --- | --- | --- | --- |
@@ -32,6 +32,7 @@ Also not fully checked: the top's equivalence check passes, but 4 of its 21,258 
 | flat setup and hold, both levels | met with 0.35 / 0.05 ns uncertainty and 5% OCV | setup +0.057 ns, hold +0.204 ns slow and +0.038 ns fast (met, both modes) | release-1 (`make flat-timing`) |
 | clock insertion | at most 6.0 ns | flat, extracted, slow corner: partitions 5.252 to 5.510 ns, SRAM clock pins 4.620 to 4.880 ns, reg_clk registers 4.167 to 5.260 ns, the top's own core_clk registers 4.888 to 6.207 ns (miss); by region, south band 5.391 to 6.207 ns and east margin 5.123 to 6.207 ns (miss), every other region at most 5.774 ns | release-1 (`make flat-timing`); regions flat-timing-10 |
 | clock skew | at most 0.7 ns | 2.040 ns at the slow corner and 0.743 ns at the fast one over all 21,730 sinks of both clocks (miss), 0.225 ns inside each partition | release-1 (`make flat-timing`) |
+| `scan_en`, shift mode (0.0 to 10.0 ns after a shift edge) | setup and hold met at every corner | partition 3,825 endpoints, setup +37.500 ns slow, hold +0.164 ns fast; top 6,431 endpoints, setup +22.916 ns slow, hold +1.810 ns fast; flat 21,727 endpoints, setup +22.502 ns slow, hold +5.682 ns slow and +1.810 ns fast (met) | clean-signoff-4, top-signoff-9 |
 | port register skew (sign-off `clocks`) | 0.5 ns core_clk, 0.7485 ns reg_clk at the slow corner | 0.321 ns core_clk, 0.515 ns reg_clk (met) | release-1 |
 | clock-pin slew | at most 150 ps at the typical corner | 116.1 ps top, 130.2 ps partition (met) | release-1 |
 | electrical, top | slew 1 ns, Liberty capacitance, a buffer at every port | 94 slew pins (worst 2.395 ns at an SRAM address pin), 4 capacitance pins (worst 462.7 fF), every port buffered (open) | release-1 |
@@ -48,9 +49,9 @@ Also not fully checked: the top's equivalence check passes, but 4 of its 21,258 
 | coverage | 90% of lines and branches | 100% and 100% at both levels | release-1 |
 | mutants | 26 of 30, 14 of 20 | 96.7% of all and 85.0% of control mutants killed in the partition, 96.7% and 95.0% in the top (pass) | release-1 |
 | scan | every chain shifts intact | partition 2 chains of 1,912; top 12 chains (1,912, 2,079 to 2,080 and 180) on the final netlists | release-1 (`make test-scan`) |
-| `make signoff` from a clean checkout | within 5 hours | 2 h 53 min at eight threads per stage and two make jobs (met; 3 h 17 min in clean-signoff-2, 5 h 29 min in clean-signoff-1) | release-1 |
+| `make signoff` from a clean checkout | within 5 hours | 2 h 53 min at eight threads per stage and two make jobs (met; 3 h 17 min in clean-signoff-2, 5 h 29 min in clean-signoff-1); 4 h 9 min from an empty build folder on this session's machine, whose partition route is slower (clean-signoff-4) | release-1 |
 
-The release run repeats the figures of the runs before it: the partition's are those of slice-signoff-4 and clean-signoff-2, and the top's and the flat ones those of top-signoff-8 and flat-timing-9, which ran the release's repair stage on clean-signoff-2's build. The generated clock report, partition budget table and pin listing of the release run are committed beside its record (`runs/release-1.clock_report.tsv`, `runs/release-1.budgets.rst`, `runs/release-1.pins.rst`). The clock report with the rows by region is `runs/flat-timing-10.clock_report.tsv`. `doc/design_review.rst` gives each finding's status.
+The release run repeats the figures of the runs before it: the partition's are those of slice-signoff-4 and clean-signoff-2, and the top's and the flat ones those of top-signoff-8 and flat-timing-9, which ran the release's repair stage on clean-signoff-2's build. The generated clock report, partition budget table and pin listing of the release run are committed beside its record (`runs/release-1.clock_report.tsv`, `runs/release-1.budgets.rst`, `runs/release-1.pins.rst`). The budget table with `scan_en` timed in the shift mode is `runs/clean-signoff-4.budgets.rst`; that run's clock report equals flat-timing-10's and its pin listing release-1's. The clock report with the rows by region is `runs/flat-timing-10.clock_report.tsv`. `doc/design_review.rst` gives each finding's status.
 
 ## Tools
 
