@@ -126,3 +126,4 @@ ci-25,2026-12-28,both,CI dry run,,,,,,,,".ci/run on a clean clone of 051681e wit
 flat-timing-fault-1,2026-12-28,both,make flat-timing-fault (SLICE_VIEWS=abstract_cts) on the placed databases of this session's build of 7d5d7a9,,,,,,,,"the five faulty inputs failed as required: no clock tree (insertion and skew in every session), partition parasitics cut after 1,000 nets, a top DEF without one register, shift constraints holding scan_en at 1 (test pins miss), and shift constraints leaving scan_en free without an input delay (no setup or hold path from it); on the placed views the shift sessions list scan_en as timed to 21,727 endpoints, func as held at 0; 10 min 40 s at four threads beside the flow"
 clean-signoff-4,2026-12-28,both,make signoff from an empty build folder (7d5d7a9: scan_en timed in the shift mode),0.057,,0.038,,0,448688,,"make signoff SIGNOFF_FLAGS=--record at 7d5d7a9 on a new machine, two make jobs at eight threads: 4 h 9 min of run time (partition route 8,199 s); partition SIGNOFF OPEN 26 pass; top SIGNOFF FAIL on crossings in the shift mode (reset pins past the bypassed synchronizers to 379 synchronously reset flops), open electrical and levels; scan_en in the shift mode: partition setup +37.500 hold +0.164 ns, flat 21,727 endpoints setup +22.502 hold +1.810 ns fast; other figures equal to release-1; clock report equal to flat-timing-10, pin listing to release-1"
 top-signoff-9,2026-12-28,lipari_clct,sign-off of clean-signoff-4's top with a shift-mode crossing entry for the reset pins,0.057,,0.038,,0,448688,,"signoff run --record on the build of clean-signoff-4 after signoff/lipari_clct.toml gained a crossing of the scheme other for core_rst_n and reg_rst_n in the shift mode: SIGNOFF OPEN 28 pass (crossings 6 of 6), open electrical (94 slew, 4 capacitance pins) and levels; scan_en 6,431 endpoints, setup +22.916 / +30.629 / +33.752 ns and hold +5.682 / +2.778 / +1.810 ns at slow / typical / fast"
+ci-26,2026-12-28,both,CI dry run,,,,,,,,".ci/run on a clean clone of 4c387e4 with an empty HOME and a bare PATH on this session's machine: passed in 8 min 49 s (529 s), alone on the machine; signoff run --only lock at 4c387e4 in the checkout: PASS 2 of 2 at both levels"

@@ -61,7 +61,7 @@ The project needs the machine's `signoff` command (version 1.6), which is its si
 
     make test
 
-This runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check, and the four-state reset simulation. The steps run as three make jobs. CI runs it through `.ci/run` from a clean checkout; the last dry run on a clean clone with an empty HOME and a bare PATH (ci-25, commit 051681e; later commits change records only) passed in 10 min 29 s alone on this session's machine, whose flow stages also ran slower than the earlier machine's (ci-24 on 805282d took 6 min 17 s there, ci-22 on 8bc915e 9 min 4 s), against 23 min 42 s with the steps one after the other (ci-21 on 6b1f1e4).
+This runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check, and the four-state reset simulation. The steps run as three make jobs. CI runs it through `.ci/run` from a clean checkout; the last dry run on a clean clone with an empty HOME and a bare PATH (ci-26, commit 4c387e4; later commits change records only) passed in 8 min 49 s on this session's machine (ci-25 on 051681e took 10 min 29 s on the one before, ci-24 on 805282d 6 min 17 s on an earlier one), against 23 min 42 s with the steps one after the other (ci-21 on 6b1f1e4).
 
 The tests build the top on the placed partition's views (`SLICE_VIEWS=abstract_placed`), so they need no routing.
 
