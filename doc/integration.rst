@@ -38,6 +38,8 @@ Views
 
 The corners are ``ss_100C_1v60`` (slow), ``tt_025C_1v80`` (typical) and ``ff_n40C_1v95`` (fast). The timing models were written by OpenROAD's ``write_timing_model`` from the extracted block. They list ``VDD`` and ``VSS`` as plain input pins, which a chip-level tool must tie or ignore. The SRAM has only a typical Liberty view, which the block's timing uses at every corner with a 10% derate (see Estimates).
 
+The LEF of each level gives every input pin an antenna gate area of 0.06 um2 (``ANTENNAGATEAREA``), which ``write_abstract_lef`` does not write, so that the antenna check and repair of the level above count each input as a gate. That area stands for the gates behind the pin; the metal inside the block between the pin and those gates is in neither LEF, and only the block's own antenna check counts it. The output pins carry no diffusion area, so a chip-level check takes no protection from the block's drivers.
+
 The constraint files source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, which puts each port delay against the mean clock arrival at the block's registers. A chip-level session that lacks that file can use a plain ``-clock`` delay and add the mean arrivals of the clock table below.
 
 Outline and pins

@@ -61,7 +61,7 @@ The project needs the machine's `signoff` command (version 1.6), which is its si
 
     make test
 
-This runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check, and the four-state reset simulation. The steps run as three make jobs. CI runs it through `.ci/run` from a clean checkout; the last dry run on a clean clone with an empty HOME and a bare PATH (ci-26, commit 4c387e4; later commits change records only) passed in 8 min 49 s on this session's machine (ci-25 on 051681e took 10 min 29 s on the one before, ci-24 on 805282d 6 min 17 s on an earlier one), against 23 min 42 s with the steps one after the other (ci-21 on 6b1f1e4).
+This runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check, the four-state reset simulation, and the bench's fault run (`make test-bench-fault`: the bench must fail on a copy of the RTL whose register slave leaves a weight write that the core reset cuts off unanswered until the reset ends). The steps run as three make jobs. CI runs it through `.ci/run` from a clean checkout; the last dry run on a clean clone with an empty HOME and a bare PATH (ci-26, commit 4c387e4; later commits change records only) passed in 8 min 49 s on this session's machine (ci-25 on 051681e took 10 min 29 s on the one before, ci-24 on 805282d 6 min 17 s on an earlier one), against 23 min 42 s with the steps one after the other (ci-21 on 6b1f1e4).
 
 The tests build the top on the placed partition's views (`SLICE_VIEWS=abstract_placed`), so they need no routing.
 
@@ -78,4 +78,4 @@ Other targets:
 | `make handoff-check`, `make pin-listing` | read every hand-off view back with KLayout and OpenSTA, and list every pin of both LEFs; `make handoff-check-fault`, `make pin-listing-fault` |
 | `make cases` | regenerates the bench's cases from the model |
 
-`scripts/bench.sh` runs the testbench alone.
+`scripts/bench.sh` runs the testbench alone (`BENCH_RTL` and `BENCH_OUT` name another source and build folder).
