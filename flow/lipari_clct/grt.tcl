@@ -32,6 +32,97 @@ puts "route: non-default rule taken off $ndr_nets nets"
 # after 30 iterations and leave such spots to the detailed router.
 pin_access
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report.congestion.rpt -verbose
+
+# Buffers at the macros' inputs
+# The partitions' and SRAMs' input pins count as gates of 0.06 um2, so a long
+# top-level wire into one is far over the antenna ratio. In the first run
+# after the partition's pins gained that gate area, the repair below put in
+# 2,212 jumpers and 12,790 diodes and still left 122 nets over the ratio
+# (97 at partition pins, up to 14,204 on met5 against 7,388 with eleven
+# diodes), most of them wires of 200 to 400 um from the hit stretcher's
+# output gates to the partitions' south pins. Each macro pin over the ratio on
+# the first global route therefore gets a buf_8 (gate area 0.7425 um2) just
+# outside the macro's edge, so that the long wire ends at the buffer and only a
+# short one reaches the pin. They are not marked dont_touch, since
+# repair_design stops with RSZ-3006 where it would buffer a net into such a
+# cell.
+set antenna_buffer_cell sky130_fd_sc_hd__buf_8
+proc buffer_macro_antenna_pins {report_file} {
+  set block [ord::get_db_block]
+  set violators [check_antennas -report_file $report_file]
+  if {![file exists $report_file]} { error "route: no antenna report $report_file" }
+  set fh [open $report_file]
+  set net_name ""
+  set pin_name ""
+  set pins [dict create]
+  foreach line [split [read $fh] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      set pin_name ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net_name eq "" || $pin_name eq ""} { error "route: violation without net or pin in $report_file" }
+      dict set pins $pin_name $net_name
+    }
+  }
+  close $fh
+  if {$violators > 0 && [dict size $pins] == 0} {
+    error "route: $violators antenna nets, but no pin over the ratio read from $report_file"
+  }
+  set master [[ord::get_db] findMaster $::antenna_buffer_cell]
+  if {$master eq "NULL"} { error "route: no $::antenna_buffer_cell" }
+  set buffered 0
+  set inserted 0
+  dict for {pin_name net_name} $pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "route: antenna pin $pin_name not found" }
+    if {![[$inst getMaster] isBlock]} { continue }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} { error "route: antenna pin $pin_name not found" }
+    # Beside the pin, 4 um outside the macro's edge nearest to it
+    set pin_box [$iterm getBBox]
+    set inst_box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gap [ord::microns_to_dbu 4]
+    set edges [lsort -integer -index 0 [list \
+      [list [expr {$y - [$inst_box yMin]}] south] [list [expr {[$inst_box yMax] - $y}] north] \
+      [list [expr {$x - [$inst_box xMin]}] west] [list [expr {[$inst_box xMax] - $x}] east]]]
+    switch [lindex $edges 0 1] {
+      south { set y [expr {[$inst_box yMin] - $gap}] }
+      north { set y [expr {[$inst_box yMax] + $gap}] }
+      west { set x [expr {[$inst_box xMin] - $gap}] }
+      east { set x [expr {[$inst_box xMax] + $gap}] }
+    }
+    # The buffer is made in the database: insert_buffer -location stopped
+    # this stage with a floating point exception in its legalizer. The
+    # detailed placement below legalizes it.
+    set net [$iterm getNet]
+    while {[$block findInst "antenna_buf_$buffered"] ne "NULL" || [$block findNet "antenna_net_$buffered"] ne "NULL"} {
+      incr buffered
+    }
+    set buffer [odb::dbInst_create $block $master "antenna_buf_$buffered"]
+    set short_net [odb::dbNet_create $block "antenna_net_$buffered"]
+    $iterm disconnect
+    $iterm connect $short_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $short_net
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+    incr inserted
+  }
+  puts "route: $violators nets over the antenna ratio on the first global route, $inserted macro pins buffered"
+  return $inserted
+}
+if {[buffer_macro_antenna_pins $report.antenna_first.rpt] > 0} {
+  # The new nets have no global route: the buffers are legalized and the
+  # design is routed again. Parasitics are estimated only after this, since
+  # an estimate before the buffers stopped the repair with EST-0104.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report.congestion_buffers.rpt
+}
 estimate_parasitics -global_routing
 puts [format "route: after global route WNS %.3f ns, hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
@@ -47,8 +138,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Setup is repaired to a margin of 0.4 ns, the slack that the detailed route
 # and the repair stage took from the readout path after this stage: +0.420
 # to +0.033 ns in top-route-9, +0.014 to -0.056 ns in clean-signoff-1.
+# Setup repair removes no buffer, so that it keeps the antenna buffers above.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.4
+repair_timing -setup -setup_margin 0.4 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02
 detailed_placement
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report.congestion_repair.rpt
@@ -60,6 +152,11 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 global_connect
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match antenna_buf_* [$inst getName]]} { incr kept }
+}
+puts "route: $kept antenna buffers after repair"
 estimate_parasitics -global_routing
 puts [format "route: after repair WNS %.3f ns, hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
