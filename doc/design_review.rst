@@ -33,8 +33,8 @@ Findings on the plan
      - A register reset after an even number of configuration writes left the core's copy unchanged. A core reset during a weight write cleared the acknowledge, so AXI answered OKAY for a write that never happened.
      - high
      - The core re-registers the configuration every cycle. Either reset clears both ends of a weight access, and a cut-off access answers SLVERR. All flops take their domain's synchronized reset synchronously.
-     - bench run ``resets``: each reset alone and both together, in every cycle of a weight write and read, an access in the first cycle after each reset, weights read back
-     - passes (bench run ``resets``)
+     - bench run ``resets``: each reset alone and both together, in every cycle of a weight write and read, an access in the first cycle after each reset, weights read back; a weight access that a core reset cuts off, judged from the pins, must answer SLVERR (12 such accesses); ``make test-bench-fault`` runs ``resets`` on a copy of the RTL whose register slave answers such a write OKAY once the reset ends
+     - passes (bench run ``resets``); the bench fails on the faulty copy, as required (6 writes)
    * - R4
      - After a core reset the phase restarts at A and is wrong half the time until the next bc0, so a six-layer track is split into two three-layer candidates. Weights are unknown until loaded.
      - high

@@ -127,3 +127,6 @@ flat-timing-fault-1,2026-12-28,both,make flat-timing-fault (SLICE_VIEWS=abstract
 clean-signoff-4,2026-12-28,both,make signoff from an empty build folder (7d5d7a9: scan_en timed in the shift mode),0.057,,0.038,,0,448688,,"make signoff SIGNOFF_FLAGS=--record at 7d5d7a9 on a new machine, two make jobs at eight threads: 4 h 9 min of run time (partition route 8,199 s); partition SIGNOFF OPEN 26 pass; top SIGNOFF FAIL on crossings in the shift mode (reset pins past the bypassed synchronizers to 379 synchronously reset flops), open electrical and levels; scan_en in the shift mode: partition setup +37.500 hold +0.164 ns, flat 21,727 endpoints setup +22.502 hold +1.810 ns fast; other figures equal to release-1; clock report equal to flat-timing-10, pin listing to release-1"
 top-signoff-9,2026-12-28,lipari_clct,sign-off of clean-signoff-4's top with a shift-mode crossing entry for the reset pins,0.057,,0.038,,0,448688,,"signoff run --record on the build of clean-signoff-4 after signoff/lipari_clct.toml gained a crossing of the scheme other for core_rst_n and reg_rst_n in the shift mode: SIGNOFF OPEN 28 pass (crossings 6 of 6), open electrical (94 slew, 4 capacitance pins) and levels; scan_en 6,431 endpoints, setup +22.916 / +30.629 / +33.752 ns and hold +5.682 / +2.778 / +1.810 ns at slow / typical / fast"
 ci-26,2026-12-28,both,CI dry run,,,,,,,,".ci/run on a clean clone of 4c387e4 with an empty HOME and a bare PATH on this session's machine: passed in 8 min 49 s (529 s), alone on the machine; signoff run --only lock at 4c387e4 in the checkout: PASS 2 of 2 at both levels"
+ci-27,2026-12-29,both,CI dry run,,,,,,,,".ci/run on a clean clone of 64c58cd with an empty HOME and a bare PATH on this session's machine: passed in 9 min 56 s (596 s), with the partition's detailed route (eight threads) running beside it"
+clean-signoff-5,2026-12-29,both,the flow of 64c58cd from an empty build folder (antenna gate area at the macro inputs; top's macro input pins buffered at global route),,,,0,,,,"make -j 2 slice-abstract top-cts, make top-grt, make top-route and make signoff SIGNOFF_FLAGS=--record on a new machine at eight threads: partition as in clean-signoff-4 (route 8,424 s; sign-off SIGNOFF OPEN 26 pass, setup +0.137 hold +0.070 ns, 74 antenna nets, 26 slew and 3 capacitance pins); top global route: 1,693 nets over the antenna ratio on the first route, 752 macro pins buffered, repair +0.194 / +0.024 ns, 4,692 diodes and 1,838 jumpers, no overflow; detailed route 0 markers at iteration 12, 225 antenna nets, after two antenna rounds 55 markers and 10 nets; repair stage before repair -0.230 / -0.058 ns, its detailed route at 492 markers after iteration 10 when its 3,600 s time limit stopped it; no final top, hand-off or top sign-off"
+top-antenna-probe-1,2026-12-29,lipari_clct,"signoff run --only antenna,routing on clean-signoff-5's routed top without its repair stage",,,,,,,,"on a copy of the build, routed.odb taken as the repair stage's database, final.tcl and gds.sh by hand: antenna FAIL, 10 nets over the ratio (3 at u_wram1 addr1 pins, worst 9,492.80 on met5 against 7,850.96; 2 at partition pins; 5 at cells' pins); routing PASS 6 of 6; no other check run"

@@ -8,22 +8,25 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 ## Status
 
-The current sign-off is run `clean-signoff-4` (`runs/clean-signoff-4.rst`): `make signoff` at commit 7d5d7a9 with an empty build folder, 4 h 9 min of run time, in which the shift mode of both levels times `scan_en`. Its top-level sign-off failed `crossings` in the shift mode, and after the top's configuration gained a crossing entry for the reset pins in that mode, the top's sign-off ran again on the same build as `top-signoff-9`. The layout's figures equal those of release 1.0 (commit df368ae, run `release-1`, `runs/release-1.rst`, whose `make signoff` ran whole from a clean checkout in 2 h 53 min), so the figures below are given as release-1's unless a row names another run. The RTL is frozen at commit 5b40f1c; later commits change only comments in it (the opening comment of `l1_buffer`, after `clean-signoff-4`, with the same synthesized netlist byte for byte).
+The top's layout at the current commit has no sign-off. Since `clean-signoff-4`, each level's LEF gives every input pin an antenna gate area (0.06 um2), so that the top's antenna check and repair count the partitions' inputs as gates, and the top's global route buffers each macro input pin that is over the ratio. In run `clean-signoff-5` (`runs/clean-signoff-5.rst`, 2026-12-29) the partition came out as in clean-signoff-4 and its sign-off gave the same verdict and figures, but the top's repair stage after detailed routing was stopped by its 3,600 s time limit in its first round's detailed route (492 markers at iteration 10), so the run made no final top, hand-off views or top sign-off, and `make signoff` at the current commit stops there. `signoff run --only antenna,routing` on the top's routed database before that stage (probe `top-antenna-probe-1`) found 10 nets over the antenna ratio and passed routing. The top's figures below come from the layout before the change, whose antenna check passed without counting the partitions' input pins.
+
+The last complete sign-off is run `clean-signoff-4` (`runs/clean-signoff-4.rst`): `make signoff` at commit 7d5d7a9 with an empty build folder, 4 h 9 min of run time, in which the shift mode of both levels times `scan_en`. Its top-level sign-off failed `crossings` in the shift mode, and after the top's configuration gained a crossing entry for the reset pins in that mode, the top's sign-off ran again on the same build as `top-signoff-9`. The layout's figures equal those of release 1.0 (commit df368ae, run `release-1`, `runs/release-1.rst`, whose `make signoff` ran whole from a clean checkout in 2 h 53 min), so the figures below are given as release-1's unless a row names another run. The RTL is frozen at commit 5b40f1c; later commits change only comments in it (the opening comment of `l1_buffer`, after `clean-signoff-4`, with the same synthesized netlist byte for byte).
 
 Neither level is signed off. In clean-signoff-4 and top-signoff-9 the partition (`clct_slice`) is SIGNOFF OPEN with 26 checks passing, and the top (`lipari_clct`) is SIGNOFF OPEN with 28 checks passing, among them slack in both modes at both levels, clocks, crossings, DRC, LVS, power and IR (each one check more than in release-1, whose clone outside the project could not run `lock`). Flat timing across both levels meets setup and hold in both modes, but the flat clock report misses its insertion and skew targets. Because nothing may be open for it, `signoff run --release` was not run at either level. The hand-off views are built and read back from this run's routed databases (`make handoff`).
 
-These items are open. Each is a row of `signoff/pending` with its figure and cause, and each has at least three recorded attempts.
+These items are open. Each is a row of `signoff/pending` with its figure and cause. Each has at least three recorded attempts, except the top's antennas, which have one run with the current flow (clean-signoff-5).
 
 | item | figure (release-1) | cause |
 | --- | --- | --- |
 | partition antennas | 74 nets over the ratio | most of them have no diode, since the global route's antenna repair saw them within its margin, and the repair stage's route does not converge (six ways recorded, slice-eco-3 to slice-eco-8), so the partition stands as routed |
 | partition electrical | 26 slew pins over 1.5 ns (worst 3.073 ns), 3 capacitance pins | flop outputs with several diodes on long nets, left by the same repair stage |
 | top electrical | 94 slew pins over 1 ns (worst 2.395 ns at `u_wram2/u_macro/addr0[6]`), 4 capacitance pins (worst 462.7 fF) | long nets in band B that the router takes mostly on met1 and met2, with about four times the wire of a straight route |
+| top antennas | 10 nets over the ratio on the routed top before its repair stage (three at SRAM address pins, worst `u_wram1/u_macro/addr1[2]`, 9,492.80 on met5 against 7,850.96; two at partition pins, worst `stretched[945]` at `u_slice3/hits_i[280]`, 7,604.80 on met5 against 7,039.88; five at cells' pins), probe top-antenna-probe-1 | nets that the detailed route took over the ratio after the global route's repair, left by the route stage's two antenna rounds; the repair stage, which has two more, did not end within its time limit (clean-signoff-5) |
 | top levels | the partition is not signed off | the two partition rows |
 | flat clock insertion | 6.207 ns at the top's latest core_clk registers, against 6.0 ns | the latest are the hit stretcher's column 3 registers in the south band's east end and the east margin (6.207 ns in both regions, band B at most 5.423 ns, run flat-timing-10), whose leaf trees come later than the partitions' taps (five clock structures recorded) |
 | flat clock skew | 2.040 ns at the slow corner, 0.743 ns at the fast one, against 0.7 ns | the reg_clk registers and SRAM clock pins come early and the top's latest core_clk registers late |
 
-Also not fully checked: the top's equivalence check passes, but 4 of its 21,258 compare points (bits of the ghost sort's word register) rest on 20,000 random cycles and not on a proof. Timing figures of paths at the SRAM pins are estimates, because the SRAM has only a typical timing view. In the shift mode the reset pins' paths past the bypassed synchronizers to the flops that their domains reset synchronously are listed as a crossing of the scheme `other`, which `signoff` takes on its reason and does not check in the netlist. The top's `scan_en` tree starts with six hold delay cells (7.1 ns), since the flow's clock file times `scan_en` from the clock's edge at the pin rather than from the mean register arrival; every `scan_en` path still meets setup by 22.5 ns.
+Also not fully checked: the top's antenna check counts each partition and SRAM input pin as a gate of 0.06 um2 (the `ANTENNAGATEAREA` that each level's LEF gives its inputs); the metal inside a partition between its pin and its gates is counted only by the partition's own check, never added to the top's wire on the same net, and no check of this project reads antenna ratios from the GDS. The top's equivalence check passes, but 4 of its 21,258 compare points (bits of the ghost sort's word register) rest on 20,000 random cycles and not on a proof. Timing figures of paths at the SRAM pins are estimates, because the SRAM has only a typical timing view. In the shift mode the reset pins' paths past the bypassed synchronizers to the flops that their domains reset synchronously are listed as a crossing of the scheme `other`, which `signoff` takes on its reason and does not check in the netlist. The top's `scan_en` tree starts with six hold delay cells (7.1 ns), since the flow's clock file times `scan_en` from the clock's edge at the pin rather than from the mean register arrival; every `scan_en` path still meets setup by 22.5 ns.
 
 | target | limit | measured (release-1 unless named) | run |
 | --- | --- | --- | --- |
@@ -36,6 +39,7 @@ Also not fully checked: the top's equivalence check passes, but 4 of its 21,258 
 | port register skew (sign-off `clocks`) | 0.5 ns core_clk, 0.7485 ns reg_clk at the slow corner | 0.321 ns core_clk, 0.515 ns reg_clk (met) | release-1 |
 | clock-pin slew | at most 150 ps at the typical corner | 116.1 ps top, 130.2 ps partition (met) | release-1 |
 | electrical, top | slew 1 ns, Liberty capacitance, a buffer at every port | 94 slew pins (worst 2.395 ns at an SRAM address pin), 4 capacitance pins (worst 462.7 fF), every port buffered (open) | release-1 |
+| antennas, top | antenna ratios, each macro input pin a gate of 0.06 um2 | 10 nets over the ratio on the routed top before its repair stage (open); the layout of release-1 was checked without the partitions' input gates | top-antenna-probe-1 |
 | electrical and antennas, partition | slew 1.5 ns, Liberty capacitance, antenna ratios | 26 slew and 3 capacitance pins, 74 antenna nets (open) | release-1 |
 | throughput | 2 cycles per frame | 2 | release-1 (bench run workload) |
 | trigger latency | at most 18 cycles | 17 | release-1 (bench run workload) |
@@ -61,7 +65,7 @@ The project needs the machine's `signoff` command (version 1.6), which is its si
 
     make test
 
-This runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check, the four-state reset simulation, and the bench's fault run (`make test-bench-fault`: the bench must fail on a copy of the RTL whose register slave leaves a weight write that the core reset cuts off unanswered until the reset ends). The steps run as three make jobs. CI runs it through `.ci/run` from a clean checkout; the last dry run on a clean clone with an empty HOME and a bare PATH (ci-26, commit 4c387e4; later commits change records only) passed in 8 min 49 s on this session's machine (ci-25 on 051681e took 10 min 29 s on the one before, ci-24 on 805282d 6 min 17 s on an earlier one), against 23 min 42 s with the steps one after the other (ci-21 on 6b1f1e4).
+This runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check, the four-state reset simulation, and the bench's fault run (`make test-bench-fault`: the bench must fail on a copy of the RTL whose register slave leaves a weight write that the core reset cuts off unanswered until the reset ends). The steps run as three make jobs. CI runs it through `.ci/run` from a clean checkout; the last dry run on a clean clone with an empty HOME and a bare PATH (ci-27, commit 64c58cd; later commits change records and documents only) passed in 9 min 56 s on this session's machine with the partition's route beside it (ci-26 on 4c387e4 took 8 min 49 s alone on another machine), against 23 min 42 s with the steps one after the other (ci-21 on 6b1f1e4).
 
 The tests build the top on the placed partition's views (`SLICE_VIEWS=abstract_placed`), so they need no routing.
 
