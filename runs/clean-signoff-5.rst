@@ -191,3 +191,19 @@ This is the routed top without the repair stage, not a result of the flow.
 * routing: PASS, 6 of 6 items (wire length 3.7846e+06 um).
 
 Not run: every other check of the top, on this probe or in the run.
+
+Probe top-eco-probe-1
+=====================
+
+The top's repair stage, round 1, started again at 19:36 on the same copy of
+the build, with ``-drc_report_iter_step 1`` added to its detailed routes in
+that copy only, so that each iteration writes its markers; it repeated the
+stage's figures (10,049 markers at iteration 0, 4,460 at iteration 1). Of
+the 4,015 markers of iteration 2, 3,061 are on met1 and 2,336 lie in one
+200 x 200 um square at x 3,400 to 3,600 um, y 0 to 200 um: the south band's
+east end, where the first global route before the antenna buffers already
+met its one congested spot (x 3,443 um on met3). On the route stage's
+database, streamed as the probe top-antenna-probe-1's DEF, that square holds
+1,444 logic cells (3.0% of 48,197), 353 antenna diodes (6.4% of 5,549) and
+35 of the 752 antenna buffers, in 0.5% of the die. The probe was ended
+before the stage finished.
