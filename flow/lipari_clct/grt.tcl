@@ -46,22 +46,46 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 # short one reaches the pin. They are not marked dont_touch, since
 # repair_design stops with RSZ-3006 where it would buffer a net into such a
 # cell.
+#
+# A cell's input pin far over the ratio gets such a buffer beside it too. In
+# clean-signoff-5 the repair below gave 20 to 33 diodes each to a dozen
+# two-pin nets that end at one small gate (0.126 to 0.159 um2) in the south
+# band's east end: the configuration copies beside u_slice3's pins, fed from
+# about 700 um away, output port buffers of the east margin fed from band A,
+# and input port buffers far from their pins. That spot (x 3,400 to 3,600 um,
+# y 0 to 200 um) then held 318 of the 4,692 diodes before detailed routing,
+# and the repair stage's route stalled there (2,336 of 4,015 markers at its
+# iteration 2, probe top-eco-probe-1). A pin at seven times its limit or more
+# would need six or more diodes of 2.5 um2 at the repair's 30% margin, more
+# area than one buf_8 of 15 um2, whose gate divides the ratio by 4.7 to 5.9.
+# Clock nets keep their tree and get no buffer.
 set antenna_buffer_cell sky130_fd_sc_hd__buf_8
-proc buffer_macro_antenna_pins {report_file} {
+set antenna_cell_ratio 7.0
+proc buffer_antenna_pins {report_file stage} {
   set block [ord::get_db_block]
   set violators [check_antennas -report_file $report_file]
   if {![file exists $report_file]} { error "route: no antenna report $report_file" }
   set fh [open $report_file]
   set net_name ""
   set pin_name ""
+  set ratio ""
   set pins [dict create]
   foreach line [split [read $fh] "\n"] {
     if {[regexp {^Net: (\S+)} $line -> net_name]} {
       set pin_name ""
     } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+      set ratio ""
+    } elseif {[regexp {^\s+Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
     } elseif {[string match *VIOLATED* $line]} {
       if {$net_name eq "" || $pin_name eq ""} { error "route: violation without net or pin in $report_file" }
-      dict set pins $pin_name $net_name
+      if {![regexp {^\s+Required ratio:\s+([0-9.]+)} $line -> required] || $ratio eq "" || $required <= 0} {
+        error "route: no ratio read for the violation at $pin_name in $report_file: $line"
+      }
+      # The pin's largest ratio over its limit, on any layer
+      set over [expr {$ratio / $required}]
+      if {![dict exists $pins $pin_name] || $over > [lindex [dict get $pins $pin_name] 1]} {
+        dict set pins $pin_name [list $net_name $over]
+      }
     }
   }
   close $fh
@@ -72,27 +96,34 @@ proc buffer_macro_antenna_pins {report_file} {
   if {$master eq "NULL"} { error "route: no $::antenna_buffer_cell" }
   set buffered 0
   set inserted 0
-  dict for {pin_name net_name} $pins {
+  set cell_pins 0
+  dict for {pin_name entry} $pins {
+    lassign $entry net_name over
     set slash [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} { error "route: antenna pin $pin_name not found" }
-    if {![[$inst getMaster] isBlock]} { continue }
     set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
     if {$iterm eq "NULL"} { error "route: antenna pin $pin_name not found" }
-    # Beside the pin, 4 um outside the macro's edge nearest to it
     set pin_box [$iterm getBBox]
-    set inst_box [$inst getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set gap [ord::microns_to_dbu 4]
-    set edges [lsort -integer -index 0 [list \
-      [list [expr {$y - [$inst_box yMin]}] south] [list [expr {[$inst_box yMax] - $y}] north] \
-      [list [expr {$x - [$inst_box xMin]}] west] [list [expr {[$inst_box xMax] - $x}] east]]]
-    switch [lindex $edges 0 1] {
-      south { set y [expr {[$inst_box yMin] - $gap}] }
-      north { set y [expr {[$inst_box yMax] + $gap}] }
-      west { set x [expr {[$inst_box xMin] - $gap}] }
-      east { set x [expr {[$inst_box xMax] + $gap}] }
+    if {[[$inst getMaster] isBlock]} {
+      # Beside the pin, 4 um outside the macro's edge nearest to it
+      set inst_box [$inst getBBox]
+      set gap [ord::microns_to_dbu 4]
+      set edges [lsort -integer -index 0 [list \
+        [list [expr {$y - [$inst_box yMin]}] south] [list [expr {[$inst_box yMax] - $y}] north] \
+        [list [expr {$x - [$inst_box xMin]}] west] [list [expr {[$inst_box xMax] - $x}] east]]]
+      switch [lindex $edges 0 1] {
+        south { set y [expr {[$inst_box yMin] - $gap}] }
+        north { set y [expr {[$inst_box yMax] + $gap}] }
+        west { set x [expr {[$inst_box xMin] - $gap}] }
+        east { set x [expr {[$inst_box xMax] + $gap}] }
+      }
+    } else {
+      # A cell's pin: at the pin, where legalization finds it a site
+      if {$over < $::antenna_cell_ratio || [[$iterm getNet] getSigType] eq "CLOCK"} { continue }
+      incr cell_pins
     }
     # The buffer is made in the database: insert_buffer -location stopped
     # this stage with a floating point exception in its legalizer. The
@@ -112,10 +143,10 @@ proc buffer_macro_antenna_pins {report_file} {
     incr buffered
     incr inserted
   }
-  puts "route: $violators nets over the antenna ratio on the first global route, $inserted macro pins buffered"
+  puts "route: $violators nets over the antenna ratio on the $stage global route, [expr {$inserted - $cell_pins}] macro pins and $cell_pins cell pins buffered"
   return $inserted
 }
-if {[buffer_macro_antenna_pins $report.antenna_first.rpt] > 0} {
+if {[buffer_antenna_pins $report.antenna_first.rpt first] > 0} {
   # The new nets have no global route: the buffers are legalized and the
   # design is routed again. Parasitics are estimated only after this, since
   # an estimate before the buffers stopped the repair with EST-0104.
@@ -146,6 +177,12 @@ detailed_placement
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report.congestion_repair.rpt
 
 # Antennas
+# The repair moves drivers and buffers long wires, so pins far over the ratio
+# on the repaired route get their buffers as above before any diode.
+if {[buffer_antenna_pins $report.antenna_repaired.rpt repaired] > 0} {
+  detailed_placement
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report.congestion_antenna.rpt
+}
 # Long nets get diodes before detailed routing, with a margin on the ratio,
 # so that the router's detours do not push them back over.
 # The route after the diodes may meet the same congested spot as above.
