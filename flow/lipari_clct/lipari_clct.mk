@@ -79,13 +79,15 @@ top-route: top-grt
 	$(STAGE) $(TOP)/route.hash $(TOP)/grt.hash flow/lipari_clct/route.tcl -- \
 	  $(PLAN_ENV) $(call run_stage,flow/lipari_clct/route.tcl,$(TOP)/route.log,7200)
 
+# Each repair round routes the whole top again from its guides, as the route
+# stage does, so it has the route stage's time limit.
 top-eco: top-route $(SLICE_VIEWS_TARGET)
 	$(STAGE) $(TOP)/eco.hash $(TOP)/route.hash $(TOP_VIEWS) flow/common/extract.tcl flow/common/route_markers.tcl \
 	  flow/lipari_clct/eco.tcl -- \
 	  bash -c 'EXTRACT_DB=$(TOP)/routed.odb EXTRACT_SPEF=$(TOP)/reports/eco.route.spef \
 	      $(call run_stage,flow/common/extract.tcl,$(TOP)/extract.log) && \
-	    $(call run_stage,flow/lipari_clct/eco.tcl,$(TOP)/eco.log) && \
-	    ECO_ROUND=2 $(call run_stage,flow/lipari_clct/eco.tcl,$(TOP)/eco2.log)'
+	    $(call run_stage,flow/lipari_clct/eco.tcl,$(TOP)/eco.log,7200) && \
+	    ECO_ROUND=2 $(call run_stage,flow/lipari_clct/eco.tcl,$(TOP)/eco2.log,7200)'
 
 top-final: top-eco slice-final
 	$(STAGE) $(TOP)/final.hash $(TOP)/eco.hash $(SLICE)/final.hash flow/lipari_clct/final.tcl \

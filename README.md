@@ -8,20 +8,20 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 ## Status
 
-The top's layout at the current commit has no sign-off. Since `clean-signoff-4`, each level's LEF gives every input pin an antenna gate area (0.06 um2), so that the top's antenna check and repair count the partitions' inputs as gates, and the top's global route buffers each macro input pin that is over the ratio. In run `clean-signoff-5` (`runs/clean-signoff-5.rst`, 2026-12-29) the partition came out as in clean-signoff-4 and its sign-off gave the same verdict and figures, but the top's repair stage after detailed routing was stopped by its 3,600 s time limit in its first round's detailed route (492 markers at iteration 10), so the run made no final top, hand-off views or top sign-off, and `make signoff` at the current commit stops there. `signoff run --only antenna,routing` on the top's routed database before that stage (probe `top-antenna-probe-1`) found 10 nets over the antenna ratio and passed routing. The top's figures below come from the layout before the change, whose antenna check passed without counting the partitions' input pins.
+The top's layout at the current commit has no sign-off, and no layout of the current flow has been built to GDS. Since `clean-signoff-4`, each level's LEF gives every input pin an antenna gate area (0.06 um2), so that the top's antenna check and repair count the partitions' inputs as gates. The top's global route buffers each macro input pin that is over the ratio, and each cell input pin at seven times its limit or more, instead of giving it many diodes. In run `top-route-12` (`runs/top-route-12.rst`, 2026-12-30, commit c0541c3) the top's route stage ended at 1 marker with 16 nets over the antenna ratio, but the partition's route had not ended, so the top's repair stage, final views, GDS and sign-off were not run at this commit. The run before it, `clean-signoff-5` (`runs/clean-signoff-5.rst`, the flow of 64c58cd), made no final top either: its repair stage was stopped by its 3,600 s time limit (now 7,200 s per round, as the route stage's). The last finished layout is that of `clean-signoff-4` (commit 7d5d7a9); the top's figures below are from it, and its antennas were checked without the partitions' input gates.
 
 The last complete sign-off is run `clean-signoff-4` (`runs/clean-signoff-4.rst`): `make signoff` at commit 7d5d7a9 with an empty build folder, 4 h 9 min of run time, in which the shift mode of both levels times `scan_en`. Its top-level sign-off failed `crossings` in the shift mode, and after the top's configuration gained a crossing entry for the reset pins in that mode, the top's sign-off ran again on the same build as `top-signoff-9`. The layout's figures equal those of release 1.0 (commit df368ae, run `release-1`, `runs/release-1.rst`, whose `make signoff` ran whole from a clean checkout in 2 h 53 min), so the figures below are given as release-1's unless a row names another run. The RTL is frozen at commit 5b40f1c; later commits change only comments in it (the opening comment of `l1_buffer`, after `clean-signoff-4`, with the same synthesized netlist byte for byte).
 
 Neither level is signed off. In clean-signoff-4 and top-signoff-9 the partition (`clct_slice`) is SIGNOFF OPEN with 26 checks passing, and the top (`lipari_clct`) is SIGNOFF OPEN with 28 checks passing, among them slack in both modes at both levels, clocks, crossings, DRC, LVS, power and IR (each one check more than in release-1, whose clone outside the project could not run `lock`). Flat timing across both levels meets setup and hold in both modes, but the flat clock report misses its insertion and skew targets. Because nothing may be open for it, `signoff run --release` was not run at either level. The hand-off views are built and read back from this run's routed databases (`make handoff`).
 
-These items are open. Each is a row of `signoff/pending` with its figure and cause. Each has at least three recorded attempts, except the top's antennas, which have one run with the current flow (clean-signoff-5).
+These items are open. Each is a row of `signoff/pending` with its figure and cause. Each has at least three recorded attempts, except the top's antennas: clean-signoff-5 and top-route-12 ran the flow with macro-pin buffers, and top-route-12 with cell-pin buffers as well, neither to a built layout.
 
 | item | figure (release-1) | cause |
 | --- | --- | --- |
 | partition antennas | 74 nets over the ratio | most of them have no diode, since the global route's antenna repair saw them within its margin, and the repair stage's route does not converge (six ways recorded, slice-eco-3 to slice-eco-8), so the partition stands as routed |
 | partition electrical | 26 slew pins over 1.5 ns (worst 3.073 ns), 3 capacitance pins | flop outputs with several diodes on long nets, left by the same repair stage |
 | top electrical | 94 slew pins over 1 ns (worst 2.395 ns at `u_wram2/u_macro/addr0[6]`), 4 capacitance pins (worst 462.7 fF) | long nets in band B that the router takes mostly on met1 and met2, with about four times the wire of a straight route |
-| top antennas | 10 nets over the ratio on the routed top before its repair stage (three at SRAM address pins, worst `u_wram1/u_macro/addr1[2]`, 9,492.80 on met5 against 7,850.96; two at partition pins, worst `stretched[945]` at `u_slice3/hits_i[280]`, 7,604.80 on met5 against 7,039.88; five at cells' pins), probe top-antenna-probe-1 | nets that the detailed route took over the ratio after the global route's repair, left by the route stage's two antenna rounds; the repair stage, which has two more, did not end within its time limit (clean-signoff-5) |
+| top antennas | no figure of a built layout: the route stage of top-route-12 leaves 16 nets over the ratio before the repair stage, which was not run | nets that the detailed route takes over the ratio after the global route's repair; the route stage's two antenna rounds bring 203 to 16, and the repair stage, which has two more rounds, has not run on this flow (clean-signoff-5's was stopped by its time limit) |
 | top levels | the partition is not signed off | the two partition rows |
 | flat clock insertion | 6.207 ns at the top's latest core_clk registers, against 6.0 ns | the latest are the hit stretcher's column 3 registers in the south band's east end and the east margin (6.207 ns in both regions, band B at most 5.423 ns, run flat-timing-10), whose leaf trees come later than the partitions' taps (five clock structures recorded) |
 | flat clock skew | 2.040 ns at the slow corner, 0.743 ns at the fast one, against 0.7 ns | the reg_clk registers and SRAM clock pins come early and the top's latest core_clk registers late |
@@ -39,7 +39,7 @@ Also not fully checked: the top's antenna check counts each partition and SRAM i
 | port register skew (sign-off `clocks`) | 0.5 ns core_clk, 0.7485 ns reg_clk at the slow corner | 0.321 ns core_clk, 0.515 ns reg_clk (met) | release-1 |
 | clock-pin slew | at most 150 ps at the typical corner | 116.1 ps top, 130.2 ps partition (met) | release-1 |
 | electrical, top | slew 1 ns, Liberty capacitance, a buffer at every port | 94 slew pins (worst 2.395 ns at an SRAM address pin), 4 capacitance pins (worst 462.7 fF), every port buffered (open) | release-1 |
-| antennas, top | antenna ratios, each macro input pin a gate of 0.06 um2 | 10 nets over the ratio on the routed top before its repair stage (open); the layout of release-1 was checked without the partitions' input gates | top-antenna-probe-1 |
+| antennas, top | antenna ratios, each macro input pin a gate of 0.06 um2 | not measured on a built layout (open); the route stage leaves 16 nets over the ratio before the repair stage; the layout of release-1 was checked without the partitions' input gates | top-route-12 |
 | electrical and antennas, partition | slew 1.5 ns, Liberty capacitance, antenna ratios | 26 slew and 3 capacitance pins, 74 antenna nets (open) | release-1 |
 | throughput | 2 cycles per frame | 2 | release-1 (bench run workload) |
 | trigger latency | at most 18 cycles | 17 | release-1 (bench run workload) |
