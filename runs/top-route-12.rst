@@ -7,19 +7,23 @@ The flow files of commit c0541c3 in the project's checkout on a new machine,
 ``build/`` a link to an empty folder under ``/var/cache``, eight threads per
 stage, on 2026-12-30 (UTC):
 
-* ``make -j 2 slice-abstract top-cts`` from 02:23: the partition from
-  synthesis into its detailed route, and the top up to its clock tree on
-  the partition's views after its clock tree;
+* ``make -j 2 slice-abstract top-cts`` from 02:23 to 07:48: the partition
+  from synthesis to its final views (its detailed route done in 14,267 s at
+  06:56, its repair stage at 07:44), and the top up to its clock tree on the
+  partition's views after its clock tree;
 * ``make top-grt`` twice: first with the global route of 4b9119a (stage
   done in 1,695 s, the same figures as clean-signoff-5), then with
   c0541c3's (2,496 s, clock balance included), ending at 04:48;
 * ``make top-route`` from 05:02, done in 5,670 s.
 
-The partition's route ran beside these stages the whole time and was still
-in its detailed route at 07:45; on this machine its stages ran slower than
-in clean-signoff-5 (global route 1,588 s against 795 s, the top's placement
-3,007 s against 1,826 s). No repair stage, final views, GDS or sign-off of
-either level were made in this run. It decides the change of c0541c3.
+The partition's stages ran beside the top's and slower than in
+clean-signoff-5 (global route 1,588 s against 795 s, detailed route
+14,267 s against 8,424 s; the top's placement 3,007 s against 1,826 s).
+The top's repair stage needs the partition's final views, which came at
+07:48, too late for the stage and the top's sign-off to end within the
+session's time. No top repair stage, top final views, GDS or sign-off of
+either level were made. The partition's layout was not compared with
+clean-signoff-5's. It decides the change of c0541c3.
 
 Cause read on the flow of 4b9119a
 =================================
@@ -95,5 +99,6 @@ Not run
 =======
 
 The top's repair stage, final views, GDS and sign-off, and the own checks,
-since the partition's route had not ended. The 16 nets are the route
+since the partition's final views came at 07:48, too late for them to end
+within the session's time. The 16 nets are the route
 stage's count, not a sign-off figure of a built layout.

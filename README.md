@@ -8,7 +8,7 @@ The design is described in `doc/`: the specification (`specification.rst`), the 
 
 ## Status
 
-The top's layout at the current commit has no sign-off, and no layout of the current flow has been built to GDS. Since `clean-signoff-4`, each level's LEF gives every input pin an antenna gate area (0.06 um2), so that the top's antenna check and repair count the partitions' inputs as gates. The top's global route buffers each macro input pin that is over the ratio, and each cell input pin at seven times its limit or more, instead of giving it many diodes. In run `top-route-12` (`runs/top-route-12.rst`, 2026-12-30, commit c0541c3) the top's route stage ended at 1 marker with 16 nets over the antenna ratio, but the partition's route had not ended, so the top's repair stage, final views, GDS and sign-off were not run at this commit. The run before it, `clean-signoff-5` (`runs/clean-signoff-5.rst`, the flow of 64c58cd), made no final top either: its repair stage was stopped by its 3,600 s time limit (now 7,200 s per round, as the route stage's). The last finished layout is that of `clean-signoff-4` (commit 7d5d7a9); the top's figures below are from it, and its antennas were checked without the partitions' input gates.
+The top's layout at the current commit has no sign-off, and no layout of the current flow has been built to GDS. Since `clean-signoff-4`, each level's LEF gives every input pin an antenna gate area (0.06 um2), so that the top's antenna check and repair count the partitions' inputs as gates. The top's global route buffers each macro input pin that is over the ratio, and each cell input pin at seven times its limit or more, instead of giving it many diodes. In run `top-route-12` (`runs/top-route-12.rst`, 2026-12-30, commit c0541c3) the top's route stage ended at 1 marker with 16 nets over the antenna ratio, but the partition's final views came too late in the session (its route took 14,267 s on this machine), so the top's repair stage, final views, GDS and sign-off were not run at this commit. The run before it, `clean-signoff-5` (`runs/clean-signoff-5.rst`, the flow of 64c58cd), made no final top either: its repair stage was stopped by its 3,600 s time limit (now 7,200 s per round, as the route stage's). The last finished layout is that of `clean-signoff-4` (commit 7d5d7a9); the top's figures below are from it, and its antennas were checked without the partitions' input gates.
 
 The last complete sign-off is run `clean-signoff-4` (`runs/clean-signoff-4.rst`): `make signoff` at commit 7d5d7a9 with an empty build folder, 4 h 9 min of run time, in which the shift mode of both levels times `scan_en`. Its top-level sign-off failed `crossings` in the shift mode, and after the top's configuration gained a crossing entry for the reset pins in that mode, the top's sign-off ran again on the same build as `top-signoff-9`. The layout's figures equal those of release 1.0 (commit df368ae, run `release-1`, `runs/release-1.rst`, whose `make signoff` ran whole from a clean checkout in 2 h 53 min), so the figures below are given as release-1's unless a row names another run. The RTL is frozen at commit 5b40f1c; later commits change only comments in it (the opening comment of `l1_buffer`, after `clean-signoff-4`, with the same synthesized netlist byte for byte).
 
