@@ -132,3 +132,4 @@ clean-signoff-5,2026-12-29,both,the flow of 64c58cd from an empty build folder (
 top-antenna-probe-1,2026-12-29,lipari_clct,"signoff run --only antenna,routing on clean-signoff-5's routed top without its repair stage",,,,,,,,"on a copy of the build, routed.odb taken as the repair stage's database, final.tcl and gds.sh by hand: antenna FAIL, 10 nets over the ratio (3 at u_wram1 addr1 pins, worst 9,492.80 on met5 against 7,850.96; 2 at partition pins; 5 at cells' pins); routing PASS 6 of 6; no other check run"
 top-eco-probe-1,2026-12-29,lipari_clct,"the top's repair stage, round 1, again on a copy of clean-signoff-5's build with a marker report each iteration",,,,,,,,"repeated the stage's 10,049 and 4,460 markers at iterations 0 and 1; of iteration 2's 4,015 markers, 3,061 on met1 and 2,336 in the 200 x 200 um square at x 3,400 to 3,600 um, y 0 to 200 um (south band's east end), which holds 353 of the 5,549 antenna diodes and 35 of the 752 antenna buffers in 0.5% of the die; ended before the stage finished"
 top-route-12,2026-12-30,lipari_clct,"the top's global route and detailed route of c0541c3 (antenna buffers at cell pins at seven times their limit or more)",,,,0,1,,,"grt: 752+75 pins buffered on the first route, 125+30 on the repaired route, 982 antenna buffers, 2,945 diodes (4,692 before), 221 of them in the south band's east-end square (318 before), setup +0.331 ns hold 0.000 ns on global-route parasitics; detailed route 0 markers at iteration 7 (12 before), 203 antenna nets, two antenna rounds to 1 marker and 16 nets (55 markers and 10 nets before); repair stage and sign-off not run: the partition's final views came at 07:48 (its route 14,267 s), too late in the session (runs/top-route-12.rst)"
+ci-28,2026-12-30,both,".ci/run on a clean clone of 0d030af with an empty HOME and PATH=/usr/local/bin:/usr/bin:/bin",,,,,,,,"exit status 0, 07:47 to 08:02 UTC with the partition's flow running beside it"

@@ -65,7 +65,7 @@ The project needs the machine's `signoff` command (version 1.6), which is its si
 
     make test
 
-This runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check, the four-state reset simulation, and the bench's fault run (`make test-bench-fault`: the bench must fail on a copy of the RTL whose register slave leaves a weight write that the core reset cuts off unanswered until the reset ends). The steps run as three make jobs. CI runs it through `.ci/run` from a clean checkout; the last dry run on a clean clone with an empty HOME and a bare PATH (ci-27, commit 64c58cd; later commits change records and documents only) passed in 9 min 56 s on this session's machine with the partition's route beside it (ci-26 on 4c387e4 took 8 min 49 s alone on another machine), against 23 min 42 s with the steps one after the other (ci-21 on 6b1f1e4).
+This runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check, the four-state reset simulation, and the bench's fault run (`make test-bench-fault`: the bench must fail on a copy of the RTL whose register slave leaves a weight write that the core reset cuts off unanswered until the reset ends). The steps run as three make jobs. CI runs it through `.ci/run` from a clean checkout; the last dry run on a clean clone with an empty HOME and a bare PATH (ci-28, commit 0d030af; the commit after it changes records and documents only) passed in about 15 min on this session's machine with the partition's flow running beside it (ci-27 on 64c58cd: 9 min 56 s with the partition's route beside it) (ci-26 on 4c387e4 took 8 min 49 s alone on another machine), against 23 min 42 s with the steps one after the other (ci-21 on 6b1f1e4).
 
 The tests build the top on the placed partition's views (`SLICE_VIEWS=abstract_placed`), so they need no routing.
 
